@@ -1,0 +1,86 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+export TMPDIR := /tmp
+
+NUM_CORES ?= 8
+BUILD := build
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/beq/base
+STAMP := $(BUILD)/stamp
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+
+.PHONY: all synth floorplan place place-gp cts grt route finish clean-flow FORCE
+all: finish
+
+# stage inputs
+# a stage is redone when the content of its inputs or of the stage before it changes
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc flow/config.mk
+FLOORPLAN_INPUTS := flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS := flow/place_report.tcl
+CTS_INPUTS :=
+GRT_INPUTS :=
+ROUTE_INPUTS :=
+
+define stage_key
+$(STAMP)/$(1).key: FORCE
+	@mkdir -p $(STAMP)
+	@{ cat $(STAMP)/$(2).done 2>/dev/null; sha256sum $(3) /dev/null; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_key,synth,,$(SYNTH_INPUTS)))
+$(eval $(call stage_key,floorplan,synth,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_key,place_gp,floorplan,$(PLACE_INPUTS)))
+$(eval $(call stage_key,place,place_gp,))
+$(eval $(call stage_key,cts,place,$(CTS_INPUTS)))
+$(eval $(call stage_key,grt,cts,$(GRT_INPUTS)))
+$(eval $(call stage_key,route,grt,$(ROUTE_INPUTS)))
+$(eval $(call stage_key,finish,route,))
+
+$(STAMP)/synth.done: $(STAMP)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+$(STAMP)/floorplan.done: $(STAMP)/floorplan.key $(STAMP)/synth.done
+	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
+	cp $< $@
+
+$(STAMP)/place_gp.done: $(STAMP)/place_gp.key $(STAMP)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+$(STAMP)/place.done: $(STAMP)/place.key $(STAMP)/place_gp.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+$(STAMP)/cts.done: $(STAMP)/cts.key $(STAMP)/place.done
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $< $@
+
+$(STAMP)/grt.done: $(STAMP)/grt.key $(STAMP)/cts.done
+	$(ORFS) do-5_1_grt
+	cp $< $@
+
+$(STAMP)/route.done: $(STAMP)/route.key $(STAMP)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/route.done
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) finish
+	cp $< $@
+
+synth: $(STAMP)/synth.done
+floorplan: $(STAMP)/floorplan.done
+place-gp: $(STAMP)/place_gp.done
+place: $(STAMP)/place.done
+cts: $(STAMP)/cts.done
+grt: $(STAMP)/grt.done
+route: $(STAMP)/route.done
+finish: $(STAMP)/finish.done
+
+clean-flow:
+	rm -rf $(FLOW_WORK) $(STAMP)

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work began. The
+review worked concrete cases through it by reading and small calculations and ran no
+flow. It kept only faults that it could show with a failing case. Cases DR1 to DR11 come
+from the first review. The architecture with their fixes was then reviewed again, which
+gave cases R1 to R6. Every fix below is part of the specification. Later changes to the
+architecture get the same review and add their rows here.
+
+Severity is serious for a fault that breaks the throughput, the timing or the data in
+normal operation, moderate for one that breaks them in a reachable corner case, and minor
+for a gap in the specification. The last column names the testbench run or the flow run
+whose result covers the case. Results are kept with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Shortest bursts back to back. The equalizer took exactly as long as each burst, so
+       a demapper stall never drained. From a 1,808-cycle stall the tap double buffer was
+       still full at the next solve, and from 4,224 cycles a fourth burst was in flight.
+       One 32 us stall left ``burst_ready`` low for good.
+     - serious
+     - The equalizer filters only the payload and four preamble symbols, which frees 224
+       cycles a burst. Solved taps wait in a three-entry hand-off queue, the solver waits
+       when it is full, and ``burst_ready`` falls rather than anything being overwritten.
+       The stall tolerance is derived and stated.
+     - bench run stall
+   * - DR2
+     - The slow Liberty of the 256x64 macro asks up to 1.2 ns of hold on ``A_DIN`` and
+       1.4 ns on ``A_ADDR``. With balanced clocks about 880 macro input pins miss hold by
+       up to 0.7 ns, and repair would add some 880 delay cells.
+     - serious
+     - The ten ``A_CLK`` pins are clocked about 0.8 ns ahead of their bank registers,
+       sized at clock tree synthesis from both corners. Input setup keeps over 5 ns and
+       the read path gains the 0.8 ns.
+     - sign-off timing at the slow and fast corners, with the hold cells on macro inputs
+       counted in the run record
+   * - DR3
+     - A read of bank 2 followed by a read of bank 3. The gated output register of bank 2
+       kept its word, and the channel OR passed both words to the select register.
+     - serious
+     - Each output register is masked by a registered one-hot bank select before the
+       channel OR.
+     - bench runs workload and fallback, whose reads interleave across the banks of each
+       channel
+   * - DR4
+     - A time-plan change for carrier 9 while a carrier 9 burst is in flight. The burst's
+       tap write-back rewrote the whole store word and restored the old time plan.
+     - moderate
+     - Every store write drives ``A_BM``, so the write-back writes only tap bits and the
+       register port only its own 32 bits.
+     - bench run csr
+   * - DR5
+     - ``reg_rst_n`` just after the clk side captured a write request made the clk side
+       write 0 to address 0. ``rst_n`` cleared the acknowledge and read data while the
+       reg side synchronized them, so ``csr_ack`` rose with wrong ``csr_rdata``.
+     - moderate
+     - The holding registers have no reset, only the request and acknowledge flags are
+       reset, and an access that the clk side has taken completes. The outcome of each
+       phase is specified.
+     - bench runs reset_clk and reset_reg
+   * - DR6
+     - A 1 us ``rst_n`` pulse in mid-traffic lost about 140 words of the neighbour's
+       through-bus stream.
+     - moderate
+     - The through-bus flops have no reset.
+     - bench runs reset_clk and reset_reg, with through-bus words checked at exactly two
+       cycles
+   * - DR7
+     - Carrier 5 bursts A and B back to back, B ill-conditioned. A's final taps reach the
+       store only after A's equalization, too late for B, so B took the taps of the burst
+       before A or the unit tap.
+     - moderate
+     - A flagged burst that follows a burst of the same carrier takes that burst's final
+       taps from the equalizer directly.
+     - bench run fallback
+   * - DR8
+     - ``burst_ready`` is registered behind a two-stage reset synchronizer, so it is low for
+       at least three cycles after reset, and ``ready_low_cycles`` counted from reset could
+       never be 0.
+     - moderate
+     - The figure counts from the first cycle with ``burst_ready`` high after reset.
+     - bench run workload
+   * - DR9
+     - A 60 um channel had to hold about 25,000 um\ :sup:`2` of flops, hold cells, ties and
+       select gates in 47,000 um\ :sup:`2`, and the platform's 40 um halo left no room.
+     - moderate
+     - Channels of 90 um, an explicit 6 um halo and one tie cell per constant bus in the
+       SRAM wrapper.
+     - run record of the first placement, with the density in each channel and the
+       global-route overflow at the channel mouths
+   * - DR10
+     - A modulo schedule of the 44 cell operations at a latency of 20 and one row every 22
+       cycles kept about 41 complex values in flight, some 4,000 cells outside the
+       register file and outside the estimate.
+     - moderate
+     - The QR array's estimate includes that store and the planned total became 35,000
+       cells. The model's schedule now keeps at most 7 values (13 with three elements).
+     - the model's schedule report, and the cells by unit of the first synthesis
+   * - DR11
+     - The fallback unit tap was not defined. With row k ending at sample 2k+5, a unit tap
+       at position 3 or 4 would put a new carrier's fallback burst a symbol late or
+       between symbols.
+     - minor
+     - The unit tap is tap 5, which multiplies the on-time sample x[2k].
+     - bench run fallback, first burst of a carrier with a zero preamble
+   * - R1
+     - Carrier bursts A, B, A' with a demapper stall, A' ill-conditioned. The equalizer ran
+       behind, and the fallback set for A' had been read at the end of its solve, before
+       A's write-back, so A' started from outdated taps.
+     - moderate
+     - A flagged burst queues only its flag. The tap-valid bit and the stored taps are read
+       when the equalizer reaches the burst, after every earlier write-back. The direct
+       path stays for adjacent bursts of one carrier.
+     - bench run fallback
+   * - R2
+     - A short ``reg_rst_n`` pulse while the clk side still served an access. After the
+       release the old access's acknowledge could be taken as the new access's.
+     - moderate
+     - A clk-side busy flag is synchronized into the reg_clk domain by flops that come out
+       of reset reading busy. The front end waits for idle before it loads the holding
+       registers or raises a request.
+     - bench run reset_reg
+   * - R3
+     - ``rst_n`` asserted just after the ``A_CLK`` edge of a time-plan write. An
+       asynchronous clear of the store-access logic moved ``A_ADDR`` inside the macro's hold
+       window and could corrupt another carrier's entry.
+     - moderate
+     - The store-access logic and its SRAM input registers, and the buffer's bank input
+       registers, take the synchronized ``rst_n`` through D.
+     - review of the RTL and bench run reset_clk. RTL simulation has no delays and cannot
+       show the hold violation itself
+   * - R4
+     - A pause in the input stream. The equalizer started on its timer even when the taps
+       or the samples had not arrived, and read words not yet written.
+     - serious
+     - The equalizer also waits for the burst's hand-off entry and never reads a word not
+       yet written. The solver likewise reads only written words.
+     - bench run pause
+   * - R5
+     - An all-zero or very weak preamble. The ratio test 0 < f x 0 is false, so the solve
+       was not flagged and the reciprocal of zero was used.
+     - moderate
+     - A solve is also flagged when its smallest diagonal entry is zero or below
+       ``COND_MIN``.
+     - bench run fallback
+   * - R6
+     - A descriptor that fails its check had no defined outcome, and a length outside the
+       physical range could hang the counters or overrun the buffer.
+     - serious
+     - A failing burst is accepted at the normal rate, discarded up to the next
+       ``burst_sob``, counted and produces no symbols. Lengths outside 536 to 640 are
+       always rejected.
+     - bench run errors

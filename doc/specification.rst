@@ -1,0 +1,1097 @@
+Specification
+=============
+
+Ayutthaya-BEQ receives detected bursts from the burst capture, two samples a symbol,
+each burst 536 to 640 symbols long with a 32-symbol QPSK preamble and a QPSK or 8PSK
+payload. Every burst gets its own equalizer. Its eight complex taps are solved from the
+preamble by least squares and then tracked over the payload by decision-directed LMS.
+The equalized payload symbols leave in burst order toward the demapper.
+
+Each burst starts with a descriptor that names its carrier, length and modulation. The
+descriptor is checked against the carrier's time-plan entry in the per-carrier store.
+A good burst is written into the burst buffer, two samples to a 64-bit word. The solver
+reads the preamble rows from the buffer as soon as their words are written, triangularizes
+them by CORDIC Givens rotations and finds the taps by back substitution. The taps wait in
+a three-entry hand-off queue. The equalizer starts the burst a fixed lag after its first
+sample, reads it back from the buffer one word every eight cycles, filters, slices, updates
+its taps and sends the symbols. At the end of the burst the final taps are written back to
+the carrier's store entry. A later burst of that carrier whose solve is ill-conditioned
+starts from them.
+
+
+Rates and budgets
+-----------------
+
+The main clock ``clk`` runs at 136 MHz (7.35 ns), four times the sample rate of the burst
+capture. A sample arrives every four cycles, a buffer word every eight and a symbol every
+eight. Bursts arrive back to back, so any fixed cost per burst in the equalizer would add
+up from burst to burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Input rate
+     - 1 sample / 4 cycles
+     - 136 MHz / 34 Msample/s
+   * - Burst duration
+     - 4,288 to 5,120 cycles
+     - 536 to 640 symbols, 2 samples a symbol, 4 cycles a sample
+   * - Preamble rows available
+     - about 272 cycles after the first sample
+     - row 31 needs sample 67, accepted 268 cycles after sample 0
+   * - Solve budget
+     - 4,288 cycles
+     - from the first accepted sample to taps ready, the duration of the shortest
+       burst, because one solver serves every burst
+   * - Equalizer lag
+     - 4,352 cycles
+     - solve budget plus 64 cycles for the hand-off, 1,088 samples or 544 words
+   * - Equalizer time per burst
+     - at most 8 (N - 28) cycles
+     - N - 28 steps of 8 cycles for a burst of N symbols
+   * - Equalizer slack
+     - 224 cycles a burst
+     - 8 N - 8 (N - 28)
+   * - Stall tolerance
+     - about 4,400 cycles (32 us)
+     - backlog absorbed with ``burst_ready`` high, derived below
+   * - Buffer capacity
+     - 2,048 words, at most 1,920 in use
+     - three bursts in flight of at most 640 words
+   * - Buffer read latency
+     - 5 cycles
+     - request register to filter input register, as with the 512x64 macros
+
+Equalizer lag
+~~~~~~~~~~~~~
+
+The equalizer starts a burst 4,352 cycles after the burst's first accepted sample, or
+later if the previous burst's equalization has not ended or the burst's hand-off entry has
+not arrived. The lag is the solve budget plus 64 cycles, so in normal operation the start
+does not depend on when the solve finishes and the solver never delays the equalizer. At
+that moment 1,088 samples of the burst have been written, more than the equalizer will
+need for the next 4,000 cycles, so it reads words long after they were written. The
+equalizer still checks each word against the ingest's write count and waits rather than
+read a word that has not been written (see :ref:`input-pauses`).
+
+Equalizer slack
+~~~~~~~~~~~~~~~
+
+The equalizer filters the payload and the last preamble symbols that fill its delay line,
+not the whole burst. It takes at most N - 28 steps of eight cycles for a burst of N
+symbols, 224 cycles less than the burst lasts at the input. The slack covers its switch
+between bursts and drains the backlog that demapper stalls leave behind.
+
+Stall tolerance
+~~~~~~~~~~~~~~~
+
+Let D be the backlog, that is how far the equalizer runs behind its own timer after
+``sym_ready`` has been low. Burst j then ends its equalization at most
+
+    4,352 + 8 (N\ :sub:`j` - 28) + P + D
+
+cycles after its first sample, where P is the equalizer's pipeline tail from its last step
+to the end of the burst (a few tens of cycles). At most three bursts are in flight, so
+``burst_ready`` falls once burst j+2 is complete while burst j is still being equalized.
+With bursts back to back, burst j+2 is complete 8 (N\ :sub:`j` + N\ :sub:`j+1` +
+N\ :sub:`j+2`) cycles after burst j's first sample. ``burst_ready`` therefore stays high
+while
+
+    D < 8 (N\ :sub:`j+1` + N\ :sub:`j+2`) - 4,128 - P.
+
+The bound is smallest for shortest bursts, where it is 4,448 - P cycles, about 4,400
+cycles or 32 us. The backlog then shrinks by 224 cycles with each burst. After a longer
+stall ``burst_ready`` falls at the end of a burst and rises again when the oldest burst
+in flight has finished its equalization, and nothing is lost.
+
+Buffer capacity
+~~~~~~~~~~~~~~~
+
+Only good bursts are written to the buffer, and at most three are in flight, from their
+first sample until their equalization ends. Three bursts of 640 symbols fill 1,920 of the
+2,048 words. A burst's words are released when its equalization ends, and the ingest starts
+a fourth burst only after that, so it never overwrites a word that the solver or the
+equalizer may still read and never waits for space. A truncated burst counts as in flight
+until the equalizer has passed it, which keeps this bound.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 40 12
+
+   * - Unit
+     - Modules
+     - Function
+     - Planned cells
+   * - Burst ingest and scheduler
+     - ``beq_ingest``, ``beq_scheduler``
+     - input skid buffer, descriptor check, packing of two samples a word, burst queue
+       of three, hand-off queue, start of solve and equalization, tap choice, write-back
+     - 2,000
+   * - Burst buffer datapath
+     - ``beq_buffer``, ``beq_buffer_channel``, ``beq_buffer_bank``
+     - 8-cycle access frame, bank input registers, bank output registers, registered
+       bank select, latency monitor
+     - 2,500
+   * - QR array
+     - ``beq_qr_array``, ``beq_rotator``, ``beq_qr_schedule``
+     - ``NUM_ROT`` pipelined CORDIC rotation elements, static schedule of the 44 cell
+       operations a row, values held between triangle rows
+     - 15,000
+   * - Factor register file
+     - ``beq_factor_rf``
+     - 44 complex entries in flops, ``NUM_ROT`` read and write ports
+     - 5,000
+   * - Back substitution
+     - ``beq_backsub``, ``beq_reciprocal``, ``beq_booth_mac``
+     - reciprocals of the diagonal, complex multiply-accumulate, ill-conditioning test
+     - 3,000
+   * - Equalizer
+     - ``beq_equalizer``, ``beq_eq_*``, ``beq_slicer``, ``beq_lms``, ``beq_complex_mult``
+     - 8-tap filter, slicer, delayed DD-LMS, symbol output
+     - 6,000
+   * - Control and store
+     - ``beq_csr_front``, ``beq_csr_regs``, ``beq_store``
+     - register-port front end and handshake, registers, counters and monitors, store
+       access, tap-valid vector
+     - 1,500
+   * - Through-bus
+     - ``beq_throughbus``
+     - two register stages of 129 bits
+     - 300
+
+The solver (``beq_solver``) holds the QR array, the factor register file and the back
+substitution. Memories, clock gates and synchronizers sit behind the wrappers
+``beq_sram``, ``beq_clock_gate``, ``beq_sync`` and ``beq_reset_sync``.
+
+The planned total is about 35,000 cells with ``NUM_ROT`` = 2. The figures are estimates.
+The first synthesis reports the cells by unit, and ``NUM_ROT`` is then set to 2 or 3,
+whichever brings the total nearest 32,000.
+
+
+Number formats
+--------------
+
+Samples
+~~~~~~~
+
+A sample is a complex pair of 16-bit two's complement values, ``burst_i`` and
+``burst_q``. The expected level is an rms of 2\ :sup:`10` to 2\ :sup:`13` per component.
+Sample n of a burst (n = 0 for the sample with ``burst_sob``) is written x[n]. A burst of N
+symbols has 2N samples. Any index outside 0 to 2N - 1 reads as zero, in the solver's rows
+and in the equalizer's delay line alike, so no sample of a neighbouring burst ever enters
+a result.
+
+Buffer words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 63:48
+     - I of sample 2w+1
+   * - 47:32
+     - Q of sample 2w+1
+   * - 31:16
+     - I of sample 2w
+   * - 15:0
+     - Q of sample 2w
+
+Word w of a burst holds samples 2w and 2w+1, which belong to symbol w. The buffer is
+circular. A burst occupies N consecutive words from its base address, modulo 2,048, and
+the next good burst starts at the word after the last one written.
+
+Taps
+~~~~
+
+A tap is a complex pair of 14-bit two's complement values with 12 fractional bits, so the
+code c stands for c / 4096 and the range is [-2, 2). A tap set has eight taps in 224
+bits. Tap t occupies bits 28t+27 to 28t, with I in the upper 14 bits and Q in the lower 14.
+
+Symbols
+~~~~~~~
+
+Output symbols are complex pairs of 12-bit two's complement values. The constellations
+have radius 1024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Modulation
+     - Points (I, Q)
+   * - QPSK (``mod`` = 0)
+     - (724, 724), (-724, 724), (-724, -724), (724, -724)
+   * - 8PSK (``mod`` = 1)
+     - point m is 1024 exp(j m pi/4) rounded, for m = 0 to 7: (1024, 0), (724, 724),
+       (0, 1024), (-724, 724), (-1024, 0), (-724, -724), (0, -1024), (724, -724)
+
+Preamble
+~~~~~~~~
+
+The preamble is 32 known QPSK symbols p\ :sub:`k` = (s\ :sub:`I` 724, s\ :sub:`Q` 724),
+k = 0 to 31. Bit k of the constants PRE_I = 32'hB1C3_5E2D and PRE_Q = 32'h6A9F_0C74 (bit 0
+for symbol 0) gives the signs, +1 for a 0 bit and -1 for a 1 bit. The first four symbols
+are (-724, 724), (724, 724), (-724, -724) and (-724, 724).
+
+
+Solve
+-----
+
+Least-squares problem
+~~~~~~~~~~~~~~~~~~~~~
+
+The filter convention for symbol k is
+
+    y\ :sub:`k` = sum over j = 0 to 7 of w\ :sub:`j` x[2k + 5 - j]
+
+as a complex product with no conjugate on the taps. Tap 5 multiplies the on-time sample
+x[2k]. The solver forms one row for each preamble symbol, k = 0 to 31, with row vector
+a\ :sub:`k` whose element j is x[2k + 5 - j] and right-hand side d\ :sub:`k` =
+p\ :sub:`k`. It minimizes the sum over the 32 rows of the squared magnitude of
+a\ :sub:`k` w - d\ :sub:`k`. Rows 0 to 31 use samples x[-2] to x[67], which lie in
+words 0 to 33 of the burst. Samples x[-2] and x[-1] read as zero.
+
+QR array
+~~~~~~~~
+
+The rows enter a folded triangular Givens array, one row at a time. The triangle holds
+the factor R and the rotated right-hand side z in the factor register file, 44 complex
+entries: 8 real diagonal entries, 28 off-diagonal entries and 8 right-hand side entries.
+All of them start at zero for each burst.
+
+The datapath is 24 bits wide, two's complement, and every sum wraps at 24 bits. A row
+element is the sample shifted left by 3 bits, and the right-hand side is the preamble
+symbol shifted left by 3 bits. Right shifts are arithmetic.
+
+A CORDIC pass is a quarter-turn pre-rotation followed by 16 micro-rotations. The
+pre-rotation takes (i, q) to (q, ~i) when q >= 0 and to (~q, i) otherwise, where ~ is the
+one's complement, so the stage is a multiplexer. Micro-rotation m (m = 0 to 15) takes
+(u, v) to (u + (v >> m), v - (u >> m)) when its direction bit is 1 and to
+(u - (v >> m), v + (u >> m)) when it is 0.
+
+A boundary operation at (i, i) makes two vectoring passes. The first turns the incoming
+element x onto the real axis (pre-rotation direction 1 when the Q part of x is
+non-negative, micro-rotation direction 1 when v is non-negative). The second rotates the
+pair (r\ :sub:`ii`, u) onto r\ :sub:`ii` (direction 1 when the second element is
+non-negative). Its 33 direction bits go along the row, so no angle is ever computed. An
+internal operation at (i, j) applies the first pass to its incoming element with those
+bits, and then the second pass to the real pair and to the imaginary pair of
+(r\ :sub:`ij`, incoming) alike. The updated entry stays in the register file and the
+second element of each pair goes on to triangle row i + 1.
+
+The CORDIC gain is corrected by fixed coefficients made of four signed powers of two,
+applied with shifts and adders and no multiplier, in the manner of the shift-and-add
+coefficient structures in "Design and Analysis of Efficient Reconfigurable Wavelet
+Filters", section IV. The scaling of a value v is (v >> a) + (v >> b) - ((v >> c) +
+(v >> d)), each sum wrapped at 24 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Value
+     - Correction
+     - (a, b, c, d)
+     - Coefficient
+   * - updated factor entries, diagonal and off-diagonal
+     - 1/K, one pass
+     - (1, 3, 6, 9)
+     - 0.6074
+   * - elements passed to the next triangle row
+     - 1/K\ :sup:`2`, two passes
+     - (1, 9, 3, 7)
+     - 0.3691
+
+Schedule
+~~~~~~~~
+
+The array has ``NUM_ROT`` pipelined rotation elements. Each accepts one cell operation a
+cycle, and its result can be used 35 cycles after issue. The 44 operations of a row follow
+a static modulo schedule that the reference model generates and the RTL holds as a table.
+A new row is issued every period, 22 cycles with two elements and 19 with three. An
+operation at triangle row i must wait for the previous row's result at (i - 1, j), so one
+row's operations spread over several periods and successive rows overlap. The values held
+between triangle rows are kept in the QR array next to the register file.
+
+The solve starts with the burst's first accepted sample and reads each word as soon as the
+ingest has written it, never earlier, in the two solver slots of the buffer frame. It
+reads words 0 to 33. The solve time runs from the first accepted sample to the result
+entering the hand-off queue. The longest and the last are kept in ``SOLVE_MAX`` and
+``SOLVE_LAST``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Schedule figure (reference model)
+     - ``NUM_ROT`` = 2
+     - ``NUM_ROT`` = 3
+   * - Period, cycles a row
+     - 22
+     - 19
+   * - Schedule depth, periods
+     - 13
+     - 15
+   * - Values held between triangle rows, largest and mean
+     - 7, 5.2
+     - 13, 5.2
+   * - First row issued, cycle
+     - 45
+     - 39
+   * - Last row issued, cycle
+     - 727
+     - 628
+   * - QR finished, cycle
+     - 1,040
+     - 937
+   * - Back substitution, cycles
+     - 441
+     - 441
+   * - Solve, cycles (limit 4,288)
+     - 1,481
+     - 1,378
+
+The cycles count from the start of the solve with samples accepted every four cycles and
+no pause. The figures are the model's replay of the schedule and are to be confirmed by the
+workload run, which reads ``SOLVE_MAX``.
+
+Back substitution
+~~~~~~~~~~~~~~~~~
+
+When the last row has passed, the taps follow from R w = z, from w\ :sub:`7` down to
+w\ :sub:`0`. The internal tap format is 18 bits with 14 fractional bits. For tap i:
+
+1. The complex numerator is n = z\ :sub:`i` x 2\ :sup:`14` - (sum over j > i of
+   r\ :sub:`ij` w\ :sub:`j`), computed exactly.
+2. With e the position of the most significant one of r\ :sub:`ii`, the reciprocal is
+   floor((2\ :sup:`e+17` - 1) / r\ :sub:`ii`), 17 bits.
+3. Each component of n is shifted right by e and saturated to 21 bits, giving s.
+4. w\ :sub:`i` = (s x reciprocal) >> 17, saturated to 18 bits.
+
+The tap code is (w + 2) >> 2 saturated to 14 bits, which rounds to 12 fractional bits.
+Back substitution takes 441 cycles. It is skipped for a flagged solve, whose result is
+ready 21 cycles after the QR ends and carries zero taps that are never used.
+
+Ill-conditioning
+~~~~~~~~~~~~~~~~
+
+Let d\ :sub:`min` and d\ :sub:`max` be the smallest and largest diagonal entries of R, as
+codes of the 24-bit datapath. The solve is ill-conditioned, and its taps are not used,
+when any of these holds:
+
+- d\ :sub:`min` = 0,
+- d\ :sub:`min` < m, where m is ``COND_MIN`` [21:0] (reset value 64),
+- d\ :sub:`min` x 65536 < f x d\ :sub:`max`, where f is ``COND_FRACTION`` [15:0]
+  (reset value 16'h0400, a ratio of 1/64).
+
+The ratio test alone passes an all-zero preamble, because 0 < f x 0 is false, and the
+reciprocal of zero would then be used. The first two tests flag that case and a preamble
+too weak to solve. A flagged solve is counted in ``FLAG_COUNT`` and its result carries the
+flag into the hand-off queue. The two registers should be changed only while no solve
+runs. A solve that meets a write uses the old or the new value, and the order is free.
+
+
+Scheduling and fallback
+-----------------------
+
+Bursts in flight
+~~~~~~~~~~~~~~~~
+
+A burst is in flight from its first accepted sample, if its descriptor is good, until its
+equalization ends. At most three bursts are in flight. ``burst_ready`` is low in these
+cases only:
+
+- the clk domain is in reset or has not yet cleared its state,
+- the input skid buffer is full,
+- three bursts are in flight and the current burst is complete, so that the next
+  accepted sample would start a fourth.
+
+The solver takes the bursts in order. Its result (taps and flag) enters the three-entry
+hand-off queue, and the solver waits while the queue is full. The equalizer takes the
+entries in order.
+
+Equalizer start
+~~~~~~~~~~~~~~~
+
+The equalizer starts burst b at the latest of these three moments:
+
+- 4,352 cycles after b's first accepted sample,
+- the end of the previous burst's equalization,
+- the arrival of b's hand-off entry.
+
+Tap choice
+~~~~~~~~~~
+
+The starting taps of a burst are chosen when the equalizer starts it, in this order:
+
+1. If the solve was not flagged, the solved taps.
+2. If it was flagged and the most recently equalized burst had the same carrier, that
+   burst's final taps, taken directly from the equalizer.
+3. If it was flagged and the carrier's tap-valid bit is set, the carrier's tap set read
+   from the store at that moment.
+4. Otherwise the unit tap.
+
+The tap-valid bit and the stored taps are read when the equalizer reaches the burst, after
+the write-back of every earlier burst. A flagged burst carries only its flag through the
+hand-off queue, so a stored tap set that has been rewritten while the burst waited is
+still the one used. The direct path of rule 2 covers adjacent bursts of one carrier,
+whose write-back would otherwise come too late. Truncated bursts do not count as
+equalized for rule 2, and a reset of the clk domain forgets the most recently equalized
+burst.
+
+The unit tap is w\ :sub:`5` = 4096 + j0 with the other seven taps zero. It multiplies the
+on-time sample x[2k] of symbol k, so a carrier with no stored taps gets an unequalized but
+correctly timed burst.
+
+Write-back
+~~~~~~~~~~
+
+When a burst's equalization ends, its final taps (the taps that filtered its last symbol)
+are written to the tap bits of its carrier's store entry and its tap-valid bit is set. The
+write drives the macro's bit mask, so the time-plan bits of the entry are left as they
+are. The tap-valid vector (128 bits, in flops) is cleared by ``rst_n``. The store itself
+is not cleared by a reset, but a tap set whose valid bit is clear is never used.
+
+Truncated and rejected bursts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst that fails its descriptor check is never written and never reaches the solver or
+the equalizer. A truncated burst is skipped by both. Its solve is aborted if it is still
+running, the equalizer passes the burst in its turn without sending a symbol, and its taps
+are not written back. The descriptor rules and counters are given in :doc:`interface`.
+
+A burst can be truncated after its equalization has started only if it is longer than 544
+symbols and the next ``burst_sob`` comes after its 1,088th sample. The equalizer has no
+abort, so it runs such a burst to its declared length and ends it with ``sym_last``. The
+symbols already sent stand, and every later symbol whose filter window reaches past the
+last sample received is not defined. The burst's taps are not written back, and it does
+not count as equalized for the direct path.
+
+
+Equalizer
+---------
+
+The reference model is the numeric specification of the equalizer, as of the solver, and
+the RTL gives exactly its numbers. The rules below are the model's.
+
+Filter
+~~~~~~
+
+The equalizer computes y\ :sub:`k` by the filter convention above, one complex
+multiply-accumulate a cycle and eight a step, and accumulates exactly. Its delay line is
+filled from the buffer, one word (two samples) a step, and samples outside the burst count
+as zero. The output is rounded by adding 2048 and shifting right by 12 bits, then
+saturated to [-2048, 2047], separately for I and Q. It leaves on ``sym_i`` and ``sym_q``
+for k = 32 to N - 1, with ``sym_last`` on k = N - 1. The tap set is double-buffered, so
+the next burst's starting taps are loaded while the current burst runs.
+
+Slicer
+~~~~~~
+
+The decision d\ :sub:`k` is taken from the rounded output y\ :sub:`k`. A component of
+zero counts as positive.
+
+- QPSK gives (724 s\ :sub:`I`, 724 s\ :sub:`Q`) with s the sign of each component.
+- 8PSK compares a = \|y\ :sub:`I`\| and b = \|y\ :sub:`Q`\| with the constant 106/256
+  for tan(22.5 degrees). If 256 b < 106 a the decision is (1024 s\ :sub:`I`, 0). Otherwise,
+  if 256 a < 106 b, it is (0, 1024 s\ :sub:`Q`). Otherwise it is (724 s\ :sub:`I`,
+  724 s\ :sub:`Q`).
+
+DD-LMS
+~~~~~~
+
+The error is e\ :sub:`k` = d\ :sub:`k` - y\ :sub:`k`. For tap j the product
+p = e\ :sub:`k` conj(x[2k + 5 - j]) is formed exactly,
+
+    p\ :sub:`I` = e\ :sub:`I` x\ :sub:`I` + e\ :sub:`Q` x\ :sub:`Q`,
+    p\ :sub:`Q` = e\ :sub:`Q` x\ :sub:`I` - e\ :sub:`I` x\ :sub:`Q`,
+
+and each component is scaled by s = ``mu_shift`` + 12 bits with rounding,
+(p + 2\ :sup:`s-1`) >> s. The tap becomes w\ :sub:`j` plus this update, saturated to
+14 bits. ``mu_shift`` comes from the carrier's time-plan entry read at the burst's
+``burst_sob``.
+
+The update is delayed by one symbol. The update from symbol k is applied after symbol
+k + 1 has been filtered, so it first affects symbol k + 2. The four preamble symbols that
+fill the delay line do not train, so symbols 32 and 33 both use the starting taps. The
+updates from symbols N - 2 and N - 1 are dropped, so the final taps, which are written
+back, are the taps that filtered symbol N - 1.
+
+Output
+~~~~~~
+
+Symbols leave on a valid/ready handshake. ``sym_ready`` low stalls the equalizer without
+losing data, and reads already in flight in the buffer pipeline are caught in a small
+buffer in the equalizer.
+
+
+Burst buffer
+------------
+
+Organization
+~~~~~~~~~~~~
+
+The buffer holds 2,048 words of 64 bits in eight 256x64 banks. The word address A[10:0]
+selects bank A[10:8] and row A[7:0]. Channel c (c = 0 to 3) contains banks 2c and 2c+1.
+
+Access frame
+~~~~~~~~~~~~
+
+A free-running 3-bit counter, ``frame_phase``, divides time into frames of eight cycles.
+Phase 0 is the write slot of the ingest, phase 2 the read slot of the equalizer, and
+phases 4 and 6 the read slots of the solver. Each access has its own slot, so none waits
+and the read latency is constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step of a read
+   * - 0
+     - the requester's request register holds the request in its slot
+   * - 1
+     - bank input registers (row, data, enables) in the bank's channel
+   * - 2
+     - SRAM clock edge
+   * - 3
+     - bank output register at the DOUT pins
+   * - 4
+     - select register in the centre column
+   * - 5
+     - the consumer's own input register (the filter input register for the equalizer)
+
+Bank select
+~~~~~~~~~~~
+
+Each bank output register is clocked through a clock gate only in the cycle its read
+returns, so between reads it holds the word of its last read. Each bank therefore has a
+registered one-hot select that masks its output register before the two banks of the
+channel are ORed. The four channel results are ORed into the select register. The
+latency from the equalizer's request register to its filter input register is monitored,
+and the largest value seen is kept in ``LATENCY_MAX``.
+
+The bank input registers take ``rst_n`` through their D inputs, never as an asynchronous
+clear, so the macro inputs change only just after a clock edge.
+
+
+Per-carrier store
+-----------------
+
+Organization
+~~~~~~~~~~~~
+
+The store holds one entry of 256 bits (four 64-bit words) for each of the 128 carriers,
+in two 256x64 banks. The store address A[8:0] = {carrier[6:0], word[1:0]} selects bank
+A[8] and row A[7:0], so store bank 0 holds carriers 0 to 63 and bank 1 carriers 64 to 127.
+Entry bits 31:0 are the time-plan entry and bits 255:32 the tap set. The entry layout is
+given in :doc:`interface`.
+
+Accesses
+~~~~~~~~
+
+The store is arbitrated apart from the buffer's frame. It serves one access a cycle,
+descriptor reads first, then the equalizer's tap transfers, then the register port. It is
+read for the time-plan entry at ``burst_sob``, for a fallback tap set when the equalizer
+starts a flagged burst, and by the register port. It is written by the tap write-back at
+the end of a burst and by register-port writes to the time plan. Every write drives
+``A_BM``, so the write-back enables only tap bits and a register-port write only the 32
+time-plan bits. The hardware and the register port never write the same bits, and both
+writes always survive.
+
+The store-access logic and its SRAM input registers take ``rst_n`` through D from the
+synchronized reset, like the buffer's bank input registers. An asynchronous clear just after
+the ``A_CLK`` edge of a time-plan write would move ``A_ADDR`` inside the macro's hold
+window and could corrupt another carrier's entry.
+
+
+Memory map
+----------
+
+The earlier 512x64 single-port macro has been withdrawn from the memory release, and the
+build removes it from the library list. Both memories are re-banked on
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind the ``beq_sram`` wrapper, at the same read
+latency. The address bits keep their meaning, and each old macro is split on its top row
+bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Memory
+     - Before (512x64)
+     - New banks (256x64)
+     - Address map
+   * - Burst buffer, 2,048 x 64
+     - four macros, bank A[10:9], row A[8:0]
+     - buffer banks 0 to 7
+     - bank A[10:8], row A[7:0]. Old bank b becomes new banks 2b (its rows 0 to 255)
+       and 2b+1 (its rows 256 to 511)
+   * - Per-carrier store, 512 x 64
+     - one macro, row A[8:0] = {carrier, word}
+     - store banks 0 and 1
+     - bank A[8] = carrier[6], row A[7:0] = {carrier[5:0], word[1:0]}
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - New bank
+     - Words or carriers
+     - Old macro and rows
+     - Place
+   * - buffer 0
+     - words 0 to 255
+     - buffer 0, rows 0 to 255
+     - west column, row 1
+   * - buffer 1
+     - words 256 to 511
+     - buffer 0, rows 256 to 511
+     - west column, row 2
+   * - buffer 2
+     - words 512 to 767
+     - buffer 1, rows 0 to 255
+     - west column, row 3
+   * - buffer 3
+     - words 768 to 1,023
+     - buffer 1, rows 256 to 511
+     - west column, row 4
+   * - buffer 4
+     - words 1,024 to 1,279
+     - buffer 2, rows 0 to 255
+     - east column, row 1
+   * - buffer 5
+     - words 1,280 to 1,535
+     - buffer 2, rows 256 to 511
+     - east column, row 2
+   * - buffer 6
+     - words 1,536 to 1,791
+     - buffer 3, rows 0 to 255
+     - east column, row 3
+   * - buffer 7
+     - words 1,792 to 2,047
+     - buffer 3, rows 256 to 511
+     - east column, row 4
+   * - store 0
+     - carriers 0 to 63
+     - store, rows 0 to 255
+     - west column, row 5
+   * - store 1
+     - carriers 64 to 127
+     - store, rows 256 to 511
+     - east column, row 5
+
+The wrapper ties the BIST inputs low and ``A_DLY`` high, one tie cell per constant bus.
+The buffer banks always write all 64 bits, and their bit mask is tied high.
+
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 48
+
+   * - Clock
+     - Functional
+     - Shift
+     - Contents
+   * - ``clk``
+     - 7.35 ns (136 MHz)
+     - 40 ns
+     - everything but the register-port front end
+   * - ``reg_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns
+     - register-port front end
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both clocks in both modes.
+The register port crosses into ``clk`` by a four-phase request and acknowledge. Address,
+write data and read data are held stable by the side that launched them and are taken as
+qualified data behind the synchronized request or acknowledge. Each crossing path is
+bounded to 7.35 ns with no hold check.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the clk domain and ``reg_rst_n`` the reg_clk domain. Each asserts
+asynchronously and is released through a two-stage synchronizer in its own domain
+(``beq_reset_sync``). Flops with an asynchronous reset hold control state and valid bits
+only. Datapath registers have no reset. The store-access logic, its SRAM input registers
+and the buffer's bank input registers take the synchronized ``rst_n`` through D, as
+described above. The handshake's holding registers have no reset, and only its request
+and acknowledge flags are reset.
+
+A reset of one domain leaves the other running. Their effect at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - ``rst_n`` asserted, until the clk domain has cleared its state
+     - ``reg_rst_n`` asserted
+   * - ``burst_ready``
+     - low, so no sample is accepted
+     - unaffected
+   * - ``sym_valid``
+     - low, and the bursts in flight are dropped
+     - unaffected
+   * - ``cc_out_data``, ``cc_out_valid``
+     - unaffected, each word passes in two cycles
+     - unaffected
+   * - ``csr_ack``, ``csr_rdata``
+     - requests are held unanswered and carried out after the reset
+     - ``csr_ack`` low, requests ignored
+   * - ``scan_out``
+     - functional value not defined
+     - functional value not defined
+
+After ``rst_n`` the registers hold their reset values, the counters, monitors and
+tap-valid vector are clear, and the ingest waits for a ``burst_sob``. The store keeps its
+contents. The outcome of register-port accesses around each reset is given in
+:doc:`interface`.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - normal operation at 136 MHz and 50 MHz
+   * - shift
+     - 1
+     - 1
+     - scan shift on both clocks at 25 MHz, every clock gate open
+
+``test_mode`` is static. When it is 1, each reset synchronizer's output follows its pin,
+so that the tester controls the resets directly and holding them high keeps shift from
+resetting any flop. ``scan_en`` is also the test enable (``SCE``) of every clock gate, which
+opens all gates during shift.
+
+
+Floorplan
+---------
+
+Outline and core
+~~~~~~~~~~~~~~~~
+
+The core is a rectangle of 1.6:1 with its long side west to east, sized for 52% starting
+utilization (standard cells and macros over the core). The die adds a margin of 20 um on
+every side for the ring. The outline is fixed at RTL freeze from the measured netlist.
+Until then the sizes below rest on the planned cell area and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Macro area
+     - 0.932 mm\ :sup:`2`
+     - 10 x 784.48 x 118.78 um
+   * - Standard-cell area
+     - 0.70 mm\ :sup:`2` (estimate)
+     - planned cells, measured at the first synthesis
+   * - Core area
+     - 3.14 mm\ :sup:`2` (estimate)
+     - (0.70 + 0.932) / 0.52
+   * - Core
+     - 2,241 x 1,400 um (estimate)
+     - 1.6:1
+   * - Die
+     - 2,281 x 1,440 um (estimate)
+     - core plus 20 um on each side
+   * - Ring
+     - 16.5 um from the core edge
+     - 4.5 um offset, two 5 um rings 2 um apart, inside the 20 um margin
+   * - Macro field
+     - 798 um high
+     - 5 x 118.78 + 2 channels of 90 + 2 back-to-back gaps of 12
+   * - South band
+     - about 596 um high (estimate)
+     - core height less the macro field and its 6 um halo
+   * - Centre column
+     - about 672 um wide (estimate)
+     - core width less two macro columns of 784.48 um
+   * - Density outside the macros
+     - about 32% (estimate)
+     - 0.70 / (3.14 - 0.93)
+
+Macros
+~~~~~~
+
+The ten macros stand in the north part of the core as two columns of five, flush with the
+west and east core edges and with the north edge, on the row grid. Their pins lie on one
+long edge, the south edge in R0 and the north edge in MX.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 14 32
+
+   * - Row
+     - West column
+     - East column
+     - Orientation
+     - Pins
+   * - 1
+     - buffer bank 0
+     - buffer bank 4
+     - R0
+     - down, into channel A
+   * - 2
+     - buffer bank 1
+     - buffer bank 5
+     - MX
+     - up, into channel A
+   * - 3
+     - buffer bank 2
+     - buffer bank 6
+     - R0
+     - down, into channel B
+   * - 4
+     - buffer bank 3
+     - buffer bank 7
+     - MX
+     - up, into channel B
+   * - 5
+     - store bank 0
+     - store bank 1
+     - R0
+     - down, toward the south band
+
+Rows 2 and 3 and rows 4 and 5 stand back to back, 12 um apart. The halo is 6 um on every
+side and is set explicitly, because the platform's default of 40 um would leave no room in
+the channels. Standard-cell rows stop at the halo. Channel A and channel B of each column
+serve one buffer channel each, so buffer channels 0 and 1 lie in the west column and 2 and
+3 in the east.
+
+Channels
+~~~~~~~~
+
+A channel is 90 um high and holds its two banks' input and output registers, their
+select masks and OR, hold cells and ties, about 25,000 um\ :sup:`2` of cells. Inside the
+halos it leaves 784 x 78 um, 61,200 um\ :sup:`2`, for cells, a density of about 41%. The
+output registers sit within 40 um of their DOUT pins, because the macro's clock-to-output
+leaves little of the cycle. About 155 signals leave each channel at its mouth toward the
+centre column (64 read, 64 write, address and control), about 40% of the Metal3 and
+Metal5 tracks that 90 um leaves beside the straps.
+
+Unit regions
+~~~~~~~~~~~~
+
+The read returns run along the channels to the select register in the centre column,
+between the heights of channel A and channel B. The ingest is placed in the south-west,
+near the burst input pins. The solver fills the south centre, and the equalizer the
+south-east, near the symbol output pins. The control unit and the store access sit in the
+south centre below row 5, between the store banks' pins and the register-port pins. The
+through-bus has its first stage near the west pins and its second near the east pins, and
+it crosses the south band on Metal3 and Metal5, clear of the macros. Units are guided by
+region, not fenced.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 26 12
+
+   * - Edge
+     - Group
+     - Place (um along the edge)
+     - Pins
+   * - West
+     - through-bus entry
+     - 60 to 300 from the south
+     - 129
+   * - West
+     - burst input
+     - 330 to 480 from the south
+     - 53
+   * - East
+     - through-bus exit
+     - 60 to 300 from the south
+     - 129
+   * - East
+     - symbol output
+     - 330 to 480 from the south
+     - 35
+   * - South
+     - register port
+     - 260 to 40 west of the centre
+     - 79
+   * - South
+     - clocks and resets
+     - within 30 of the centre
+     - 4
+   * - South
+     - test
+     - 40 to 160 east of the centre
+     - 18
+
+All 447 pins lie in the south band, because the macros block Metal1 to Metal4 next to the
+west and east edges further north. West and east pins are on Metal3, south pins on Metal2.
+The through-bus entry and exit are at the same height, so the bus crosses the block in a
+straight band. The floorplan scripts find macros and ports by query.
+
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5, and the router runs on Metal2 to Metal5. The grid uses
+Metal1, Metal5 and TopMetal1 and reaches the macros' Metal4 supply pins. Nothing is placed
+on TopMetal2, which belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 44
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - Metal1
+     - 0.44 um
+     - 3.78 um
+     - followpins on every standard-cell row
+   * - Metal5, core
+     - 2.0 um
+     - 40 um
+     - horizontal straps over the logic
+   * - Metal5, macros
+     - 2.0 um
+     - 20 um
+     - horizontal straps across each macro, over its vertical Metal4 supply pins
+       (``VDD!``, ``VDDARRAY!`` and ``VSS!``)
+   * - TopMetal1
+     - 4.0 um
+     - 75.6 um
+     - vertical straps over the whole core, the block's supply pins
+   * - Metal5 and TopMetal1 ring
+     - 5.0 um
+     -
+     - ring in the core margin
+
+The 20 um pitch over the macros puts each net over both the periphery and the array half
+of every macro. ``VDD!`` and ``VDDARRAY!`` connect to ``VDD``, and ``VSS!`` to ``VSS``.
+The static IR drop is held to 3% of the supply on each rail (36 mV at 1.2 V), with the
+block fed where the chip's TopMetal2 straps cross the block's TopMetal1 straps. The pitch
+assumed for those straps is stated in :doc:`integration`. The drop is to be measured by
+the sign-off run.
+
+
+Clock tree
+----------
+
+``clk`` enters at the centre of the south edge and is built as one tree over the registers
+and the ten ``A_CLK`` pins. The SRAM clock pins are not balanced with their bank registers.
+They are clocked about 0.8 ns (slow corner) ahead of them.
+
+The slow Liberty of the macro asks up to 1.4 ns of hold on ``A_ADDR`` and 1.2 ns on
+``A_DIN`` and ``A_BM`` (largest table entries). A bank input register beside the pins
+delivers its output about 0.42 ns after a balanced edge, so about 880 macro input pins
+would miss hold by up to about 0.7 ns at the slew they see, and the repair would take some
+880 delay cells. The early ``A_CLK`` moves the hold window back by the same 0.8 ns. Setup
+at the macro inputs keeps over 5 ns of margin, and the read path, whose clock-to-output is
+5.15 to 5.35 ns at the slow corner, gains the 0.8 ns. The skew is sized at clock tree
+synthesis from the Liberty of both corners. The hold cells left on macro inputs are
+reported in the run record.
+
+``reg_clk`` has a small tree at the south edge. Clock gates (``beq_clock_gate``) switch off
+the solver between solves, the bank input registers between accesses and the bank output
+registers between reads.
+
+
+Scan
+----
+
+Every flop is a muxed scan flop. There are eight chains. Chains 0 to 6 hold the clk
+domain and chain 7 the reg_clk domain, so no chain crosses domains. No chain ends on a
+synchronizer's first stage, so that stage drives only its second stage and the next scan
+input and keeps its settling time. The SRAMs are not in the chains. Shift runs both clocks
+at 25 MHz with ``test_mode`` and ``scan_en`` high. The chain lengths are to be measured
+at scan insertion.
+
+
+Verification
+------------
+
+The reference model gives the exact numbers for the solver and the equalizer, and the
+whole block in burst order. The self-checking testbench drives the ports only and reads
+the monitors over the register port. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Cases
+   * - workload
+     - sustained back-to-back bursts at the full input rate, every symbol checked, the
+       figures below, and the activity for power
+   * - stall
+     - shortest bursts back to back with a demapper stall beyond the stall tolerance
+   * - fallback
+     - flagged solves, for a carrier with and without stored taps, adjacent bursts of one
+       carrier, bursts A, B, A with a stall, an all-zero and a weak preamble
+   * - errors
+     - every descriptor error, truncation by ``burst_sob``, extra samples
+   * - csr
+     - every register, time-plan writes during a burst of that carrier, tap read-back
+   * - reset_clk
+     - ``rst_n`` alone in mid-traffic at each phase of a register access, an access in the
+       first cycle after it ends, through-bus words across it
+   * - reset_reg
+     - ``reg_rst_n`` alone at each phase of a register access, an access in the first
+       cycle after it ends
+   * - pause
+     - pauses in the input stream during the preamble and the payload
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 13 13
+
+   * - Figure
+     - Meaning
+     - Limit
+     - Measured
+   * - ``ready_low_cycles``
+     - cycles with ``burst_ready`` low in the workload run, counted from its first cycle
+       high after reset
+     - 0
+     - to be measured
+   * - ``read_latency_cycles``
+     - largest buffer read latency, from ``LATENCY_MAX``
+     - at most 5
+     - to be measured
+   * - ``solve_cycles``
+     - longest solve, from ``SOLVE_MAX``
+     - at most 4,288
+     - to be measured
+   * - ``sample_rate_msps``
+     - samples accepted from the first to the last acceptance, at the bench clock
+     - at least 34.0
+     - to be measured

@@ -1,0 +1,355 @@
+module beq_backsub (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  input  wire         start,
+  input  wire         cancel,
+  input  wire [15:0]  cond_fraction,
+  input  wire [21:0]  cond_min,
+
+  output reg  [5:0]   factor_entry,
+  input  wire [47:0]  factor_data,
+
+  output reg          done,
+  output reg          flag,
+  output reg  [223:0] taps
+);
+
+  localparam IDLE    = 4'd0;
+  localparam SCAN    = 4'd1;
+  localparam PRODUCT = 4'd2;
+  localparam COMPARE = 4'd3;
+  localparam DIAG    = 4'd4;
+  localparam RHS     = 4'd5;
+  localparam TERMS   = 4'd6;
+  localparam COMBINE = 4'd7;
+  localparam SHIFT   = 4'd8;
+  localparam SCALE   = 4'd9;
+  localparam STORE   = 4'd10;
+
+  reg [3:0]  state;
+  reg [4:0]  count;
+  reg [2:0]  row;
+  reg [2:0]  column;
+  reg [47:0] data_q;
+
+  function [5:0] entry_of;
+    input [2:0] i;
+    input [3:0] j;
+    reg   [5:0] base;
+    begin
+      case (i)
+        3'd0: base = 6'd0;
+        3'd1: base = 6'd9;
+        3'd2: base = 6'd17;
+        3'd3: base = 6'd24;
+        3'd4: base = 6'd30;
+        3'd5: base = 6'd35;
+        3'd6: base = 6'd39;
+        default: base = 6'd42;
+      endcase
+      entry_of = base + {2'b00, j} - {3'b000, i};
+    end
+  endfunction
+
+  // smallest and largest diagonal entry
+  reg signed [23:0] low;
+  reg signed [23:0] high;
+  wire signed [23:0] diag_q = data_q[47:24];
+
+  // tap estimates, 18 bits with 14 fractional bits
+  reg [17:0] w_re [0:7];
+  reg [17:0] w_im [0:7];
+
+  wire        divide_done;
+  wire [16:0] recip;
+  wire [4:0]  exponent;
+
+  beq_reciprocal u_reciprocal (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (state == RHS),
+    .divisor  (diag_q),
+    .done     (divide_done),
+    .quotient (recip),
+    .exponent (exponent)
+  );
+
+  // four products of the complex multiply-accumulate, one per unit
+  wire [43:0] acc_a;
+  wire [43:0] acc_b;
+  wire [43:0] acc_c;
+  wire [43:0] acc_d;
+
+  wire        term_load = (state == TERMS) && (count == 5'd0);
+  wire        scale_load = (state == SCALE) && (count == 5'd0);
+  wire        product_load = (state == PRODUCT) && (count == 5'd0);
+  wire        stepping = ((state == TERMS) || (state == SCALE) || (state == PRODUCT)) && (count != 5'd0);
+  wire        clear_rows = (state == RHS);
+
+  wire [17:0] w_column_re = w_re[column];
+  wire [17:0] w_column_im = w_im[column];
+
+  reg  [43:0] num_re;
+  reg  [43:0] num_im;
+  reg  [20:0] scaled_re;
+  reg  [20:0] scaled_im;
+
+  beq_booth_mac u_mac_a (
+    .clk          (clk),
+    .clear        (clear_rows || product_load || scale_load),
+    .init_value   (clear_rows ? {{6{factor_data[47]}}, factor_data[47:24], 14'd0} : 44'd0),
+    .load         (term_load || product_load || scale_load),
+    .multiplicand (product_load ? high : (scale_load ? {{3{scaled_re[20]}}, scaled_re} : factor_data[47:24])),
+    .multiplier   (product_load ? {2'b00, cond_fraction} : (scale_load ? {1'b0, recip} : w_column_re)),
+    .subtract     (state == TERMS),
+    .step         (stepping),
+    .accumulator  (acc_a)
+  );
+
+  beq_booth_mac u_mac_b (
+    .clk          (clk),
+    .clear        (clear_rows),
+    .init_value   (44'd0),
+    .load         (term_load),
+    .multiplicand (factor_data[23:0]),
+    .multiplier   (w_column_im),
+    .subtract     (1'b0),
+    .step         (stepping && state == TERMS),
+    .accumulator  (acc_b)
+  );
+
+  beq_booth_mac u_mac_c (
+    .clk          (clk),
+    .clear        (clear_rows || scale_load),
+    .init_value   (clear_rows ? {{6{factor_data[23]}}, factor_data[23:0], 14'd0} : 44'd0),
+    .load         (term_load || scale_load),
+    .multiplicand (scale_load ? {{3{scaled_im[20]}}, scaled_im} : factor_data[47:24]),
+    .multiplier   (scale_load ? {1'b0, recip} : w_column_im),
+    .subtract     (state == TERMS),
+    .step         (stepping && state != PRODUCT),
+    .accumulator  (acc_c)
+  );
+
+  beq_booth_mac u_mac_d (
+    .clk          (clk),
+    .clear        (clear_rows),
+    .init_value   (44'd0),
+    .load         (term_load),
+    .multiplicand (factor_data[23:0]),
+    .multiplier   (w_column_re),
+    .subtract     (1'b1),
+    .step         (stepping && state == TERMS),
+    .accumulator  (acc_d)
+  );
+
+  // numerator scaled to the reciprocal's exponent, saturated to 21 bits
+  wire [43:0] shifted_re = $signed(num_re) >>> exponent;
+  wire [43:0] shifted_im = $signed(num_im) >>> exponent;
+
+  function [20:0] saturate21;
+    input [43:0] value;
+    begin
+      if (value[43] && !(&value[42:20])) begin
+        saturate21 = {1'b1, 20'd0};
+      end else if (!value[43] && (|value[42:20])) begin
+        saturate21 = {1'b0, {20{1'b1}}};
+      end else begin
+        saturate21 = value[20:0];
+      end
+    end
+  endfunction
+
+  function [17:0] saturate18;
+    input [26:0] value;
+    begin
+      if (value[26] && !(&value[25:17])) begin
+        saturate18 = {1'b1, 17'd0};
+      end else if (!value[26] && (|value[25:17])) begin
+        saturate18 = {1'b0, {17{1'b1}}};
+      end else begin
+        saturate18 = value[17:0];
+      end
+    end
+  endfunction
+
+  function [13:0] tap_code;
+    input [17:0] value;
+    reg   [18:0] rounded;
+    begin
+      rounded = {value[17], value} + 19'd2;
+      if (rounded[18] && !(&rounded[17:15])) begin
+        tap_code = {1'b1, 13'd0};
+      end else if (!rounded[18] && (|rounded[17:15])) begin
+        tap_code = {1'b0, {13{1'b1}}};
+      end else begin
+        tap_code = rounded[15:2];
+      end
+    end
+  endfunction
+
+  wire [17:0] w_new_re = saturate18(acc_a[43:17]);
+  wire [17:0] w_new_im = saturate18(acc_c[43:17]);
+
+  wire [39:0] low_scaled = {low, 16'd0};
+  wire        ill = (low == 24'sd0) || (low < $signed({3'b000, cond_min})) ||
+                    ($signed({{4{low_scaled[39]}}, low_scaled}) < $signed(acc_a));
+
+  reg       tap_write;
+  reg [2:0] tap_row;
+
+  always @(posedge clk) begin
+    data_q <= factor_data;
+    tap_write <= (state == STORE);
+    tap_row <= row;
+  end
+
+  always @(*) begin
+    case (state)
+      SCAN:    factor_entry = entry_of(count[2:0], {1'b0, count[2:0]});
+      DIAG:    factor_entry = entry_of(row, {1'b0, row});
+      RHS:     factor_entry = entry_of(row, 4'd8);
+      default: factor_entry = entry_of(row, {1'b0, column});
+    endcase
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      count <= 5'd0;
+      row <= 3'd0;
+      column <= 3'd0;
+      done <= 1'b0;
+      flag <= 1'b0;
+    end else if (cancel) begin
+      state <= IDLE;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= SCAN;
+            count <= 5'd0;
+          end
+        end
+
+        SCAN: begin
+          count <= count + 5'd1;
+          if (count == 5'd8) begin
+            state <= PRODUCT;
+            count <= 5'd0;
+          end
+        end
+
+        PRODUCT: begin
+          count <= count + 5'd1;
+          if (count == 5'd9) begin
+            state <= COMPARE;
+          end
+        end
+
+        COMPARE: begin
+          flag <= ill;
+          row <= 3'd7;
+          if (ill) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end else begin
+            state <= DIAG;
+          end
+        end
+
+        DIAG: begin
+          state <= RHS;
+        end
+
+        RHS: begin
+          state <= TERMS;
+          count <= 5'd0;
+          column <= 3'd7;
+        end
+
+        // one product of each unit per term, then wait for the reciprocal
+        TERMS: begin
+          if (column != row) begin
+            count <= count + 5'd1;
+            if (count == 5'd9) begin
+              count <= 5'd0;
+              column <= column - 3'd1;
+            end
+          end
+          if ((column == row || (column == row + 3'd1 && count == 5'd9)) && divide_done) begin
+            state <= COMBINE;
+          end
+        end
+
+        COMBINE: begin
+          state <= SHIFT;
+        end
+
+        SHIFT: begin
+          state <= SCALE;
+          count <= 5'd0;
+        end
+
+        SCALE: begin
+          count <= count + 5'd1;
+          if (count == 5'd9) begin
+            state <= STORE;
+          end
+        end
+
+        STORE: begin
+          row <= row - 3'd1;
+          if (row == 3'd0) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end else begin
+            state <= DIAG;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (state == SCAN && count != 5'd0) begin
+      if (count == 5'd1 || diag_q < low) begin
+        low <= diag_q;
+      end
+      if (count == 5'd1 || diag_q > high) begin
+        high <= diag_q;
+      end
+    end
+
+    if (state == COMBINE) begin
+      num_re <= acc_a + acc_b;
+      num_im <= acc_c + acc_d;
+    end
+
+    if (state == SHIFT) begin
+      scaled_re <= saturate21(shifted_re);
+      scaled_im <= saturate21(shifted_im);
+    end
+
+    if (state == STORE) begin
+      w_re[row] <= w_new_re;
+      w_im[row] <= w_new_im;
+    end
+
+    // tap codes one cycle after the store, together with done
+    if (tap_write) begin
+      taps[28*tap_row +: 28] <= {tap_code(w_re[tap_row]), tap_code(w_im[tap_row])};
+    end
+
+    if (state == COMPARE && ill) begin
+      taps <= 224'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,45 @@
+module beq_eq_output (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        push,
+  input  wire [32:0] push_data,
+  input  wire        sym_ready,
+  output reg         sym_valid,
+  output wire [11:0] sym_i,
+  output wire [11:0] sym_q,
+  output wire [6:0]  sym_carrier,
+  output wire        sym_mod,
+  output wire        sym_last,
+  output wire [1:0]  count
+);
+
+  reg [32:0] head;
+  reg [32:0] spare;
+  reg        spare_valid;
+  wire       head_free = !sym_valid || sym_ready;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (head_free) begin
+        sym_valid <= spare_valid || push;
+      end
+      spare_valid <= spare_valid ? (!head_free || push) : (push && !head_free);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_free) begin
+      head <= spare_valid ? spare : push_data;
+    end
+    if (push && (spare_valid ? head_free : !head_free)) begin
+      spare <= push_data;
+    end
+  end
+
+  assign {sym_i, sym_q, sym_carrier, sym_mod, sym_last} = head;
+  assign count = {sym_valid && spare_valid, sym_valid ^ spare_valid};
+
+endmodule

@@ -1,0 +1,78 @@
+module beq_eq_samples (
+  input  wire        clk,
+  input  wire        enable,
+  input  wire [7:0]  at_slot,
+  input  wire        capture,
+  input  wire        clear,
+  input  wire [63:0] rd_data,
+  output reg  [31:0] filter_sample,
+  output reg  [31:0] lms_sample
+);
+
+  // filter input register, later sample in the upper half
+  reg [63:0] word;
+
+  always @(posedge clk) begin
+    if (capture || clear) begin
+      word <= capture ? rd_data : 64'd0;
+    end
+  end
+
+  // six older samples rotate through ring[0] in slots 2 to 7
+  reg  [31:0] ring [0:5];
+  reg  [31:0] history_1;
+  reg  [31:0] history_2;
+  wire        early = at_slot[0] || at_slot[1];
+  wire [31:0] feed = ({32{at_slot[2]}} & word[63:32]) | ({32{at_slot[3]}} & word[31:0]) |
+                     ({32{!at_slot[2] && !at_slot[3]}} & history_2);
+  integer     n;
+
+  always @(posedge clk) begin
+    if (enable && !early) begin
+      for (n = 0; n < 5; n = n + 1) begin
+        ring[n] <= ring[n+1];
+      end
+      ring[5] <= feed;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (enable) begin
+      history_1 <= ring[0];
+      history_2 <= history_1;
+    end
+  end
+
+  // the two oldest samples of a symbol leave the ring before its LMS update needs them
+  reg [31:0] dropped [0:3];
+
+  always @(posedge clk) begin
+    if (enable && early) begin
+      dropped[0] <= history_2;
+      for (n = 1; n < 4; n = n + 1) begin
+        dropped[n] <= dropped[n-1];
+      end
+    end
+  end
+
+  // operands are picked a cycle ahead to keep the mux out of the multiplier stage. A word
+  // that arrives while the steps wait goes straight into the filter operand.
+  wire [31:0] next_word = capture ? rd_data[63:32] : word[63:32];
+  wire        ring_next = !at_slot[7] && !at_slot[0] && !at_slot[1];
+
+  always @(posedge clk) begin
+    if (enable) begin
+      filter_sample <= ({32{at_slot[7]}} & next_word) | ({32{at_slot[0]}} & word[31:0]) |
+                       ({32{at_slot[1]}} & ring[0]) | ({32{ring_next}} & ring[1]);
+    end else if (capture) begin
+      filter_sample <= rd_data[63:32];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (enable) begin
+      lms_sample <= (at_slot[1] || at_slot[2]) ? dropped[2] : history_1;
+    end
+  end
+
+endmodule

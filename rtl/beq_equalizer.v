@@ -1,0 +1,311 @@
+module beq_equalizer (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         start,
+  input  wire [10:0]  start_base,
+  input  wire [9:0]   start_length,
+  input  wire         start_mod,
+  input  wire [3:0]   start_mu_shift,
+  input  wire [6:0]   start_carrier,
+  input  wire [223:0] start_taps,
+  input  wire [10:0]  words_written,
+  input  wire         burst_complete,
+  input  wire [2:0]   frame_phase,
+  input  wire [63:0]  rd_data,
+  input  wire         rd_valid,
+  input  wire         sym_ready,
+  output reg          busy,
+  output reg          rd_en,
+  output reg  [10:0]  rd_addr,
+  output wire         sym_valid,
+  output wire [11:0]  sym_i,
+  output wire [11:0]  sym_q,
+  output wire [6:0]   sym_carrier,
+  output wire         sym_mod,
+  output wire         sym_last,
+  output reg          done,
+  output wire [223:0] final_taps,
+  output wire [6:0]   final_carrier
+);
+
+  localparam FIRST_WORD = 10'd31;
+
+  wire accept = start && !busy;
+
+  // burst parameters
+  reg [10:0] base;
+  reg [9:0]  last_word;
+  reg        mod;
+  reg [3:0]  mu_shift;
+  reg [6:0]  carrier;
+
+  always @(posedge clk) begin
+    if (accept) begin
+      base <= start_base;
+      last_word <= start_length - 10'd1;
+      mod <= start_mod;
+      mu_shift <= start_mu_shift;
+      carrier <= start_carrier;
+    end
+  end
+
+  // buffer reads, one word a frame in the phase 2 slot
+  reg        read_active;
+  reg [9:0]  read_word;
+  reg        read_pending;
+  reg        word_full;
+  wire       word_written = ({1'b0, read_word} < words_written) || burst_complete;
+  wire       capture = read_pending && rd_valid && (frame_phase == 3'd6);
+  wire       issue = read_active && (frame_phase == 3'd1) && word_written && !word_full && !read_pending;
+  wire       take_word;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_word <= 10'd0;
+      read_pending <= 1'b0;
+      word_full <= 1'b0;
+      rd_en <= 1'b0;
+    end else begin
+      rd_en <= issue;
+      if (accept) begin
+        read_active <= 1'b1;
+        read_word <= FIRST_WORD;
+      end else if (issue) begin
+        read_active <= (read_word != last_word);
+        read_word <= read_word + 10'd1;
+      end
+      if (issue) begin
+        read_pending <= 1'b1;
+      end else if (capture) begin
+        read_pending <= 1'b0;
+      end
+      if (capture) begin
+        word_full <= 1'b1;
+      end else if (take_word) begin
+        word_full <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (issue) begin
+      rd_addr <= base + {1'b0, read_word};
+    end
+  end
+
+  // per step flags, current step and the one before it
+  reg        current_word;
+  reg        current_symbol;
+  reg        current_lms;
+  reg        current_last;
+  reg        current_burst;
+  reg        current_mod;
+  reg  [6:0] current_carrier;
+  reg        previous_symbol;
+  reg        previous_lms;
+  reg        previous_last;
+  reg        previous_mod;
+  reg  [6:0] previous_carrier;
+
+  // step control, a step is eight slots and never pauses once started
+  reg  [2:0] slot;
+  reg        mid_step;
+  reg  [7:1] at_slot;
+  reg        steps_pending;
+  reg  [9:0] steps_left;
+  reg  [1:0] warm_left;
+  reg        drain_pending;
+  wire [1:0] queue_count;
+  wire       next_word = (steps_left[9:1] != 9'd0);
+  wire       next_symbol = (warm_left == 2'd0);
+  wire       next_final = (steps_left == 10'd0);
+  wire       credit = ({1'b0, queue_count} + {2'b00, current_symbol}) <= 3'd1;
+  wire       go_step = steps_pending && (!next_word || word_full) && (!next_symbol || credit);
+  wire       go_drain = drain_pending && !go_step;
+  wire       step_start = !mid_step && (go_step || go_drain);
+  wire       enable = mid_step || step_start;
+
+  assign take_word = step_start && go_step && next_word;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 3'd0;
+      mid_step <= 1'b0;
+      at_slot <= 7'd0;
+      steps_pending <= 1'b0;
+      steps_left <= 10'd0;
+      warm_left <= 2'd0;
+      drain_pending <= 1'b0;
+      current_word <= 1'b0;
+      current_symbol <= 1'b0;
+      current_lms <= 1'b0;
+      current_last <= 1'b0;
+      current_burst <= 1'b0;
+      previous_symbol <= 1'b0;
+      previous_lms <= 1'b0;
+      previous_last <= 1'b0;
+    end else begin
+      // slot decodes are kept in flops to take them off the multiplier paths
+      if (enable) begin
+        slot <= slot + 3'd1;
+        mid_step <= (slot != 3'd7);
+        at_slot <= {slot == 3'd6, slot == 3'd5, slot == 3'd4, slot == 3'd3, slot == 3'd2, slot == 3'd1, slot == 3'd0};
+      end
+      if (accept) begin
+        steps_pending <= 1'b1;
+        steps_left <= start_length - 10'd30;
+        warm_left <= 2'd3;
+      end else if (step_start && go_step) begin
+        steps_pending <= !next_final;
+        steps_left <= steps_left - 10'd1;
+        if (!next_symbol) begin
+          warm_left <= warm_left - 2'd1;
+        end
+      end
+      if (step_start) begin
+        drain_pending <= go_step && next_final;
+        current_word <= go_step && next_word;
+        current_symbol <= go_step && next_symbol;
+        current_lms <= go_step && next_symbol && next_word;
+        current_last <= go_step && next_final;
+        current_burst <= go_step;
+        previous_symbol <= current_symbol;
+        previous_lms <= current_lms;
+        previous_last <= current_last;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (step_start) begin
+      current_mod <= mod;
+      current_carrier <= carrier;
+      previous_mod <= current_mod;
+      previous_carrier <= current_carrier;
+    end
+  end
+
+  // sample delay line
+  wire [31:0] filter_sample;
+  wire [31:0] lms_sample;
+
+  beq_eq_samples u_samples (
+    .clk           (clk),
+    .enable        (enable),
+    .at_slot       ({at_slot, !mid_step}),
+    .capture       (capture),
+    .clear         (enable && at_slot[3] && current_word),
+    .rd_data       (rd_data),
+    .filter_sample (filter_sample),
+    .lms_sample    (lms_sample)
+  );
+
+  // tap set, rotating so that the filter always reads the head
+  wire               rotate = enable && (mid_step ? current_burst : go_step);
+  wire               step_valid;
+  wire signed [18:0] step_i;
+  wire signed [18:0] step_q;
+  wire [27:0]        head_tap;
+  wire               finish = enable && at_slot[6] && current_last;
+
+  beq_eq_taps u_taps (
+    .clk            (clk),
+    .load           (accept),
+    .load_taps      (start_taps),
+    .rotate         (rotate),
+    .update         (step_valid),
+    .step_i         (step_i),
+    .step_q         (step_q),
+    .head           (head_tap),
+    .last_slot_taps (final_taps)
+  );
+
+  // filter
+  wire [11:0] y_i;
+  wire [11:0] y_q;
+
+  beq_eq_filter u_filter (
+    .clk    (clk),
+    .enable (enable),
+    .first  (at_slot[1]),
+    .tap    (head_tap),
+    .sample (filter_sample),
+    .y_i    (y_i),
+    .y_q    (y_q)
+  );
+
+  // decision and error
+  wire        decide = enable && at_slot[3];
+  wire [12:0] error_i;
+  wire [12:0] error_q;
+  reg         error_lms;
+
+  beq_slicer u_slicer (
+    .clk     (clk),
+    .load    (decide),
+    .mod     (previous_mod),
+    .y_i     (y_i),
+    .y_q     (y_q),
+    .error_i (error_i),
+    .error_q (error_q)
+  );
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_lms <= 1'b0;
+    end else if (decide) begin
+      error_lms <= previous_lms;
+    end
+  end
+
+  // LMS, each tap update lands in the slot before the filter reads that tap again
+  beq_lms u_lms (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (enable),
+    .issue      (error_lms),
+    .mu_shift   (mu_shift),
+    .error_i    (error_i),
+    .error_q    (error_q),
+    .sample     (lms_sample),
+    .step_valid (step_valid),
+    .step_i     (step_i),
+    .step_q     (step_q)
+  );
+
+  // symbol output
+  beq_eq_output u_output (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (decide && previous_symbol),
+    .push_data   ({y_i, y_q, previous_carrier, previous_mod, previous_last}),
+    .sym_ready   (sym_ready),
+    .sym_valid   (sym_valid),
+    .sym_i       (sym_i),
+    .sym_q       (sym_q),
+    .sym_carrier (sym_carrier),
+    .sym_mod     (sym_mod),
+    .sym_last    (sym_last),
+    .count       (queue_count)
+  );
+
+  // burst end
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= finish;
+      if (accept) begin
+        busy <= 1'b1;
+      end else if (finish) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // final taps and carrier are valid in the cycle of done, the last slot of the burst
+  assign final_carrier = carrier;
+
+endmodule

@@ -1,0 +1,65 @@
+module beq_factor_rf #(
+  parameter NUM_ROT = 2
+) (
+  input  wire                  clk,
+
+  input  wire [NUM_ROT-1:0]    write_enable,
+  input  wire [NUM_ROT*6-1:0]  write_entry,
+  input  wire [NUM_ROT*48-1:0] write_data,
+
+  input  wire [NUM_ROT*6-1:0]  read_entry,
+  output reg  [NUM_ROT*48-1:0] read_data
+);
+
+  // entry (i, j), j >= i, sits at 9i - i(i-1)/2 + j - i, and diagonal entries are real
+  localparam ENTRIES = 44;
+
+  reg [47:0] entry [0:ENTRIES-1];
+
+  function is_diagonal;
+    input integer index;
+    begin
+      is_diagonal = (index == 0) || (index == 9) || (index == 17) || (index == 24) ||
+                    (index == 30) || (index == 35) || (index == 39) || (index == 42);
+    end
+  endfunction
+
+  // entry n belongs to element n mod NUM_ROT, which alone writes and reads it
+  integer n;
+  integer p;
+
+  always @(posedge clk) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      p = n % NUM_ROT;
+      if (write_enable[p] && write_entry[6*p +: 6] == n) begin
+        entry[n] <= write_data[48*p +: 48];
+      end
+    end
+  end
+
+  // the imaginary half of a diagonal entry reads as zero, so its flops drop out
+  wire [47:0] view [0:ENTRIES-1];
+
+  genvar e;
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_view
+      if (is_diagonal(e)) begin : g_real
+        assign view[e] = {entry[e][47:24], 24'd0};
+      end else begin : g_complex
+        assign view[e] = entry[e];
+      end
+    end
+  endgenerate
+
+  // an address owned by another port reads as zero
+  always @(*) begin
+    read_data = {NUM_ROT*48{1'b0}};
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      p = n % NUM_ROT;
+      if (read_entry[6*p +: 6] == n) begin
+        read_data[48*p +: 48] = read_data[48*p +: 48] | view[n];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,73 @@
+module beq_lms (
+  input  wire               clk,
+  input  wire               rst_n,
+  input  wire               enable,
+  input  wire               issue,
+  input  wire [3:0]         mu_shift,
+  input  wire [12:0]        error_i,
+  input  wire [12:0]        error_q,
+  input  wire [31:0]        sample,
+  output reg                step_valid,
+  output reg  signed [18:0] step_i,
+  output reg  signed [18:0] step_q
+);
+
+  wire [29:0] sum_i;
+  wire [29:0] carry_i;
+  wire [29:0] sum_q;
+  wire [29:0] carry_q;
+
+  beq_complex_mult #(
+    .A_WIDTH   (13),
+    .WIDTH     (30),
+    .CONJUGATE (1)
+  ) u_mult (
+    .clk     (clk),
+    .enable  (enable),
+    .a_i     (error_i),
+    .a_q     (error_q),
+    .b_i     (sample[31:16]),
+    .b_q     (sample[15:0]),
+    .sum_i   (sum_i),
+    .carry_i (carry_i),
+    .sum_q   (sum_q),
+    .carry_q (carry_q)
+  );
+
+  reg [29:0] gradient_i;
+  reg [29:0] gradient_q;
+
+  always @(posedge clk) begin
+    if (enable) begin
+      gradient_i <= sum_i + carry_i;
+      gradient_q <= sum_q + carry_q;
+    end
+  end
+
+  reg product_valid;
+  reg gradient_valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      gradient_valid <= 1'b0;
+      step_valid <= 1'b0;
+    end else if (enable) begin
+      product_valid <= issue;
+      gradient_valid <= product_valid;
+      step_valid <= gradient_valid;
+    end
+  end
+
+  // shift by mu_shift + 11, the last bit of the rounding shift is taken in the tap adder
+  wire signed [18:0] coarse_i = gradient_i[29:11];
+  wire signed [18:0] coarse_q = gradient_q[29:11];
+
+  always @(posedge clk) begin
+    if (enable) begin
+      step_i <= coarse_i >>> mu_shift;
+      step_q <= coarse_q >>> mu_shift;
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+module beq_qr_array #(
+  parameter NUM_ROT = 2,
+  parameter FOLD = 2,
+  parameter HISTORY = 16
+) (
+  input  wire                  clk,
+
+  input  wire [5:0]            slot,
+  input  wire [HISTORY-1:0]    history_valid,
+  input  wire [HISTORY-1:0]    history_first,
+  input  wire [255:0]          window,
+  input  wire [47:0]           rhs,
+  output wire [5:0]            period_last,
+  output wire [9:0]            drain_cycles,
+
+  output wire [NUM_ROT*6-1:0]  factor_read_entry,
+  input  wire [NUM_ROT*48-1:0] factor_read_data,
+  output wire [NUM_ROT-1:0]    factor_write,
+  output wire [NUM_ROT*6-1:0]  factor_write_entry,
+  output wire [NUM_ROT*48-1:0] factor_write_data
+);
+
+  // delay line length from the schedule
+  localparam DELAY = 4;
+  localparam STAGES = 32 / FOLD;
+
+  // folded elements take operations in even slots and advance their stages in odd slots
+  wire load = (FOLD == 1) || slot[0];
+  wire second = (FOLD == 2) && !slot[0];
+
+  wire [NUM_ROT-1:0]   op_valid;
+  wire [NUM_ROT*3-1:0] op_row;
+  wire [NUM_ROT*4-1:0] op_column;
+  wire [NUM_ROT*4-1:0] op_depth;
+  wire [NUM_ROT*2-1:0] op_source;
+  wire [NUM_ROT*4-1:0] op_tap;
+
+  beq_qr_schedule #(
+    .NUM_ROT (NUM_ROT),
+    .FOLD    (FOLD)
+  ) u_schedule (
+    .slot_i        (slot),
+    .valid_o       (op_valid),
+    .row_o         (op_row),
+    .column_o      (op_column),
+    .depth_o       (op_depth),
+    .source_o      (op_source),
+    .tap_o         (op_tap),
+    .period_last_o (period_last),
+    .drain_o       (drain_cycles)
+  );
+
+  // outgoing elements wait in a short delay line behind each element
+  wire [47:0] element_x [0:NUM_ROT-1];
+  reg  [47:0] delay_line [0:NUM_ROT-1][1:DELAY-1];
+
+  integer e;
+  integer d;
+
+  always @(posedge clk) begin
+    if (FOLD == 1 || second) begin
+      for (e = 0; e < NUM_ROT; e = e + 1) begin
+        delay_line[e][1] <= element_x[e];
+        for (d = 2; d < DELAY; d = d + 1) begin
+          delay_line[e][d] <= delay_line[e][d-1];
+        end
+      end
+    end
+  end
+
+  // direction bits of each triangle row, written by its boundary operation iteration by iteration
+  reg  [31:0] direction [0:7];
+
+  wire [NUM_ROT*STAGES*3-1:0] stage_row;
+  wire [NUM_ROT*STAGES-1:0]   stage_boundary;
+  wire [NUM_ROT*STAGES-1:0]   stage_decision;
+  reg  [NUM_ROT*STAGES-1:0]   stage_direction;
+
+  function [4:0] iteration;
+    input integer stage;
+    input         late;
+    begin
+      if (stage < STAGES / 2) begin
+        iteration = FOLD * stage + late;
+      end else begin
+        iteration = 16 + FOLD * (stage - STAGES / 2) + late;
+      end
+    end
+  endfunction
+
+  integer s;
+
+  always @(posedge clk) begin
+    for (e = 0; e < NUM_ROT; e = e + 1) begin
+      for (s = 0; s < STAGES; s = s + 1) begin
+        if (stage_boundary[STAGES*e + s]) begin
+          direction[stage_row[3*(STAGES*e + s) +: 3]][iteration(s, second)] <= stage_decision[STAGES*e + s];
+        end
+      end
+    end
+  end
+
+  always @(*) begin
+    for (e = 0; e < NUM_ROT; e = e + 1) begin
+      for (s = 0; s < STAGES; s = s + 1) begin
+        stage_direction[STAGES*e + s] = direction[stage_row[3*(STAGES*e + s) +: 3]][iteration(s, second)];
+      end
+    end
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < NUM_ROT; g = g + 1) begin : g_element
+      wire [2:0]  row = op_row[3*g +: 3];
+      wire [3:0]  column = op_column[4*g +: 4];
+      wire [3:0]  depth = op_depth[4*g +: 4];
+      wire [1:0]  source = op_source[2*g +: 2];
+      wire [3:0]  tap = op_tap[4*g +: 4];
+
+      reg  [5:0]  entry;
+      reg  [47:0] x;
+      reg  [31:0] sample;
+
+      always @(*) begin
+        case (row)
+          3'd0: entry = 6'd0;
+          3'd1: entry = 6'd9;
+          3'd2: entry = 6'd17;
+          3'd3: entry = 6'd24;
+          3'd4: entry = 6'd30;
+          3'd5: entry = 6'd35;
+          3'd6: entry = 6'd39;
+          default: entry = 6'd42;
+        endcase
+        entry = entry + {2'b00, column} - {3'b000, row};
+      end
+
+      always @(*) begin
+        sample = window[32*column[2:0] +: 32];
+        if (row != 3'd0) begin
+          x = (tap == 4'd0) ? element_x[source] : delay_line[source][tap];
+        end else if (column[3]) begin
+          x = rhs;
+        end else begin
+          x = {{5{sample[31]}}, sample[31:16], 3'b000, {5{sample[15]}}, sample[15:0], 3'b000};
+        end
+      end
+
+      beq_rotator #(
+        .FOLD (FOLD)
+      ) u_rotator (
+        .clk                (clk),
+        .load               (load),
+        .issue_boundary     (op_valid[g] && row == column[2:0] && !column[3]),
+        .issue_row          (row),
+        .issue_entry        (entry),
+        .issue_write        (op_valid[g] && history_valid[depth]),
+        .issue_first        (history_first[depth]),
+        .issue_x            (x),
+        .stage_row          (stage_row[3*STAGES*g +: 3*STAGES]),
+        .stage_boundary     (stage_boundary[STAGES*g +: STAGES]),
+        .stage_decision     (stage_decision[STAGES*g +: STAGES]),
+        .stage_direction    (stage_direction[STAGES*g +: STAGES]),
+        .factor_read_entry  (factor_read_entry[6*g +: 6]),
+        .factor_read_data   (factor_read_data[48*g +: 48]),
+        .factor_write       (factor_write[g]),
+        .factor_write_entry (factor_write_entry[6*g +: 6]),
+        .factor_write_data  (factor_write_data[48*g +: 48]),
+        .result_x           (element_x[g])
+      );
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,341 @@
+module beq_rotator #(
+  parameter FOLD = 2
+) (
+  input  wire        clk,
+  input  wire        load,
+
+  input  wire        issue_boundary,
+  input  wire [2:0]  issue_row,
+  input  wire [5:0]  issue_entry,
+  input  wire        issue_write,
+  input  wire        issue_first,
+  input  wire [47:0] issue_x,
+
+  output wire [3*32/FOLD-1:0] stage_row,
+  output wire [32/FOLD-1:0]   stage_boundary,
+  output wire [32/FOLD-1:0]   stage_decision,
+  input  wire [32/FOLD-1:0]   stage_direction,
+
+  output wire [5:0]  factor_read_entry,
+  input  wire [47:0] factor_read_data,
+
+  output wire        factor_write,
+  output wire [5:0]  factor_write_entry,
+  output wire [47:0] factor_write_data,
+
+  output reg  [47:0] result_x
+);
+
+  // 24-bit two's complement, a sample enters as sample * 8
+  localparam W = 24;
+
+  // a folded stage runs two iterations, taking the operation from the stage before it when
+  // load is high and iterating on its own register in the next cycle
+  localparam S = 16 / FOLD;
+  wire advance = (FOLD == 1) || load;
+  wire second = (FOLD == 2) && !load;
+
+  integer k;
+
+  // issue register
+  reg [W-1:0] in_u;
+  reg [W-1:0] in_v;
+  reg         in_boundary;
+  reg [2:0]   in_row;
+  reg [5:0]   in_entry;
+  reg         in_write;
+  reg         in_first;
+
+  always @(posedge clk) begin
+    in_u <= issue_x[47:24];
+    in_v <= issue_x[23:0];
+    in_boundary <= issue_boundary;
+    in_row <= issue_row;
+    in_entry <= issue_entry;
+    in_write <= issue_write;
+    in_first <= issue_first;
+  end
+
+  // pass one, phase of the incoming element
+  reg [W-1:0] p1_u [0:S-1];
+  reg [W-1:0] p1_v [0:S-1];
+  reg         p1_boundary [0:S-1];
+  reg         p1_flip [0:S-1];
+  reg [2:0]   p1_row [0:S-1];
+  reg [5:0]   p1_entry [0:S-1];
+  reg         p1_write [0:S-1];
+  reg         p1_first [0:S-1];
+
+  wire [W-1:0] p1_u_next [0:S-1];
+  wire [W-1:0] p1_v_next [0:S-1];
+
+  genvar m;
+  generate
+    for (m = 0; m < S; m = m + 1) begin : g_pass1
+      wire [W-1:0] u_before;
+      wire [W-1:0] v_before;
+      wire         boundary_before;
+      wire         flip_before;
+      wire [2:0]   row_before;
+      if (m == 0) begin : g_head
+        assign u_before = in_u;
+        assign v_before = in_v;
+        assign boundary_before = in_boundary;
+        assign flip_before = in_u[W-1];
+        assign row_before = in_row;
+      end else begin : g_body
+        assign u_before = p1_u[m-1];
+        assign v_before = p1_v[m-1];
+        assign boundary_before = p1_boundary[m-1];
+        assign flip_before = p1_flip[m-1];
+        assign row_before = p1_row[m-1];
+      end
+
+      wire [W-1:0] u = second ? p1_u[m] : u_before;
+      wire [W-1:0] v = second ? p1_v[m] : v_before;
+      wire boundary = second ? p1_boundary[m] : boundary_before;
+      wire flip = second ? p1_flip[m] : flip_before;
+
+      // shifted terms and their rounding bits for both iterations of the stage
+      wire [W-1:0] u_shift;
+      wire [W-1:0] v_shift;
+      wire u_half;
+      wire v_half;
+      beq_rotator_shift #(
+        .FOLD  (FOLD),
+        .STAGE (m)
+      ) u_shift_u (
+        .second (second),
+        .value  (u),
+        .term   (u_shift),
+        .half   (u_half)
+      );
+      beq_rotator_shift #(
+        .FOLD  (FOLD),
+        .STAGE (m)
+      ) u_shift_v (
+        .second (second),
+        .value  (v),
+        .term   (v_shift),
+        .half   (v_half)
+      );
+
+      // an element left of the imaginary axis is vectored onto the negative real axis
+      wire decision = ~v[W-1] ^ flip;
+      wire d = boundary ? decision : stage_direction[m];
+
+      // the rounding bit of the shifted term is the carry input
+      wire u_carry = d ? v_half : ~v_half;
+      wire v_carry = d ? ~u_half : u_half;
+      assign p1_u_next[m] = u + (v_shift ^ {W{~d}}) + {{W-1{1'b0}}, u_carry};
+      assign p1_v_next[m] = v + (u_shift ^ {W{d}}) + {{W-1{1'b0}}, v_carry};
+
+      assign stage_row[3*m +: 3] = second ? p1_row[m] : row_before;
+      assign stage_boundary[m] = boundary;
+      assign stage_decision[m] = decision;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    for (k = 0; k < S; k = k + 1) begin
+      p1_u[k] <= p1_u_next[k];
+      p1_v[k] <= p1_v_next[k];
+    end
+    if (advance) begin
+      p1_boundary[0] <= in_boundary;
+      p1_flip[0] <= in_u[W-1];
+      p1_row[0] <= in_row;
+      p1_entry[0] <= in_entry;
+      p1_write[0] <= in_write;
+      p1_first[0] <= in_first;
+      for (k = 1; k < S; k = k + 1) begin
+        p1_boundary[k] <= p1_boundary[k-1];
+        p1_flip[k] <= p1_flip[k-1];
+        p1_row[k] <= p1_row[k-1];
+        p1_entry[k] <= p1_entry[k-1];
+        p1_write[k] <= p1_write[k-1];
+        p1_first[k] <= p1_first[k-1];
+      end
+    end
+  end
+
+  // factor entry read in the last cycle of pass one, the first row reads zero
+  wire first_row;
+
+  generate
+    if (FOLD == 1) begin : g_read_unfolded
+      assign factor_read_entry = p1_entry[S-2];
+      assign first_row = p1_first[S-2];
+    end else begin : g_read_folded
+      assign factor_read_entry = p1_entry[S-1];
+      assign first_row = p1_first[S-1];
+    end
+  endgenerate
+
+  reg [W-1:0] read_r;
+  reg [W-1:0] read_i;
+
+  always @(posedge clk) begin
+    read_r <= first_row ? {W{1'b0}} : factor_read_data[47:24];
+    read_i <= first_row ? {W{1'b0}} : factor_read_data[23:0];
+  end
+
+  // pass two, real rotation of the factor row
+  reg [W-1:0] p2_ar [0:S-1];
+  reg [W-1:0] p2_ai [0:S-1];
+  reg [W-1:0] p2_br [0:S-1];
+  reg [W-1:0] p2_bi [0:S-1];
+  reg         p2_boundary [0:S-1];
+  reg [2:0]   p2_row [0:S-1];
+  reg [5:0]   p2_entry [0:S-1];
+  reg         p2_write [0:S-1];
+
+  wire [W-1:0] p2_ar_next [0:S-1];
+  wire [W-1:0] p2_ai_next [0:S-1];
+  wire [W-1:0] p2_br_next [0:S-1];
+  wire [W-1:0] p2_bi_next [0:S-1];
+
+  generate
+    for (m = 0; m < S; m = m + 1) begin : g_pass2
+      wire [W-1:0] ar_before;
+      wire [W-1:0] ai_before;
+      wire [W-1:0] br_before;
+      wire [W-1:0] bi_before;
+      wire         boundary_before;
+      wire [2:0]   row_before;
+      if (m == 0) begin : g_head
+        assign ar_before = read_r;
+        assign ai_before = read_i;
+        assign br_before = p1_u[S-1];
+        assign bi_before = p1_v[S-1];
+        assign boundary_before = p1_boundary[S-1];
+        assign row_before = p1_row[S-1];
+      end else begin : g_body
+        assign ar_before = p2_ar[m-1];
+        assign ai_before = p2_ai[m-1];
+        assign br_before = p2_br[m-1];
+        assign bi_before = p2_bi[m-1];
+        assign boundary_before = p2_boundary[m-1];
+        assign row_before = p2_row[m-1];
+      end
+
+      wire [W-1:0] ar = second ? p2_ar[m] : ar_before;
+      wire [W-1:0] ai = second ? p2_ai[m] : ai_before;
+      wire [W-1:0] br = second ? p2_br[m] : br_before;
+      wire [W-1:0] bi = second ? p2_bi[m] : bi_before;
+      wire boundary = second ? p2_boundary[m] : boundary_before;
+
+      wire [W-1:0] ar_shift;
+      wire [W-1:0] ai_shift;
+      wire [W-1:0] br_shift;
+      wire [W-1:0] bi_shift;
+      wire ar_half;
+      wire ai_half;
+      wire br_half;
+      wire bi_half;
+      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_ar (.second (second), .value (ar), .term (ar_shift), .half (ar_half));
+      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_ai (.second (second), .value (ai), .term (ai_shift), .half (ai_half));
+      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_br (.second (second), .value (br), .term (br_shift), .half (br_half));
+      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_bi (.second (second), .value (bi), .term (bi_shift), .half (bi_half));
+
+      wire decision = ~br[W-1];
+      wire d = boundary ? decision : stage_direction[S+m];
+
+      wire ar_carry = d ? br_half : ~br_half;
+      wire br_carry = d ? ~ar_half : ar_half;
+      wire ai_carry = d ? bi_half : ~bi_half;
+      wire bi_carry = d ? ~ai_half : ai_half;
+      assign p2_ar_next[m] = ar + (br_shift ^ {W{~d}}) + {{W-1{1'b0}}, ar_carry};
+      assign p2_br_next[m] = br + (ar_shift ^ {W{d}}) + {{W-1{1'b0}}, br_carry};
+      assign p2_ai_next[m] = ai + (bi_shift ^ {W{~d}}) + {{W-1{1'b0}}, ai_carry};
+      assign p2_bi_next[m] = bi + (ai_shift ^ {W{d}}) + {{W-1{1'b0}}, bi_carry};
+
+      assign stage_row[3*(S+m) +: 3] = second ? p2_row[m] : row_before;
+      assign stage_boundary[S+m] = boundary;
+      assign stage_decision[S+m] = decision;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    for (k = 0; k < S; k = k + 1) begin
+      p2_ar[k] <= p2_ar_next[k];
+      p2_ai[k] <= p2_ai_next[k];
+      p2_br[k] <= p2_br_next[k];
+      p2_bi[k] <= p2_bi_next[k];
+    end
+    if (advance) begin
+      p2_boundary[0] <= p1_boundary[S-1];
+      p2_row[0] <= p1_row[S-1];
+      p2_entry[0] <= p1_entry[S-1];
+      p2_write[0] <= p1_write[S-1];
+      for (k = 1; k < S; k = k + 1) begin
+        p2_boundary[k] <= p2_boundary[k-1];
+        p2_row[k] <= p2_row[k-1];
+        p2_entry[k] <= p2_entry[k-1];
+        p2_write[k] <= p2_write[k-1];
+      end
+    end
+  end
+
+  // gain correction, 1/K on the factor and 1/K^2 on the outgoing element
+  wire [W-1:0] ar_end = p2_ar[S-1];
+  wire [W-1:0] ai_end = p2_ai[S-1];
+  wire [W-1:0] br_end = p2_br[S-1];
+  wire [W-1:0] bi_end = p2_bi[S-1];
+
+  wire [W-1:0] ar_1 = $signed(ar_end) >>> 1;
+  wire [W-1:0] ar_3 = $signed(ar_end) >>> 3;
+  wire [W-1:0] ar_6 = $signed(ar_end) >>> 6;
+  wire [W-1:0] ar_9 = $signed(ar_end) >>> 9;
+  wire [W-1:0] ai_1 = $signed(ai_end) >>> 1;
+  wire [W-1:0] ai_3 = $signed(ai_end) >>> 3;
+  wire [W-1:0] ai_6 = $signed(ai_end) >>> 6;
+  wire [W-1:0] ai_9 = $signed(ai_end) >>> 9;
+  wire [W-1:0] br_1 = $signed(br_end) >>> 1;
+  wire [W-1:0] br_3 = $signed(br_end) >>> 3;
+  wire [W-1:0] br_7 = $signed(br_end) >>> 7;
+  wire [W-1:0] br_9 = $signed(br_end) >>> 9;
+  wire [W-1:0] bi_1 = $signed(bi_end) >>> 1;
+  wire [W-1:0] bi_3 = $signed(bi_end) >>> 3;
+  wire [W-1:0] bi_7 = $signed(bi_end) >>> 7;
+  wire [W-1:0] bi_9 = $signed(bi_end) >>> 9;
+
+  reg [W-1:0] factor_plus_r;
+  reg [W-1:0] factor_minus_r;
+  reg [W-1:0] factor_plus_i;
+  reg [W-1:0] factor_minus_i;
+  reg [W-1:0] out_plus_r;
+  reg [W-1:0] out_minus_r;
+  reg [W-1:0] out_plus_i;
+  reg [W-1:0] out_minus_i;
+  reg         scale_write;
+  reg [5:0]   scale_entry;
+
+  always @(posedge clk) begin
+    if (advance) begin
+      factor_plus_r <= ar_1 + ar_3 + {23'd0, ar_end[2]};
+      factor_minus_r <= ar_6 + ar_9 + {23'd0, ar_end[8]};
+      factor_plus_i <= ai_1 + ai_3 + {23'd0, ai_end[2]};
+      factor_minus_i <= ai_6 + ai_9 + {23'd0, ai_end[8]};
+      out_plus_r <= br_1 + br_9 + {23'd0, br_end[8]};
+      out_minus_r <= br_3 + br_7 + {23'd0, br_end[6]};
+      out_plus_i <= bi_1 + bi_9 + {23'd0, bi_end[8]};
+      out_minus_i <= bi_3 + bi_7 + {23'd0, bi_end[6]};
+      scale_entry <= p2_entry[S-1];
+    end
+    scale_write <= advance && p2_write[S-1];
+  end
+
+  // factor written straight from the last adder, so the next row can read it 19 cycles after issue
+  assign factor_write = scale_write;
+  assign factor_write_entry = scale_entry;
+  assign factor_write_data = {factor_plus_r - factor_minus_r, factor_plus_i - factor_minus_i};
+
+  // a folded element holds its output for two cycles
+  always @(posedge clk) begin
+    if (FOLD == 1 || !load) begin
+      result_x <= {out_plus_r - out_minus_r, out_plus_i - out_minus_i};
+    end
+  end
+
+endmodule

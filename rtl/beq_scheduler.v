@@ -1,0 +1,416 @@
+module beq_scheduler (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire [15:0]  cycle_count,
+
+  input  wire         push,
+  input  wire [10:0]  push_base,
+  input  wire [9:0]   push_length,
+  input  wire         push_mod,
+  input  wire [3:0]   push_mu_shift,
+  input  wire [6:0]   push_carrier,
+  input  wire [15:0]  push_time,
+  input  wire         truncate,
+  input  wire [10:0]  current_words,
+  input  wire         current_complete,
+  output wire [1:0]   bursts_queued,
+
+  output reg          solve_start,
+  output wire [10:0]  solve_base,
+  output wire [10:0]  solve_words,
+  output wire         solve_abort,
+  input  wire         result_valid,
+  input  wire [223:0] result_taps,
+  input  wire         result_flag,
+  input  wire         result_abort,
+  output wire         result_ready,
+
+  output reg          eq_start,
+  output wire [10:0]  eq_base,
+  output wire [9:0]   eq_length,
+  output wire         eq_mod,
+  output wire [3:0]   eq_mu_shift,
+  output wire [6:0]   eq_carrier,
+  output wire [223:0] eq_taps,
+  output wire [10:0]  eq_words,
+  output wire         eq_complete,
+  input  wire         eq_done,
+  input  wire [223:0] eq_final_taps,
+  input  wire [6:0]   eq_final_carrier,
+
+  output wire [6:0]   tap_carrier,
+  input  wire         tap_valid_bit,
+  output reg          tap_read_start,
+  input  wire         tap_word_valid,
+  input  wire [1:0]   tap_word_index,
+  input  wire [63:0]  tap_word_data,
+  input  wire         tap_read_done,
+  output reg          writeback_start,
+  output wire [223:0] writeback_taps,
+  input  wire         writeback_done,
+
+  output reg          solve_done,
+  output reg  [15:0]  solve_cycles,
+  output reg          solve_flagged,
+  output wire [1:0]   handoff_count,
+  output wire         equalizer_busy
+);
+
+  localparam [15:0] EQUALIZER_LAG = 16'd4352;
+
+  localparam [1:0] STATE_IDLE = 2'd0;
+  localparam [1:0] STATE_FETCH = 2'd1;
+  localparam [1:0] STATE_RUN = 2'd2;
+  localparam [1:0] STATE_WRITEBACK = 2'd3;
+
+  // unit tap: tap 5 I = 4096
+  localparam [223:0] UNIT_TAPS = 224'd1 << 166;
+
+  reg  [2:0]   valid_q;
+  reg  [2:0]   truncated_q;
+  reg  [2:0]   lag_q;
+  reg  [2:0]   solved_q;
+  reg  [2:0]   flag_q;
+  reg  [2:0]   need_solve_q;
+  reg  [10:0]  base_q [0:2];
+  reg  [9:0]   length_q [0:2];
+  reg          mod_q [0:2];
+  reg  [3:0]   mu_shift_q [0:2];
+  reg  [6:0]   carrier_q [0:2];
+  reg  [15:0]  time_q [0:2];
+  reg  [223:0] handoff0_q;
+  reg  [223:0] handoff1_q;
+  reg  [223:0] handoff2_q;
+  reg  [223:0] handoff_taps;
+
+  reg  [1:0]   head_q;
+  reg  [1:0]   tail_q;
+  reg  [1:0]   newest_q;
+  reg  [1:0]   solve_slot_q;
+  reg  [1:0]   solve_next_q;
+  reg          solver_active_q;
+  reg  [1:0]   eq_slot_q;
+  reg  [1:0]   state_q;
+  reg          source_last_q;
+  reg  [31:0]  last_taps0_q;
+  reg  [63:0]  last_taps1_q;
+  reg  [63:0]  last_taps2_q;
+  reg  [63:0]  last_taps3_q;
+  wire [223:0] last_taps;
+  reg  [6:0]   last_carrier_q;
+  reg          last_valid_q;
+
+  wire [1:0]   head_next;
+  wire [1:0]   tail_next;
+  wire [1:0]   solve_next_inc;
+  wire         head_skip;
+  wire         head_ready;
+  wire         head_direct;
+  wire         release_head;
+  wire         accept_result;
+  wire         solve_go;
+  wire         solve_skip;
+  wire [2:0]   elapsed_ok;
+  wire [15:0]  elapsed0;
+  wire [15:0]  elapsed1;
+  wire [15:0]  elapsed2;
+  wire [2:0]   handoff_load;
+  wire [2:0]   handoff_clock;
+  wire         final_load;
+  wire         unit_load;
+  wire         full_load;
+  wire [3:0]   segment_load;
+  wire [3:0]   segment_clock;
+  wire [223:0] full_taps;
+
+  function [1:0] next_slot;
+    input [1:0] slot;
+    begin
+      next_slot = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+    end
+  endfunction
+
+  assign head_next = next_slot(head_q);
+  assign tail_next = next_slot(tail_q);
+  assign solve_next_inc = next_slot(solve_next_q);
+
+  assign bursts_queued = {1'b0, valid_q[0]} + {1'b0, valid_q[1]} + {1'b0, valid_q[2]};
+  assign handoff_count = {1'b0, solved_q[0]} + {1'b0, solved_q[1]} + {1'b0, solved_q[2]};
+  assign equalizer_busy = (state_q == STATE_RUN);
+
+  // lag of each entry behind its first sample
+  assign elapsed0 = cycle_count - time_q[0];
+  assign elapsed1 = cycle_count - time_q[1];
+  assign elapsed2 = cycle_count - time_q[2];
+  assign elapsed_ok = {elapsed2 >= EQUALIZER_LAG, elapsed1 >= EQUALIZER_LAG, elapsed0 >= EQUALIZER_LAG};
+
+  // solver sequencing
+  assign solve_go = ~solver_active_q & need_solve_q[solve_next_q] & ~truncated_q[solve_next_q];
+  assign solve_skip = need_solve_q[solve_next_q] & truncated_q[solve_next_q];
+  assign result_ready = 1'b1;
+  assign accept_result = solver_active_q & result_valid;
+
+  assign solve_base = base_q[solve_slot_q];
+  // a truncated burst reports no words, so the solver reads nothing past the cut
+  assign solve_words = truncated_q[solve_slot_q] ? 11'd0 :
+                       (solve_slot_q == newest_q) ? current_words : {1'b0, length_q[solve_slot_q]};
+  assign solve_abort = solver_active_q & truncated_q[solve_slot_q];
+
+  // equalizer sequencing
+  assign head_skip = valid_q[head_q] & truncated_q[head_q] & ~need_solve_q[head_q] &
+                     ~(solver_active_q & (solve_slot_q == head_q));
+  assign head_ready = valid_q[head_q] & ~truncated_q[head_q] & lag_q[head_q] & solved_q[head_q];
+  assign head_direct = last_valid_q & (last_carrier_q == carrier_q[head_q]);
+  assign release_head = ((state_q == STATE_IDLE) & head_skip) | ((state_q == STATE_RUN) & eq_done);
+
+  // queue entries
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 3'd0;
+      truncated_q <= 3'd0;
+      lag_q <= 3'd0;
+      solved_q <= 3'd0;
+      flag_q <= 3'd0;
+      need_solve_q <= 3'd0;
+      head_q <= 2'd0;
+      tail_q <= 2'd0;
+      newest_q <= 2'd0;
+      solve_next_q <= 2'd0;
+      solve_slot_q <= 2'd0;
+      solver_active_q <= 1'b0;
+      solve_start <= 1'b0;
+      solve_done <= 1'b0;
+      solve_flagged <= 1'b0;
+    end else begin
+      solve_start <= solve_go;
+      solve_done <= 1'b0;
+      solve_flagged <= 1'b0;
+      lag_q <= lag_q | (valid_q & elapsed_ok);
+
+      if (push) begin
+        valid_q[tail_q] <= 1'b1;
+        truncated_q[tail_q] <= 1'b0;
+        lag_q[tail_q] <= 1'b0;
+        solved_q[tail_q] <= 1'b0;
+        need_solve_q[tail_q] <= 1'b1;
+        tail_q <= tail_next;
+        newest_q <= tail_q;
+      end
+
+      if (truncate) begin
+        truncated_q[newest_q] <= 1'b1;
+      end
+
+      if (release_head) begin
+        valid_q[head_q] <= 1'b0;
+        solved_q[head_q] <= 1'b0;
+        head_q <= head_next;
+      end
+
+      if (solve_go | solve_skip) begin
+        need_solve_q[solve_next_q] <= 1'b0;
+        solve_next_q <= solve_next_inc;
+      end
+      if (solve_go) begin
+        solver_active_q <= 1'b1;
+        solve_slot_q <= solve_next_q;
+      end else if (accept_result) begin
+        solver_active_q <= 1'b0;
+        if (~result_abort & ~truncated_q[solve_slot_q]) begin
+          solved_q[solve_slot_q] <= 1'b1;
+          flag_q[solve_slot_q] <= result_flag;
+          solve_done <= 1'b1;
+          solve_flagged <= result_flag;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (push) begin
+      base_q[tail_q] <= push_base;
+      length_q[tail_q] <= push_length;
+      mod_q[tail_q] <= push_mod;
+      mu_shift_q[tail_q] <= push_mu_shift;
+      carrier_q[tail_q] <= push_carrier;
+      time_q[tail_q] <= push_time;
+    end
+    if (accept_result) begin
+      solve_cycles <= cycle_count - time_q[solve_slot_q];
+    end
+  end
+
+  // hand-off entries, one clock gate each
+  assign handoff_load[0] = accept_result & (solve_slot_q == 2'd0);
+  assign handoff_load[1] = accept_result & (solve_slot_q == 2'd1);
+  assign handoff_load[2] = accept_result & (solve_slot_q == 2'd2);
+
+  beq_clock_gate u_handoff_gate_0 (
+    .clk_i         (clk),
+    .enable_i      (handoff_load[0]),
+    .test_enable_i (scan_en),
+    .gclk_o        (handoff_clock[0])
+  );
+
+  beq_clock_gate u_handoff_gate_1 (
+    .clk_i         (clk),
+    .enable_i      (handoff_load[1]),
+    .test_enable_i (scan_en),
+    .gclk_o        (handoff_clock[1])
+  );
+
+  beq_clock_gate u_handoff_gate_2 (
+    .clk_i         (clk),
+    .enable_i      (handoff_load[2]),
+    .test_enable_i (scan_en),
+    .gclk_o        (handoff_clock[2])
+  );
+
+  always @(posedge handoff_clock[0]) begin
+    handoff0_q <= result_taps;
+  end
+
+  always @(posedge handoff_clock[1]) begin
+    handoff1_q <= result_taps;
+  end
+
+  always @(posedge handoff_clock[2]) begin
+    handoff2_q <= result_taps;
+  end
+
+  always @(*) begin
+    case (eq_slot_q)
+      2'd0: handoff_taps = handoff0_q;
+      2'd1: handoff_taps = handoff1_q;
+      default: handoff_taps = handoff2_q;
+    endcase
+  end
+
+  // equalizer start, tap choice and write-back
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= STATE_IDLE;
+      eq_slot_q <= 2'd0;
+      source_last_q <= 1'b0;
+      eq_start <= 1'b0;
+      tap_read_start <= 1'b0;
+      writeback_start <= 1'b0;
+      last_valid_q <= 1'b0;
+      last_carrier_q <= 7'd0;
+    end else begin
+      eq_start <= 1'b0;
+      tap_read_start <= 1'b0;
+      writeback_start <= 1'b0;
+      case (state_q)
+        STATE_IDLE: begin
+          if (head_ready) begin
+            eq_slot_q <= head_q;
+            if (~flag_q[head_q] | head_direct | ~tap_valid_bit) begin
+              source_last_q <= flag_q[head_q];
+              eq_start <= 1'b1;
+              state_q <= STATE_RUN;
+            end else begin
+              source_last_q <= 1'b1;
+              tap_read_start <= 1'b1;
+              state_q <= STATE_FETCH;
+            end
+          end
+        end
+        STATE_FETCH: begin
+          if (tap_read_done) begin
+            eq_start <= 1'b1;
+            state_q <= STATE_RUN;
+          end
+        end
+        STATE_RUN: begin
+          if (eq_done) begin
+            last_valid_q <= 1'b1;
+            last_carrier_q <= eq_final_carrier;
+            writeback_start <= 1'b1;
+            state_q <= STATE_WRITEBACK;
+          end
+        end
+        default: begin
+          if (writeback_done) begin
+            state_q <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Fallback and unit taps are loaded into the final-tap register, whose old content
+  // is dead once its write-back has finished and the new burst is not its carrier.
+  // The register is clocked in four segments, one for each store word.
+  assign final_load = (state_q == STATE_RUN) & eq_done;
+  assign unit_load = (state_q == STATE_IDLE) & head_ready & flag_q[head_q] & ~head_direct & ~tap_valid_bit;
+  assign full_load = final_load | unit_load;
+  assign full_taps = final_load ? eq_final_taps : UNIT_TAPS;
+  assign segment_load[0] = full_load | ((state_q == STATE_FETCH) & tap_word_valid & (tap_word_index == 2'd0));
+  assign segment_load[1] = full_load | ((state_q == STATE_FETCH) & tap_word_valid & (tap_word_index == 2'd1));
+  assign segment_load[2] = full_load | ((state_q == STATE_FETCH) & tap_word_valid & (tap_word_index == 2'd2));
+  assign segment_load[3] = full_load | ((state_q == STATE_FETCH) & tap_word_valid & (tap_word_index == 2'd3));
+
+  beq_clock_gate u_segment_gate_0 (
+    .clk_i         (clk),
+    .enable_i      (segment_load[0]),
+    .test_enable_i (scan_en),
+    .gclk_o        (segment_clock[0])
+  );
+
+  beq_clock_gate u_segment_gate_1 (
+    .clk_i         (clk),
+    .enable_i      (segment_load[1]),
+    .test_enable_i (scan_en),
+    .gclk_o        (segment_clock[1])
+  );
+
+  beq_clock_gate u_segment_gate_2 (
+    .clk_i         (clk),
+    .enable_i      (segment_load[2]),
+    .test_enable_i (scan_en),
+    .gclk_o        (segment_clock[2])
+  );
+
+  beq_clock_gate u_segment_gate_3 (
+    .clk_i         (clk),
+    .enable_i      (segment_load[3]),
+    .test_enable_i (scan_en),
+    .gclk_o        (segment_clock[3])
+  );
+
+  always @(posedge segment_clock[0]) begin
+    last_taps0_q <= full_load ? full_taps[31:0] : tap_word_data[63:32];
+  end
+
+  always @(posedge segment_clock[1]) begin
+    last_taps1_q <= full_load ? full_taps[95:32] : tap_word_data;
+  end
+
+  always @(posedge segment_clock[2]) begin
+    last_taps2_q <= full_load ? full_taps[159:96] : tap_word_data;
+  end
+
+  always @(posedge segment_clock[3]) begin
+    last_taps3_q <= full_load ? full_taps[223:160] : tap_word_data;
+  end
+
+  assign last_taps = {last_taps3_q, last_taps2_q, last_taps1_q, last_taps0_q};
+
+  assign tap_carrier = (state_q == STATE_WRITEBACK) ? last_carrier_q : carrier_q[head_q];
+  assign writeback_taps = last_taps;
+
+  assign eq_base = base_q[eq_slot_q];
+  assign eq_length = length_q[eq_slot_q];
+  assign eq_mod = mod_q[eq_slot_q];
+  assign eq_mu_shift = mu_shift_q[eq_slot_q];
+  assign eq_carrier = carrier_q[eq_slot_q];
+  assign eq_taps = source_last_q ? last_taps : handoff_taps;
+
+  // A burst truncated after its equalization started is run to its end from the
+  // words already in the buffer, because the equalizer has no abort.
+  assign eq_words = ((eq_slot_q == newest_q) & ~truncated_q[eq_slot_q]) ? current_words : {1'b0, length_q[eq_slot_q]};
+  assign eq_complete = (eq_slot_q != newest_q) | truncated_q[eq_slot_q] | current_complete;
+
+endmodule

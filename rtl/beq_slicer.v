@@ -1,0 +1,46 @@
+module beq_slicer (
+  input  wire        clk,
+  input  wire        load,
+  input  wire        mod,
+  input  wire [11:0] y_i,
+  input  wire [11:0] y_q,
+  output reg  [12:0] error_i,
+  output reg  [12:0] error_q
+);
+
+  // magnitudes and 106/256 of them (tan 22.5 deg). These registers need no enable because
+  // y is stable for a whole step and they are read three cycles after it changes.
+  wire        sign_i = y_i[11];
+  wire        sign_q = y_q[11];
+  wire [11:0] ones_i = y_i ^ {12{sign_i}};
+  wire [11:0] ones_q = y_q ^ {12{sign_q}};
+  reg  [11:0] size_i;
+  reg  [11:0] size_q;
+  reg  [17:0] tangent_i;
+  reg  [17:0] tangent_q;
+
+  always @(posedge clk) begin
+    size_i <= ones_i + {11'd0, sign_i};
+    size_q <= ones_q + {11'd0, sign_q};
+    tangent_i <= {ones_i, 6'd0} + {1'b0, ones_i, 5'd0} + {3'd0, ones_i, 3'd0} + {5'd0, ones_i, 1'b0} +
+                 {11'd0, sign_i, sign_i, 1'b0, sign_i, 1'b0, sign_i, 1'b0};
+    tangent_q <= {ones_q, 6'd0} + {1'b0, ones_q, 5'd0} + {3'd0, ones_q, 3'd0} + {5'd0, ones_q, 1'b0} +
+                 {11'd0, sign_q, sign_q, 1'b0, sign_q, 1'b0, sign_q, 1'b0};
+  end
+
+  // decision
+  wire        axis_i = mod && ({size_q, 8'd0} < {2'b00, tangent_i});
+  wire        axis_q = mod && ({size_i, 8'd0} < {2'b00, tangent_q});
+  wire [11:0] level_i = axis_q ? 12'd0 : axis_i ? 12'd1024 : 12'd724;
+  wire [11:0] level_q = axis_i ? 12'd0 : axis_q ? 12'd1024 : 12'd724;
+  wire [12:0] decision_i = sign_i ? -{1'b0, level_i} : {1'b0, level_i};
+  wire [12:0] decision_q = sign_q ? -{1'b0, level_q} : {1'b0, level_q};
+
+  always @(posedge clk) begin
+    if (load) begin
+      error_i <= decision_i - {y_i[11], y_i};
+      error_q <= decision_q - {y_q[11], y_q};
+    end
+  end
+
+endmodule
