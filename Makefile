@@ -17,7 +17,7 @@ all: finish
 # stage inputs
 # a stage is redone when the content of its inputs or of the stage before it changes
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc flow/config.mk
-FLOORPLAN_INPUTS := flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
+FLOORPLAN_INPUTS := flow/outline.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS := flow/place_report.tcl
 CTS_INPUTS :=
 GRT_INPUTS :=
@@ -44,7 +44,8 @@ $(STAMP)/synth.done: $(STAMP)/synth.key
 	cp $< $@
 
 $(STAMP)/floorplan.done: $(STAMP)/floorplan.key $(STAMP)/synth.done
-	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	tclsh flow/outline.tcl $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/synth_stat.txt > $(STAMP)/outline.mk
+	$(ORFS) OUTLINE_MK=$(abspath $(STAMP)/outline.mk) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
 	cp $< $@
 
@@ -84,3 +85,26 @@ finish: $(STAMP)/finish.done
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(STAMP)
+
+# checks
+PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
+SYNTH_STAT := $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/synth_stat.txt
+
+.PHONY: bench early check-floorplan check-floorplan-fails ci
+bench:
+	signoff run signoff/beq.toml --only lock,design,bench,mutants
+
+early: place-gp
+	signoff run signoff/beq.toml --early $(PLACED_ODB)
+
+check-floorplan: place-gp
+	BEQ_ODB=$(PLACED_ODB) BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_FLOW_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the same check on a copy with one macro turned must fail
+check-floorplan-fails: place-gp
+	openroad -no_init -exit tests/faults/turn_macro.tcl
+	if BEQ_ODB=$(BUILD)/faults/turned.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_FLOW_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl; then echo "check passed a turned macro"; exit 1; fi
+
+ci: bench place-gp early check-floorplan check-floorplan-fails

@@ -7,7 +7,9 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # functional mode
+# test_mode low keeps the reset synchronizers in the path
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects functional data at every scan flop
 set_case_analysis 0 [get_ports scan_en]
 
 # electrical

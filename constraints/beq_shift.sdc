@@ -8,7 +8,9 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # shift mode
+# test_mode high bypasses the reset synchronizers so shift never resets flops
 set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects scan data at every scan flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
 # electrical

@@ -5,7 +5,8 @@ The architecture was reviewed against the requirements before design work began.
 review worked concrete cases through it by reading and small calculations and ran no
 flow. It kept only faults that it could show with a failing case. Cases DR1 to DR11 come
 from the first review. The architecture with their fixes was then reviewed again, which
-gave cases R1 to R6. Every fix below is part of the specification. Later changes to the
+gave cases R1 to R6. Cases R7 to R10 led to the rules for truncation, queue slots, solve
+time and tap choice. Every fix below is part of the specification. Later changes to the
 architecture get the same review and add their rows here.
 
 Severity is serious for a fault that breaks the throughput, the timing or the data in
@@ -160,3 +161,38 @@ whose result covers the case. Results are kept with the runs.
        ``burst_sob``, counted and produces no symbols. Lengths outside 536 to 640 are
        always rejected.
      - bench run errors
+   * - R7
+     - A 640-symbol burst cut after its 1,088th sample. Its equalization had started, so
+       it ran to its length, but the symbols after the cut, its write-back and its tap-valid
+       bit were not defined.
+     - minor
+     - A burst cut before its equalizer start produces no symbols. One cut after it sends
+       every symbol with the samples from the cut on read as zero, and neither writes back
+       its taps nor sets its tap-valid bit.
+     - bench run errors
+   * - R8
+     - Three bursts in flight and a ``burst_sob`` that truncates the current one. The
+       truncated burst still held its buffer words, and the new burst made a fourth with
+       no queue slot, but ``burst_ready`` could only fall between bursts.
+     - moderate
+     - A truncated burst keeps its slot and words until the equalizer passes it. With the
+       burst queue full ``burst_ready`` falls in mid-burst and stays low until the oldest
+       burst leaves.
+     - bench run backlog
+   * - R9
+     - A demapper stall long enough to fill the hand-off queue. The solver waited for room,
+       so its measured time passed 4,288 cycles, which was stated as a limit without
+       condition.
+     - minor
+     - The limit holds while the hand-off queue has room, and the workload's solve time
+       stays within it.
+     - bench runs workload and backlog
+   * - R10
+     - Carrier 5 burst A, then a burst A' cut after its equalizer start, then a flagged
+       burst A''. Nothing said whether A' served as the direct source, and the tap source
+       was tied to whether a write-back had reached the store.
+     - minor
+     - The tap choice is made at equalizer start from the most recently equalized burst
+       that was not truncated, then the store after every earlier write-back, then the
+       unit tap.
+     - bench runs fallback and errors

@@ -239,10 +239,12 @@ buffer, produces no symbols and is not in flight. Its error is counted once in
      - discarded
      - not counted
 
-A truncated burst was good and stays counted in ``BURST_COUNT``. It produces no symbols
-and its taps are not written back. Its solve is aborted if it is still running, and the
-equalizer passes it in its turn. A late truncation, after the burst's equalization has
-started, is described in :doc:`specification`.
+A truncated burst was good and stays counted in ``BURST_COUNT``. It keeps its burst-queue
+slot and its buffer words until the equalizer passes it, so it stays in flight until then.
+If its equalization had not started at the cut, it produces no symbols and its taps are
+never written back. A burst cut after its equalization started still sends all its
+symbols, and its taps are not written back either. Both cases are given in
+:doc:`specification` under truncated and rejected bursts.
 
 The time-plan entries are not initialized by a reset, so software writes a carrier's entry
 before it sends bursts of that carrier.
@@ -262,8 +264,9 @@ Through-bus
 -----------
 
 ``cc_out_data`` and ``cc_out_valid`` are ``cc_in_data`` and ``cc_in_valid`` delayed by
-exactly two ``clk`` cycles, through two register stages without reset. The bus has no
-handshake and is not touched by either reset. In scan test its flops are part of the
+exactly two ``clk`` cycles, through two register stages without reset. The data words
+pass whether ``cc_in_valid`` is high or low. The bus has no handshake and is not touched
+by either reset. In scan test its flops are part of the
 chains.
 
 
@@ -291,7 +294,12 @@ Register map
 ~~~~~~~~~~~~
 
 ``csr_addr`` is a word address. Addresses not listed read 0, and writes to them are
-ignored. Writes to read-only registers are ignored. Bits not listed read 0.
+ignored. Writes to read-only registers are ignored. Bits not listed read 0, also in
+read-write registers.
+
+The registers, counters and monitors belong to the clk domain. ``rst_n`` returns them to
+their reset values, so the monitors read 0 after it, and ``reg_rst_n`` leaves them as they
+are. The time-plan entries and stored taps are held in the store and are not reset.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +382,8 @@ ignored. Writes to read-only registers are ignored. Bits not listed read 0.
    * - ``BURST_COUNT``, ``FLAG_COUNT``
      - 0
      - a truncated burst stays counted in ``BURST_COUNT``, and a solve aborted by
-       truncation is not counted in ``FLAG_COUNT``
+       truncation is not counted in ``FLAG_COUNT``. A burst cut after its equalization
+       started has finished its solve, which is counted if flagged
    * - ``ERROR_COUNT`` [7:0]
      - 0
      - length outside 536 to 640 or outside the carrier's range
@@ -392,10 +401,11 @@ ignored. Writes to read-only registers are ignored. Bits not listed read 0.
      - a write of any value clears the register
    * - ``SOLVE_MAX``, ``SOLVE_LAST``
      - 0
-     - counted modulo 65,536, so a solve held up by long input pauses can wrap
+     - counted modulo 65,536, so a solve held up by long input pauses or a full hand-off
+       queue can wrap
    * - ``TAP_VALID``
      - 0
-     - bit set by each tap write-back of the carrier
+     - bit set by each tap write-back of the carrier, never by a truncated burst
    * - ``TIME_PLAN[c]``
      - not defined
      - held in the store, which no reset clears
@@ -541,7 +551,8 @@ The solver reads each word only after it has been written, and the equalizer sta
 burst only when its hand-off entry is present and never reads a word before it has been
 written. A pause therefore delays the solve and the symbols of the burst and later bursts
 but changes no value. A solve delayed by a pause may take longer than 4,288 cycles, as
-``SOLVE_MAX`` then shows, without any error.
+``SOLVE_MAX`` then shows, without any error. The same holds for a solve that waits for
+room in the hand-off queue behind a demapper stall.
 
 Stall tolerance
 ~~~~~~~~~~~~~~~
@@ -549,7 +560,8 @@ Stall tolerance
 ``burst_ready`` stays high while the equalizer's backlog from ``sym_ready`` stalls is
 below the stall tolerance derived in :doc:`specification`. Beyond it, ``burst_ready``
 falls at the end of a burst and rises again when the oldest burst in flight has finished
-its equalization.
+its equalization. After a truncation it can also fall in mid-burst, as given in
+:doc:`specification` under bursts in flight.
 
 
 Resets and accesses
@@ -604,7 +616,9 @@ that keeps ``csr_req`` high across the reset has its access taken again as a new
 
 While ``rst_n`` is asserted, and until the clk domain has cleared its state, the clk side
 reports busy and requests are held unanswered. The registers then return to their reset
-values. The store keeps its contents.
+values. The store keeps its contents. An acknowledge already on its way when ``rst_n``
+falls can still raise ``csr_ack`` within four ``reg_clk`` cycles, with correct
+``csr_rdata``. After that ``csr_ack`` stays low until the clk domain is out of reset.
 
 .. list-table::
    :header-rows: 1

@@ -45,8 +45,8 @@ up from burst to burst.
      - row 31 needs sample 67, accepted 268 cycles after sample 0
    * - Solve budget
      - 4,288 cycles
-     - from the first accepted sample to taps ready, the duration of the shortest
-       burst, because one solver serves every burst
+     - from the first accepted sample to taps ready while the hand-off queue has room,
+       the duration of the shortest burst, because one solver serves every burst
    * - Equalizer lag
      - 4,352 cycles
      - solve budget plus 64 cycles for the hand-off, 1,088 samples or 544 words
@@ -60,8 +60,9 @@ up from burst to burst.
      - about 4,400 cycles (32 us)
      - backlog absorbed with ``burst_ready`` high, derived below
    * - Buffer capacity
-     - 2,048 words, at most 1,920 in use
-     - three bursts in flight of at most 640 words
+     - 2,048 words, at most 2,047 in use
+     - three bursts of at most 640 words, a truncated one of at most 639 and the first
+       128 words of a fourth
    * - Buffer read latency
      - 5 cycles
      - request register to filter input register, as with the 512x64 macros
@@ -111,12 +112,16 @@ in flight has finished its equalization, and nothing is lost.
 Buffer capacity
 ~~~~~~~~~~~~~~~
 
-Only good bursts are written to the buffer, and at most three are in flight, from their
-first sample until their equalization ends. Three bursts of 640 symbols fill 1,920 of the
-2,048 words. A burst's words are released when its equalization ends, and the ingest starts
-a fourth burst only after that, so it never overwrites a word that the solver or the
-equalizer may still read and never waits for space. A truncated burst counts as in flight
-until the equalizer has passed it, which keeps this bound.
+Only good bursts are written to the buffer. Without truncation at most three are in flight,
+from their first sample until their equalization ends, and three bursts of 640 symbols fill
+1,920 of the 2,048 words. A burst's words are released when the equalizer has passed it.
+
+A truncated burst keeps its words and its burst-queue slot until the equalizer passes it,
+because the equalizer may still be reading it. The ``burst_sob`` that cuts it starts a new
+burst, which can be a fourth in flight. The burst queue is then full and ``burst_ready``
+must fall within the fourth burst's first 128 words. Two bursts of 640 words, a truncated
+one of at most 639 and those 128 words fill at most 2,047 words, so the ingest never
+overwrites a word that the solver or the equalizer may still read.
 
 
 Units
@@ -408,18 +413,27 @@ Scheduling and fallback
 Bursts in flight
 ~~~~~~~~~~~~~~~~
 
-A burst is in flight from its first accepted sample, if its descriptor is good, until its
-equalization ends. At most three bursts are in flight. ``burst_ready`` is low in these
-cases only:
+A burst is in flight from its first accepted sample, if its descriptor is good, until the
+equalizer has passed it. This includes a truncated burst, which keeps its burst-queue slot
+and its buffer words until then. ``burst_ready`` is low in these cases only:
 
 - the clk domain is in reset or has not yet cleared its state,
-- the input skid buffer is full,
+- the input skid buffer is full, which needs a source faster than one sample in four
+  cycles,
 - three bursts are in flight and the current burst is complete, so that the next
-  accepted sample would start a fourth.
+  accepted sample would start a fourth,
+- the burst queue is full.
+
+The burst queue can only be full in mid-burst, after a ``burst_sob`` has truncated the
+current burst with three in flight and so started a fourth. ``burst_ready`` then stays low
+until the oldest burst leaves.
 
 The solver takes the bursts in order. Its result (taps and flag) enters the three-entry
 hand-off queue, and the solver waits while the queue is full. The equalizer takes the
-entries in order.
+entries in order. The solve budget of 4,288 cycles holds while the queue has room. When a
+demapper stall has filled it, the solver waits, and the measured solve time can exceed the
+budget. In the sustained workload the queue never fills, and its solve time must stay
+within the budget.
 
 Equalizer start
 ~~~~~~~~~~~~~~~
@@ -427,8 +441,12 @@ Equalizer start
 The equalizer starts burst b at the latest of these three moments:
 
 - 4,352 cycles after b's first accepted sample,
-- the end of the previous burst's equalization,
-- the arrival of b's hand-off entry.
+- the end of the previous burst's equalization, which takes 8 (N - 28) cycles of its own
+  and is stretched by ``sym_ready`` stalls,
+- the arrival of b's hand-off entry, that is its taps ready.
+
+A truncated burst whose equalization has not started is passed at its turn without taking
+equalizer time.
 
 Tap choice
 ~~~~~~~~~~
@@ -436,19 +454,19 @@ Tap choice
 The starting taps of a burst are chosen when the equalizer starts it, in this order:
 
 1. If the solve was not flagged, the solved taps.
-2. If it was flagged and the most recently equalized burst had the same carrier, that
-   burst's final taps, taken directly from the equalizer.
+2. If it was flagged and the most recently equalized burst that was not truncated had the
+   same carrier, that burst's final taps, taken directly from the equalizer.
 3. If it was flagged and the carrier's tap-valid bit is set, the carrier's tap set read
-   from the store at that moment.
+   from the store.
 4. Otherwise the unit tap.
 
-The tap-valid bit and the stored taps are read when the equalizer reaches the burst, after
-the write-back of every earlier burst. A flagged burst carries only its flag through the
-hand-off queue, so a stored tap set that has been rewritten while the burst waited is
-still the one used. The direct path of rule 2 covers adjacent bursts of one carrier,
-whose write-back would otherwise come too late. Truncated bursts do not count as
-equalized for rule 2, and a reset of the clk domain forgets the most recently equalized
-burst.
+The choice does not depend on when a write-back reaches the store. The tap-valid bit and
+the stored taps are read after the write-back of every earlier burst, and the direct path
+of rule 2 gives the taps that the store will hold once the previous burst's write-back is
+done. A flagged burst carries only its flag through the hand-off queue, so a stored tap
+set that has been rewritten while the burst waited is still the one used. A truncated
+burst never takes the role of the most recently equalized burst, so the burst before it
+keeps that role. A reset of the clk domain forgets the most recently equalized burst.
 
 The unit tap is w\ :sub:`5` = 4096 + j0 with the other seven taps zero. It multiplies the
 on-time sample x[2k] of symbol k, so a carrier with no stored taps gets an unequalized but
@@ -467,16 +485,22 @@ Truncated and rejected bursts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A burst that fails its descriptor check is never written and never reaches the solver or
-the equalizer. A truncated burst is skipped by both. Its solve is aborted if it is still
-running, the equalizer passes the burst in its turn without sending a symbol, and its taps
-are not written back. The descriptor rules and counters are given in :doc:`interface`.
+the equalizer. The descriptor rules and counters are given in :doc:`interface`.
 
-A burst can be truncated after its equalization has started only if it is longer than 544
-symbols and the next ``burst_sob`` comes after its 1,088th sample. The equalizer has no
-abort, so it runs such a burst to its declared length and ends it with ``sym_last``. The
-symbols already sent stand, and every later symbol whose filter window reaches past the
-last sample received is not defined. The burst's taps are not written back, and it does
-not count as equalized for the direct path.
+A ``burst_sob`` before the current good burst is complete truncates it at the number of
+samples received so far. What follows depends on whether the equalizer had started the
+burst at that moment.
+
+If its equalization had not started, the burst produces no symbols. Its solve is aborted
+if it is still running, the equalizer passes the burst in its turn, and its taps are never
+written back.
+
+Equalization can have started only for a burst longer than 544 symbols that is cut after
+the 4,352-cycle lag, that is after its 1,088th sample. The equalizer has no abort, so it
+runs such a burst to its declared length. It sends every symbol k = 32 to N - 1, with
+``sym_last`` on N - 1, computed as if every sample at or after the cut were zero. Its
+final taps are not written back, its tap-valid bit is not set, and it does not become the
+most recently equalized burst for the direct path.
 
 
 Equalizer
@@ -762,7 +786,8 @@ A reset of one domain leaves the other running. Their effect at the ports:
      - functional value not defined
 
 After ``rst_n`` the registers hold their reset values, the counters, monitors and
-tap-valid vector are clear, and the ingest waits for a ``burst_sob``. The store keeps its
+tap-valid vector are clear, the most recently equalized burst is forgotten, and the ingest
+waits for a ``burst_sob``. The store keeps its
 contents. The outcome of register-port accesses around each reset is given in
 :doc:`interface`.
 
@@ -1054,11 +1079,17 @@ the monitors over the register port. Its runs:
        figures below, and the activity for power
    * - stall
      - shortest bursts back to back with a demapper stall beyond the stall tolerance
+   * - backlog
+     - truncated bursts during a long demapper stall, so that a fourth burst starts and
+       ``burst_ready`` falls in mid-burst, every symbol checked
    * - fallback
      - flagged solves, for a carrier with and without stored taps, adjacent bursts of one
-       carrier, bursts A, B, A with a stall, an all-zero and a weak preamble
+       carrier whose stored taps come from an older burst, bursts A, B, A with a stall, an
+       all-zero and a weak preamble
    * - errors
-     - every descriptor error, truncation by ``burst_sob``, extra samples
+     - every descriptor error, truncation by ``burst_sob`` before and after the
+       equalizer start, a flagged burst after a late truncation of its carrier, extra
+       samples
    * - csr
      - every register, time-plan writes during a burst of that carrier, tap read-back
    * - reset_clk

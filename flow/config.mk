@@ -30,11 +30,13 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # synthesis
 export SYNTH_HIERARCHICAL = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7350
+export ABC_AREA = 1
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.625
+# die and core come from flow/outline.tcl until the RTL freezes
+-include $(OUTLINE_MK)
 export CORE_MARGIN = 20
+export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 6 6
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl

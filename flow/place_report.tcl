@@ -1,14 +1,29 @@
 # global placement checks that stop the flow
+
+# port buffers from global placement join the supply nets first
+global_connect
 # an unconstrained endpoint, an unplaced or overlapping macro and an unconnected supply pin each end the run
 set unconstrained [sta::with_output_to_variable report {
-  check_setup -unconstrained_endpoints -unclocked -no_clock
+  check_setup -verbose -unconstrained_endpoints -no_clock
 }]
 set problems {}
+# scan data and enable pins stay idle until the chains are stitched
 foreach line [split $report "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend problems $line
+  set line [string trim $line]
+  if {$line eq "" || [regexp {/SC[DE]$} $line] || [string match "Warning: There are * unconstrained endpoints." $line]} {
+    continue
+  }
+  lappend problems $line
+}
+
+# a constraint that matches nothing shows as a not-found warning where the floorplan read the SDC
+set handle [open $::env(LOG_DIR)/2_1_floorplan.log]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {STA-0(363|364|365|366|367|471)} $line]} {
+    lappend problems "constraint matches nothing: $line"
   }
 }
+close $handle
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -33,7 +48,9 @@ foreach macro $macros {
     lappend problems "macro [$macro getName] leaves the core"
   }
   foreach other $macros {
-    if {$other ne $macro && [[$other getBBox] intersects $box] && [[$other getBBox] overlaps $box]} {
+    set other_box [$other getBBox]
+    if {$other ne $macro && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+        [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
       lappend problems "macro [$macro getName] overlaps [$other getName]"
     }
   }

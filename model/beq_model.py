@@ -54,6 +54,7 @@ class BurstResult:
     length: int
     mod: int
     outcome: str
+    started: bool = False
     flagged: bool = False
     tap_source: str = ''
     start_taps: list = field(default_factory=list)
@@ -136,8 +137,12 @@ class BeqModel:
             return 'mod'
         return 'good'
 
-    def burst(self, carrier, length, mod, samples, truncated=False):
-        """One burst in arrival order. samples holds its 2N samples as (i, q) pairs."""
+    def burst(self, carrier, length, mod, samples, cut=None, started=False):
+        """One burst in arrival order, with the (i, q) samples that were sent.
+
+        cut is the number of samples accepted before the burst_sob that truncated the burst, and
+        started tells whether its equalization had begun by then.
+        """
         outcome = self.check_descriptor(carrier, length, mod)
         result = BurstResult(carrier, length, mod, outcome)
         if outcome == 'length':
@@ -150,20 +155,25 @@ class BeqModel:
             self.error_mod = min(self.error_mod + 1, 255)
             return result
         self.burst_count += 1
+        truncated = cut is not None and cut < 2 * length
         if truncated:
             self.error_truncated = min(self.error_truncated + 1, 255)
             result.outcome = 'truncated'
-            return result
+            if not started:
+                return result
+            received = list(samples[:cut]) + [(0, 0)] * (2 * length - cut)
+        else:
+            received = list(samples[:2 * length])
+            if len(received) != 2 * length:
+                raise ValueError('a complete burst carries 2N samples')
+        result.started = True
 
-        if len(samples) != 2 * length:
-            raise ValueError('a complete burst carries 2N samples')
         mu_shift = (self.time_plan[carrier] >> 2) & 15
-        taps, flagged = solve(list(samples[:SOLVE_SAMPLES]), self.cond_fraction, self.cond_min)
+        taps, flagged = solve(received[:SOLVE_SAMPLES], self.cond_fraction, self.cond_min)
         result.flagged = flagged
         if not flagged:
             result.tap_source = 'solved'
         elif self.last_equalized is not None and self.last_equalized[0] == carrier:
-            # the previous burst's write-back is too late for this one, so its taps come directly
             result.tap_source = 'direct'
             taps = self.last_equalized[1]
         elif self.tap_valid[carrier]:
@@ -176,9 +186,13 @@ class BeqModel:
             self.flag_count += 1
         result.start_taps = list(taps)
 
-        symbols, final_taps = equalize(list(samples), length, mod, mu_shift, list(taps))
+        symbols, final_taps = equalize(received, length, mod, mu_shift, list(taps))
         result.symbols = list(symbols)
         result.final_taps = list(final_taps)
+
+        # a late truncation runs to its length but leaves the store and the direct path alone
+        if truncated:
+            return result
         self.stored_taps[carrier] = list(final_taps)
         self.tap_valid[carrier] = True
         self.last_equalized = (carrier, list(final_taps))

@@ -50,6 +50,9 @@ OP_END = 0xFF
 FLAG_WRITE = 1 << 16
 FLAG_IDLE = 1 << 17
 
+EQ_LAG = 4352
+START_MARGIN = 256
+
 EPILOG = """Every bench run NAME reads three $readmemh files: NAME_stim.hex (one 64-bit word per
 sample or source control), NAME_expect.hex (one 64-bit word per symbol, in output order) and
 NAME_script.hex (one 160-bit step per line for the register port, resets and demapper stalls).
@@ -90,9 +93,11 @@ def clip16(value):
 
 
 class Channel:
-    def __init__(self, rng, rms_log2=None, phase=None, echo=0.12, snr=100):
+
+    # T/2-spaced channel with the main tap on time and small echoes around it
+    def __init__(self, rng, rms_log2=None, echo=0.12, snr=100):
         self.taps = [complex(0, 0)] * 8
-        self.taps[2] = cmath.exp(1j * (rng.uniform(-math.pi, math.pi) if phase is None else phase))
+        self.taps[2] = cmath.exp(1j * rng.uniform(-math.pi, math.pi))
         for m in (0, 1, 3, 4, 5, 6, 7):
             size = echo * rng.random() / (1 + abs(m - 2))
             self.taps[m] = size * cmath.exp(1j * rng.uniform(-math.pi, math.pi))
@@ -139,11 +144,23 @@ class Scenario:
         self.results = []
         self.burst_start = []
         self.burst_expect_end = []
+        self.bursts = []
+        self.stalls = []
+        self.symbol_target = None
+        self.random_ready = False
 
     # script
 
     def op(self, code, addr=0, a=0, b=0, c=0, d=0):
         self.script.append((code, addr, a & 0xFFFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFF, d & 0xFFFFFFFF))
+        if code == OP_SYM_MODE and a == 1:
+            self.random_ready = True
+        elif code == OP_SYM_STALL:
+            self.stalls.append((self.symbol_target, a))
+        elif code == OP_WAIT_SYMBOLS:
+            self.symbol_target = a
+        elif code in (OP_REPEAT, OP_WAIT_SAMPLES):
+            self.symbol_target = None
 
     def write(self, addr, value):
         self.op(OP_WRITE, addr, value)
@@ -237,31 +254,21 @@ class Scenario:
         return samples
 
     def burst(self, carrier, length, mod, preamble_kind='normal', send=None, extra=0, pauses=(),
-              expect_flag=None, samples=None, descriptor_only=False):
+              expect_flag=None, descriptor_only=False):
         """Add one burst to the stream and to the model.
 
         send cuts the burst after that many samples (the next burst_sob truncates it), extra adds samples
         without burst_sob after it, and pauses lists (sample index, cycles) for the source.
         """
-        if samples is None:
-            if descriptor_only:
-                samples = [self.noise_sample() for _ in range(max(send or 1, 1))]
-            else:
-                samples = self.burst_samples(carrier, length, mod, preamble_kind)
-        count = len(samples) if send is None else send
-        truncated = count < 2 * length
         if descriptor_only:
-            result = self.model.burst(carrier, length, mod, samples, truncated=True)
+            samples = [self.noise_sample() for _ in range(max(send or 1, 1))]
         else:
-            result = self.model.burst(carrier, length, mod, samples[:2 * length] if not truncated else samples,
-                                      truncated=truncated)
-        if expect_flag is not None and result.outcome != 'good':
-            raise RuntimeError(f'{self.name}: burst {len(self.results)} carrier {carrier} is {result.outcome}')
-        if expect_flag is not None and result.flagged != expect_flag:
-            raise RuntimeError(f'{self.name}: burst {len(self.results)} carrier {carrier} flagged '
-                               f'{result.flagged}, wanted {expect_flag}')
+            samples = self.burst_samples(carrier, length, mod, preamble_kind)
+        count = len(samples) if send is None else send
+        outcome = self.model.check_descriptor(carrier, length, mod)
+        if outcome == 'good' and count < 2 * length:
+            outcome = 'truncated'
         number = len(self.results)
-        good = result.outcome == 'good'
 
         self.burst_start.append(len(self.stim))
         pause_at = dict(pauses)
@@ -271,19 +278,34 @@ class Scenario:
             sample_i, sample_q = samples[n]
             word = STIM_SAMPLE << 60 | (sample_i & 0xFFFF) << 16 | (sample_q & 0xFFFF)
             if n == 0:
+                sob = len(self.stim)
                 word |= 1 << 56 | (carrier & 127) << 48 | (length & 1023) << 32 | (mod & 1) << 57
-                if good:
+                if outcome == 'good':
                     word |= 1 << 59
-                if result.outcome == 'truncated':
-                    word |= 1 << 55
-            if good and n == 2 * length - 1:
+            if outcome == 'good' and n == 2 * length - 1:
                 word |= 1 << 58
             self.stim.append(word)
         for _ in range(extra):
             sample_i, sample_q = self.noise_sample()
             self.stim.append(STIM_SAMPLE << 60 | (sample_i & 0xFFFF) << 16 | (sample_q & 0xFFFF))
 
-        if result.outcome == 'truncated' and self.expect and (self.expect[-1] >> 56) & 15 == self.segment:
+        kind = outcome if outcome in ('good', 'truncated') else 'rejected'
+        self.bursts.append({'sob': sob, 'length': length, 'kind': kind, 'first': len(self.expect)})
+        started = False
+        if outcome == 'truncated':
+            started = self.equalizer_started(number)
+            self.bursts[number]['kind'] = 'late' if started else 'truncated'
+            # bit 55 marks a truncated burst that leaves no symbols, bit 47 one that runs to its end
+            self.stim[sob] |= 1 << 47 if started else 1 << 55
+
+        result = self.model.burst(carrier, length, mod, samples[:count], cut=count, started=started)
+        if expect_flag is not None and result.outcome != 'good':
+            raise RuntimeError(f'{self.name}: burst {number} carrier {carrier} is {result.outcome}')
+        if expect_flag is not None and result.flagged != expect_flag:
+            raise RuntimeError(f'{self.name}: burst {number} carrier {carrier} flagged '
+                               f'{result.flagged}, wanted {expect_flag}')
+
+        if kind == 'truncated' and not started and self.expect and (self.expect[-1] >> 56) & 15 == self.segment:
             # the last symbol before a truncated burst counts it, so that the bench can retire it
             trailing = (self.expect[-1] >> 37) & 7
             self.expect[-1] = self.expect[-1] & ~(7 << 37) | min(trailing + 1, 7) << 37
@@ -291,9 +313,112 @@ class Scenario:
             last = 1 if k == len(result.symbols) - 1 else 0
             self.expect.append(self.segment << 56 | (number & 255) << 48 | (carrier & 127) << 40
                                | (mod & 1) << 36 | last << 32 | (sym_i & 0xFFF) << 16 | (sym_q & 0xFFF))
+        self.bursts[number]['end'] = len(self.expect)
         self.burst_expect_end.append(len(self.expect))
         self.results.append(result)
         return result
+
+    # equalizer start of truncated bursts
+
+    def schedule(self, slow):
+        """Estimated first sample, cut and equalizer start of each burst in flight, in clk cycles.
+
+        The fast estimate has no pipeline tail and the shortest effect of each demapper stall. The
+        slow one adds a tail, a random-ready stretch and the longest stall effect. Gates count as no
+        time, which only hides idle time.
+        """
+        numbers = {info['sob']: n for n, info in enumerate(self.bursts)}
+        tail = 64 if slow else 0
+        stretch = 0.5 if slow and self.random_ready else 0.0
+        times = {}
+        flights = []
+        state = {'free': 0}
+        last = -4
+        pause = 0
+        open_number = None
+        received = 0
+
+        def close(number, cut):
+            info = self.bursts[number]
+            entry = times[number]
+            entry['cut'] = cut
+            if info['kind'] == 'truncated' and cut is not None:
+                end = max(state['free'], cut)
+                if slow:
+                    end = max(end, entry['first'] + EQ_LAG + 16)
+            else:
+                end = entry['start'] + 8 * (info['length'] - 28) + tail + stretch * (info['length'] - 32)
+                for symbol, cycles in self.stalls:
+                    if symbol is None:
+                        raise RuntimeError(f'{self.name}: a stall with no symbol position meets a truncation')
+                    if info['first'] <= symbol < info.get('end', info['first']):
+                        end += cycles + 16 if slow else max(0, cycles - 64)
+            state['free'] = end
+            for flight in flights:
+                if flight[0] == number:
+                    flight[1] = end
+
+        def ready(t, mid_burst):
+            # low with three in flight between bursts, or with four after a truncation
+            while True:
+                active = [f for f in flights if f[1] is None or f[1] > t]
+                if len(active) < (4 if mid_burst else 3):
+                    return t
+                t = min(f[1] for f in active if f[1] is not None) + 2
+
+        for index, word in enumerate(self.stim):
+            kind = word >> 60
+            if kind == STIM_PAUSE:
+                pause += word & 0xFFFFFFFF
+                continue
+            if kind == STIM_SEGMENT:
+                flights.clear()
+                open_number = None
+                state['free'] = last
+                continue
+            if kind != STIM_SAMPLE:
+                continue
+            t = last + 4 if pause == 0 else max(last + 4, last + 1 + pause)
+            pause = 0
+            t = ready(t, open_number is not None)
+            last = t
+            if index in numbers:
+                number = numbers[index]
+                if open_number is not None:
+                    close(open_number, t)
+                    open_number = None
+                if self.bursts[number]['kind'] != 'rejected':
+                    times[number] = {'first': t, 'start': max(t + EQ_LAG, state['free'])}
+                    flights.append([number, None])
+                    open_number = number
+                    received = 0
+            if open_number is not None:
+                received += 1
+                if received == 2 * self.bursts[open_number]['length']:
+                    close(open_number, None)
+                    open_number = None
+        if open_number is not None:
+            times[open_number]['cut'] = ready(last + 4, True)
+        return times
+
+    def equalizer_started(self, number):
+        """Whether the equalizer had started the burst when it was cut, certain in both estimates."""
+        outcomes = []
+        for slow in (False, True):
+            entry = self.schedule(slow)[number]
+            margin = entry['cut'] - entry['start']
+            if abs(margin) < START_MARGIN:
+                raise RuntimeError(f'{self.name}: burst {number} is cut {margin} cycles from its equalizer '
+                                   f'start, move the cut')
+            outcomes.append(margin > 0)
+        if outcomes[0] != outcomes[1]:
+            raise RuntimeError(f'{self.name}: burst {number} may or may not have started, move the cut')
+        return outcomes[0]
+
+    def check_truncations(self):
+        for number, info in enumerate(self.bursts):
+            if info['kind'] in ('truncated', 'late') and self.equalizer_started(number) != (info['kind'] == 'late'):
+                raise RuntimeError(f'{self.name}: burst {number} changes its outcome later in the run')
 
     def noise_sample(self):
         return (self.rng.randint(-3000, 3000), self.rng.randint(-3000, 3000))
@@ -304,6 +429,7 @@ class Scenario:
     # output
 
     def finish(self, folder):
+        self.check_truncations()
         self.stim.append(STIM_END << 60)
         self.expect.append(15 << 60)
         self.op(OP_END)
@@ -356,6 +482,7 @@ def run_workload(folder):
     sc.op(OP_FIGURES)
     sc.read(bm.ADDR_STATUS, 0)
     sc.read_counters()
+    sc.read_monitors()
     last = sc.results[-1]
     sc.read_taps(last.carrier, last.final_taps)
     return sc.finish(folder)
@@ -366,7 +493,7 @@ def run_stall(folder):
     carriers = sc.rng.sample(range(128), 6)
     # full-scale and low-level carriers, and one 8PSK carrier with decisions near the sector edges
     sc.channels[carriers[0]] = Channel(sc.rng, rms_log2=13)
-    sc.channels[carriers[1]] = Channel(sc.rng, rms_log2=11, snr=8)
+    sc.channels[carriers[1]] = Channel(sc.rng, rms_log2=11, snr=3)
     sc.channels[carriers[2]] = Channel(sc.rng, rms_log2=10)
     mods = {c: n % 2 for n, c in enumerate(carriers)}
     start(sc, [(c, mods[c]) for c in carriers])
@@ -425,7 +552,12 @@ def run_fallback(folder):
     assert third.tap_source == 'stored' and third.start_taps == sc.results[4].final_taps
     stored = sc.burst(d, 536, 1, preamble_kind='odd', expect_flag=True)
     assert stored.tap_source == 'stored'
-    sc.burst(b, 536, 1, expect_flag=False)
+    older = sc.model.stored_taps[b]
+    latest = sc.burst(b, 536, 1, expect_flag=False)
+    # the store still holds older taps of carrier b until the write-back of the burst just before
+    direct = sc.burst(b, 560, 1, preamble_kind='odd', expect_flag=True)
+    assert direct.tap_source == 'direct' and direct.start_taps == latest.final_taps
+    assert direct.start_taps != older and direct.start_taps != bm.UNIT_TAPS
 
     # register reads that meet the store's fallback fetches and write-backs
     def poll():
@@ -433,7 +565,11 @@ def run_fallback(folder):
         for carrier in (a, b, c, d):
             sc.read(bm.ADDR_TIME_PLAN + carrier)
 
-    sc.wait_symbols(sc.burst_expect_end[3])
+    def poll_plans():
+        for carrier in (a, b, c, d):
+            sc.read(bm.ADDR_TIME_PLAN + carrier)
+
+    sc.repeat(sc.burst_expect_end[3], poll_plans)
     sc.wait_reg(20)
     sc.repeat(sc.sample_index(5, 800), poll, samples=True)
 
@@ -452,21 +588,19 @@ def run_fallback(folder):
 
 def run_errors(folder):
     sc = Scenario('errors', 404)
-    good_qpsk, good_8psk, disabled, narrow = 5, 6, 7, 8
+    good_qpsk, good_8psk, disabled, narrow, fresh = 5, 6, 7, 8, 9
     sc.plan(good_qpsk, 0)
+    sc.plan(fresh, 0)
     sc.plan(good_8psk, 1, mu_shift=sc.mu(good_8psk) + 1)
     sc.plan(disabled, 0, enable=0)
     sc.plan(narrow, 0, min_length=560, max_length=600)
     sc.gate()
     sc.op(OP_SYM_MODE, a=1)
 
-    outcomes = []
-
     def add(carrier, length, mod, outcome, **options):
         result = sc.burst(carrier, length, mod, descriptor_only=outcome not in ('good', 'truncated'), **options)
         if result.outcome != outcome:
             raise RuntimeError(f'errors: burst {len(sc.results) - 1} is {result.outcome}, wanted {outcome}')
-        outcomes.append(outcome)
 
     add(good_qpsk, 536, 0, 'good')
     add(good_qpsk, 20, 0, 'length', send=40)
@@ -496,7 +630,16 @@ def run_errors(folder):
     add(good_8psk, 536, 1, 'good')
     add(good_qpsk, 640, 0, 'truncated', send=500)
     add(good_qpsk, 20, 0, 'length', send=30)
-    add(good_qpsk, 536, 0, 'good', extra=20)
+    previous = sc.burst(good_qpsk, 536, 0, extra=20, expect_flag=False)
+
+    # cuts well after the equalizer start, each once the backlog has drained, then a flagged burst
+    # that must take the taps of the burst before the cut one
+    unwritten = sc.burst(fresh, 640, 0, send=1216, pauses=[(0, 2000)])
+    late = sc.burst(good_qpsk, 640, 0, send=1216, pauses=[(0, 2000)])
+    assert unwritten.started and late.outcome == 'truncated' and late.started
+    flagged = sc.burst(good_qpsk, 536, 0, preamble_kind='zero', expect_flag=True)
+    assert flagged.tap_source == 'direct' and flagged.start_taps == previous.final_taps
+    assert flagged.start_taps != late.final_taps
     sc.wait_samples(sc.sample_index(len(sc.results) - 1, 100))
     sc.read(bm.ADDR_ERROR_COUNT)
 
@@ -504,15 +647,14 @@ def run_errors(folder):
     for _ in range(260):
         add(good_8psk, 1000, 1, 'length', send=1)
     add(good_8psk, 536, 1, 'good')
-    for r in sc.results:
-        assert r.outcome != 'good' or not r.flagged
+    assert sum(1 for r in sc.results if r.flagged) == 1 and not sc.model.tap_valid[fresh]
     return finish_run(sc, folder)
 
 
 def run_csr(folder):
     sc = Scenario('csr', 505)
-    c9, c12, c33 = 9, 12, 97
-    sc.op(OP_READ, bm.ADDR_ID, bm.ID_VALUE)
+    c9, c12, c97 = 9, 12, 97
+    sc.read(bm.ADDR_ID)
     for addr in (bm.ADDR_COND_FRACTION, bm.ADDR_COND_MIN, bm.ADDR_BURST_COUNT, bm.ADDR_ERROR_COUNT,
                  bm.ADDR_FLAG_COUNT):
         sc.read(addr)
@@ -555,7 +697,7 @@ def run_csr(folder):
 
     sc.plan(c9, 0, spare=0x15)
     sc.plan(c12, 1, mu_shift=sc.mu(c12) + 1)
-    sc.plan(c33, 0, min_length=536, max_length=600)
+    sc.plan(c97, 0, min_length=536, max_length=600)
     sc.gate()
     sc.op(OP_SYM_MODE, a=1)
     sc.burst(c9, 600, 0, expect_flag=False)
@@ -568,7 +710,7 @@ def run_csr(folder):
     sc.wait_samples(sc.sample_index(2, 400))
     new_plan = bm.time_plan_entry(1, 0, sc.mu(c9) + 1, 536, 640, 0x2A)
     sc.write(bm.ADDR_TIME_PLAN + c9, new_plan)
-    sc.burst(c33, 570, 0, expect_flag=False)
+    sc.burst(c97, 570, 0, expect_flag=False)
     sc.burst(c9, 540, 0, expect_flag=False)
     sc.wait_symbols(sc.burst_expect_end[2])
     sc.wait_reg(20)
@@ -580,7 +722,7 @@ def run_csr(folder):
     # a time-plan write leaves the stored taps alone, in both store banks
     sc.wait_symbols(sc.burst_expect_end[3])
     sc.wait_reg(20)
-    for carrier, result in ((c9, changed), (c33, sc.results[3])):
+    for carrier, result in ((c9, changed), (c97, sc.results[3])):
         entry = sc.model.time_plan[carrier]
         sc.write(bm.ADDR_TIME_PLAN + carrier, entry ^ 0xFC000000)
         sc.read_taps(carrier, result.final_taps)
@@ -600,7 +742,7 @@ def run_csr(folder):
     sc.write(bm.ADDR_COND_FRACTION, bm.COND_FRACTION_RESET)
     sc.write(bm.ADDR_COND_MIN, 0x3FFFFF)
     sc.gate()
-    minimum = sc.burst(c33, 536, 0, expect_flag=True)
+    minimum = sc.burst(c97, 536, 0, expect_flag=True)
     assert minimum.tap_source == 'stored'
     sc.wait_samples(len(sc.stim))
     sc.wait_reg(10)

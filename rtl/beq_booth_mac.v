@@ -17,28 +17,45 @@ module beq_booth_mac (
   reg [17:0] digits;
   reg        previous;
 
-  wire [2:0] triple = {digits[1:0], previous};
-  wire       one = triple[1] ^ triple[0];
-  wire       two = (triple == 3'b011) || (triple == 3'b100);
-  wire       negative = triple[2] ^ subtract;
-  wire       zero = !one && !two;
+  // the partial product of the next step is selected a cycle ahead, so a step is one add
+  reg [43:0] addend;
+  reg        carry;
 
-  wire [43:0] magnitude = two ? {shifted[42:0], 1'b0} : shifted;
-  wire [43:0] addend = zero ? 44'd0 : (negative ? ~magnitude : magnitude);
-  wire        carry = negative && !zero;
+  function [44:0] partial;
+    input [2:0]  triple;
+    input [43:0] value;
+    input        negate;
+    reg          one;
+    reg          two;
+    reg          negative;
+    reg [43:0]   magnitude;
+    begin
+      one = triple[1] ^ triple[0];
+      two = (triple == 3'b011) || (triple == 3'b100);
+      negative = (triple[2] ^ negate) && (one || two);
+      magnitude = two ? {value[42:0], 1'b0} : (one ? value : 44'd0);
+      partial = {negative ? ~magnitude : magnitude, negative};
+    end
+  endfunction
+
+  wire [43:0] first_value = {{20{multiplicand[23]}}, multiplicand};
+  wire [44:0] first_partial = partial({multiplier[1:0], 1'b0}, first_value, subtract);
+  wire [44:0] next_partial = partial({digits[1:0], previous}, shifted, subtract);
 
   always @(posedge clk) begin
     if (clear) begin
       accumulator <= init_value;
     end else if (step) begin
-      accumulator <= accumulator + addend + carry;
+      accumulator <= accumulator + addend + {43'd0, carry};
     end
 
     if (load) begin
-      shifted <= {{20{multiplicand[23]}}, multiplicand};
-      digits <= multiplier;
-      previous <= 1'b0;
+      {addend, carry} <= first_partial;
+      shifted <= {first_value[41:0], 2'b00};
+      digits <= {{2{multiplier[17]}}, multiplier[17:2]};
+      previous <= multiplier[1];
     end else if (step) begin
+      {addend, carry} <= next_partial;
       shifted <= {shifted[41:0], 2'b00};
       digits <= {{2{digits[17]}}, digits[17:2]};
       previous <= digits[1];

@@ -4,8 +4,8 @@ module beq_eq_taps (
   input  wire [223:0]       load_taps,
   input  wire               rotate,
   input  wire               update,
-  input  wire signed [18:0] step_i,
-  input  wire signed [18:0] step_q,
+  input  wire [18:0] step_i,
+  input  wire [18:0] step_q,
   output wire [27:0]        head,
   output wire [223:0]       last_slot_taps
 );

@@ -50,13 +50,16 @@ module beq_equalizer (
   end
 
   // buffer reads, one word a frame in the phase 2 slot
+  // A word past the cut of a truncated burst is not read. It takes the slot of a read
+  // and arrives as zero, so the next burst's words never reach the delay line.
   reg        read_active;
   reg [9:0]  read_word;
   reg        read_pending;
+  reg        read_zero;
   reg        word_full;
-  wire       word_written = ({1'b0, read_word} < words_written) || burst_complete;
-  wire       capture = read_pending && rd_valid && (frame_phase == 3'd6);
-  wire       issue = read_active && (frame_phase == 3'd1) && word_written && !word_full && !read_pending;
+  wire       word_present = ({1'b0, read_word} < words_written);
+  wire       capture = read_pending && (rd_valid || read_zero) && (frame_phase == 3'd6);
+  wire       issue = read_active && (frame_phase == 3'd1) && (word_present || burst_complete) && !word_full && !read_pending;
   wire       take_word;
 
   always @(posedge clk or negedge rst_n) begin
@@ -64,10 +67,14 @@ module beq_equalizer (
       read_active <= 1'b0;
       read_word <= 10'd0;
       read_pending <= 1'b0;
+      read_zero <= 1'b0;
       word_full <= 1'b0;
       rd_en <= 1'b0;
     end else begin
-      rd_en <= issue;
+      rd_en <= issue && word_present;
+      if (issue) begin
+        read_zero <= !word_present;
+      end
       if (accept) begin
         read_active <= 1'b1;
         read_word <= FIRST_WORD;
@@ -187,6 +194,7 @@ module beq_equalizer (
   end
 
   // sample delay line
+  wire [63:0] read_data = read_zero ? 64'd0 : rd_data;
   wire [31:0] filter_sample;
   wire [31:0] lms_sample;
 
@@ -196,7 +204,7 @@ module beq_equalizer (
     .at_slot       ({at_slot, !mid_step}),
     .capture       (capture),
     .clear         (enable && at_slot[3] && current_word),
-    .rd_data       (rd_data),
+    .rd_data       (read_data),
     .filter_sample (filter_sample),
     .lms_sample    (lms_sample)
   );

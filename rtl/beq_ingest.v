@@ -79,6 +79,7 @@ module beq_ingest (
   reg  [10:0] write_pointer_q;
   reg  [10:0] words_q;
   reg  [9:0]  pushed_length_q;
+  reg         cut_q;
 
   wire [66:0] port_entry;
   wire        port_accept;
@@ -100,6 +101,9 @@ module beq_ingest (
   wire        truncating;
   wire        superseded;
   wire        flush;
+  wire        discard;
+  wire        need_pad;
+  wire        pad;
   wire        queue_room;
   wire        write_load;
   wire        drained;
@@ -207,7 +211,9 @@ module beq_ingest (
   // A burst_sob may leave the skid buffer in the cycle in which the previous check is
   // decided, so that one-sample bursts pass at the input rate. A burst still being
   // checked at that point is discarded either way, as a failure or as truncated.
-  assign sob_allowed = (~checking_q | plan_valid) & (bursts_queued != 2'd3);
+  // A queued burst cut after an odd sample first closes its last word with a zero sample.
+  assign need_pad = taking_q & pushed_q & half_valid_q;
+  assign sob_allowed = (~checking_q | plan_valid) & (bursts_queued != 2'd3) & ~need_pad;
   assign burst_takes = taking_q & (checking_q | good_q);
   assign pack_room = ~half_valid_q | word_free;
   assign sob_pop = head_valid_q & head_sob & sob_allowed;
@@ -216,6 +222,8 @@ module beq_ingest (
   assign truncating = sob_pop & taking_q & (good_q | (decide & burst_good));
   assign superseded = sob_pop & checking_q;
   assign flush = truncating & pushed_q;
+  assign discard = (truncating & ~pushed_q) | superseded;
+  assign pad = head_valid_q & head_sob & need_pad & word_free;
 
   // descriptor check, the time-plan read leaves with the burst_sob
   assign plan_req = sob_pop;
@@ -284,7 +292,7 @@ module beq_ingest (
     end
   end
 
-  // sample pairing
+  // sample pairing, the words of a queued burst before its cut are all written
   assign word_may_leave = ~word_current_q | pushed_q;
   assign word_move = word_valid_q & word_may_leave & queue_room;
   assign word_free = ~word_valid_q | word_move;
@@ -298,7 +306,7 @@ module beq_ingest (
       if (sob_pop) begin
         half_valid_q <= 1'b1;
         word_current_q <= 1'b0;
-        if (word_move | ((truncating | superseded) & word_current_q)) begin
+        if (word_move | (discard & word_current_q)) begin
           word_valid_q <= 1'b0;
         end
       end else if (decide & ~burst_good) begin
@@ -306,7 +314,7 @@ module beq_ingest (
         if (word_current_q | word_move) begin
           word_valid_q <= 1'b0;
         end
-      end else if (sample_pop & half_valid_q) begin
+      end else if ((sample_pop | pad) & half_valid_q) begin
         half_valid_q <= 1'b0;
         word_valid_q <= 1'b1;
         word_current_q <= 1'b1;
@@ -328,6 +336,9 @@ module beq_ingest (
     if (sample_pop & half_valid_q) begin
       word_q <= {head_sample, half_q};
     end
+    if (pad) begin
+      word_q <= {32'd0, half_q};
+    end
   end
 
   // one word queued for the write slot
@@ -336,8 +347,6 @@ module beq_ingest (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queued_valid_q <= 1'b0;
-    end else if (flush) begin
       queued_valid_q <= 1'b0;
     end else if (word_move) begin
       queued_valid_q <= 1'b1;
@@ -358,6 +367,7 @@ module beq_ingest (
       wr_en <= 1'b0;
       write_pointer_q <= 11'd0;
       words_q <= 11'd0;
+      cut_q <= 1'b0;
     end else begin
       wr_en <= write_load;
       if (wr_en) begin
@@ -367,6 +377,11 @@ module beq_ingest (
         words_q <= 11'd0;
       end else if (wr_en) begin
         words_q <= words_q + 11'd1;
+      end
+      if (push) begin
+        cut_q <= 1'b0;
+      end else if (truncate) begin
+        cut_q <= 1'b1;
       end
     end
   end
@@ -393,7 +408,8 @@ module beq_ingest (
   assign push_carrier = carrier_q;
   assign push_time = time_q;
 
+  // a truncated burst is complete once its last words before the cut are written
   assign current_words = words_q;
-  assign current_complete = (words_q == {1'b0, pushed_length_q});
+  assign current_complete = (words_q == {1'b0, pushed_length_q}) | (cut_q & drained);
 
 endmodule

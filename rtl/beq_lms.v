@@ -8,8 +8,8 @@ module beq_lms (
   input  wire [12:0]        error_q,
   input  wire [31:0]        sample,
   output reg                step_valid,
-  output reg  signed [18:0] step_i,
-  output reg  signed [18:0] step_q
+  output reg  [18:0] step_i,
+  output reg  [18:0] step_q
 );
 
   wire [29:0] sum_i;

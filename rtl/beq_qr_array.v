@@ -6,6 +6,7 @@ module beq_qr_array #(
   input  wire                  clk,
 
   input  wire [5:0]            slot,
+  input  wire [5:0]            slot_next,
   input  wire [HISTORY-1:0]    history_valid,
   input  wire [HISTORY-1:0]    history_first,
   input  wire [255:0]          window,
@@ -28,27 +29,44 @@ module beq_qr_array #(
   wire load = (FOLD == 1) || slot[0];
   wire second = (FOLD == 2) && !slot[0];
 
-  wire [NUM_ROT-1:0]   op_valid;
-  wire [NUM_ROT*3-1:0] op_row;
-  wire [NUM_ROT*4-1:0] op_column;
-  wire [NUM_ROT*4-1:0] op_depth;
-  wire [NUM_ROT*2-1:0] op_source;
-  wire [NUM_ROT*4-1:0] op_tap;
+  // the table is read a cycle ahead, so the operations of a slot start from flops
+  wire [NUM_ROT-1:0]   table_valid;
+  wire [NUM_ROT*3-1:0] table_row;
+  wire [NUM_ROT*4-1:0] table_column;
+  wire [NUM_ROT*4-1:0] table_depth;
+  wire [NUM_ROT*2-1:0] table_source;
+  wire [NUM_ROT*4-1:0] table_tap;
 
   beq_qr_schedule #(
     .NUM_ROT (NUM_ROT),
     .FOLD    (FOLD)
   ) u_schedule (
-    .slot_i        (slot),
-    .valid_o       (op_valid),
-    .row_o         (op_row),
-    .column_o      (op_column),
-    .depth_o       (op_depth),
-    .source_o      (op_source),
-    .tap_o         (op_tap),
+    .slot_i        (slot_next),
+    .valid_o       (table_valid),
+    .row_o         (table_row),
+    .column_o      (table_column),
+    .depth_o       (table_depth),
+    .source_o      (table_source),
+    .tap_o         (table_tap),
     .period_last_o (period_last),
     .drain_o       (drain_cycles)
   );
+
+  reg [NUM_ROT-1:0]   op_valid;
+  reg [NUM_ROT*3-1:0] op_row;
+  reg [NUM_ROT*4-1:0] op_column;
+  reg [NUM_ROT*4-1:0] op_depth;
+  reg [NUM_ROT*2-1:0] op_source;
+  reg [NUM_ROT*4-1:0] op_tap;
+
+  always @(posedge clk) begin
+    op_valid <= table_valid;
+    op_row <= table_row;
+    op_column <= table_column;
+    op_depth <= table_depth;
+    op_source <= table_source;
+    op_tap <= table_tap;
+  end
 
   // outgoing elements wait in a short delay line behind each element
   wire [47:0] element_x [0:NUM_ROT-1];

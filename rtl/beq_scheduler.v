@@ -26,7 +26,7 @@ module beq_scheduler (
   input  wire         result_abort,
   output wire         result_ready,
 
-  output reg          eq_start,
+  output wire         eq_start,
   output wire [10:0]  eq_base,
   output wire [9:0]   eq_length,
   output wire         eq_mod,
@@ -59,10 +59,10 @@ module beq_scheduler (
 
   localparam [15:0] EQUALIZER_LAG = 16'd4352;
 
-  localparam [1:0] STATE_IDLE = 2'd0;
-  localparam [1:0] STATE_FETCH = 2'd1;
-  localparam [1:0] STATE_RUN = 2'd2;
-  localparam [1:0] STATE_WRITEBACK = 2'd3;
+  localparam [1:0] PREP_IDLE = 2'd0;
+  localparam [1:0] PREP_SELECT = 2'd1;
+  localparam [1:0] PREP_LOOKUP = 2'd2;
+  localparam [1:0] PREP_FETCH = 2'd3;
 
   // unit tap: tap 5 I = 4096
   localparam [223:0] UNIT_TAPS = 224'd1 << 166;
@@ -79,6 +79,7 @@ module beq_scheduler (
   reg  [3:0]   mu_shift_q [0:2];
   reg  [6:0]   carrier_q [0:2];
   reg  [15:0]  time_q [0:2];
+  reg  [10:0]  written_q [0:2];
   reg  [223:0] handoff0_q;
   reg  [223:0] handoff1_q;
   reg  [223:0] handoff2_q;
@@ -90,23 +91,33 @@ module beq_scheduler (
   reg  [1:0]   solve_slot_q;
   reg  [1:0]   solve_next_q;
   reg          solver_active_q;
-  reg  [1:0]   eq_slot_q;
-  reg  [1:0]   state_q;
-  reg          source_last_q;
-  reg  [31:0]  last_taps0_q;
-  reg  [63:0]  last_taps1_q;
-  reg  [63:0]  last_taps2_q;
-  reg  [63:0]  last_taps3_q;
-  wire [223:0] last_taps;
+  reg          running_q;
+  reg          start_ready_q;
+
+  reg  [1:0]   prep_state_q;
+  reg  [1:0]   prep_slot_q;
+  reg          prep_flag_q;
+  reg  [6:0]   prep_carrier_q;
+  reg          prep_done_q;
+  reg          prep_void_q;
+  reg  [31:0]  start_taps0_q;
+  reg  [63:0]  start_taps1_q;
+  reg  [63:0]  start_taps2_q;
+  reg  [63:0]  start_taps3_q;
+  wire [223:0] start_taps;
+
+  reg  [223:0] final_taps_q;
   reg  [6:0]   last_carrier_q;
   reg          last_valid_q;
+  reg          direct_q;
+  reg          fresh_q;
+  reg          writeback_pending_q;
+  reg          writeback_active_q;
 
   wire [1:0]   head_next;
   wire [1:0]   tail_next;
   wire [1:0]   solve_next_inc;
   wire         head_skip;
-  wire         head_ready;
-  wire         head_direct;
   wire         release_head;
   wire         accept_result;
   wire         solve_go;
@@ -117,12 +128,21 @@ module beq_scheduler (
   wire [15:0]  elapsed2;
   wire [2:0]   handoff_load;
   wire [2:0]   handoff_clock;
+  wire [1:0]   candidate;
+  wire         candidate_live;
+  wire         prep_ok;
+  wire         prep_store;
+  wire         prep_finish;
+  wire         store_free;
+  wire         running_clean;
+  wire         recent_valid;
+  wire [6:0]   recent_carrier;
   wire         final_load;
-  wire         unit_load;
+  wire         final_clock;
   wire         full_load;
+  wire [223:0] full_taps;
   wire [3:0]   segment_load;
   wire [3:0]   segment_clock;
-  wire [223:0] full_taps;
 
   function [1:0] next_slot;
     input [1:0] slot;
@@ -137,7 +157,7 @@ module beq_scheduler (
 
   assign bursts_queued = {1'b0, valid_q[0]} + {1'b0, valid_q[1]} + {1'b0, valid_q[2]};
   assign handoff_count = {1'b0, solved_q[0]} + {1'b0, solved_q[1]} + {1'b0, solved_q[2]};
-  assign equalizer_busy = (state_q == STATE_RUN);
+  assign equalizer_busy = running_q;
 
   // lag of each entry behind its first sample
   assign elapsed0 = cycle_count - time_q[0];
@@ -157,12 +177,17 @@ module beq_scheduler (
                        (solve_slot_q == newest_q) ? current_words : {1'b0, length_q[solve_slot_q]};
   assign solve_abort = solver_active_q & truncated_q[solve_slot_q];
 
-  // equalizer sequencing
+  // equalizer sequencing, the running burst is always the head
   assign head_skip = valid_q[head_q] & truncated_q[head_q] & ~need_solve_q[head_q] &
                      ~(solver_active_q & (solve_slot_q == head_q));
-  assign head_ready = valid_q[head_q] & ~truncated_q[head_q] & lag_q[head_q] & solved_q[head_q];
-  assign head_direct = last_valid_q & (last_carrier_q == carrier_q[head_q]);
-  assign release_head = ((state_q == STATE_IDLE) & head_skip) | ((state_q == STATE_RUN) & eq_done);
+  assign release_head = (~running_q & head_skip) | (running_q & eq_done);
+  assign candidate = running_q ? head_next : head_q;
+  assign candidate_live = valid_q[candidate] & ~truncated_q[candidate] & solved_q[candidate];
+  assign prep_ok = prep_done_q & (prep_slot_q == candidate);
+
+  // The next burst starts in the done cycle of the running one, without waiting for
+  // its write-back, so back-to-back bursts follow each other every 8 * (N - 28) cycles.
+  assign eq_start = start_ready_q & (~running_q | eq_done);
 
   // queue entries
   always @(posedge clk or negedge rst_n) begin
@@ -179,6 +204,8 @@ module beq_scheduler (
       solve_next_q <= 2'd0;
       solve_slot_q <= 2'd0;
       solver_active_q <= 1'b0;
+      running_q <= 1'b0;
+      start_ready_q <= 1'b0;
       solve_start <= 1'b0;
       solve_done <= 1'b0;
       solve_flagged <= 1'b0;
@@ -208,6 +235,13 @@ module beq_scheduler (
         head_q <= head_next;
       end
 
+      start_ready_q <= candidate_live & lag_q[candidate] & prep_ok & ~eq_start;
+      if (eq_start) begin
+        running_q <= 1'b1;
+      end else if (eq_done) begin
+        running_q <= 1'b0;
+      end
+
       if (solve_go | solve_skip) begin
         need_solve_q[solve_next_q] <= 1'b0;
         solve_next_q <= solve_next_inc;
@@ -227,6 +261,8 @@ module beq_scheduler (
     end
   end
 
+  // The ingest pushes a burst only after every word of the one before has been written,
+  // so the count at a push is final for the previous entry, also when it was truncated.
   always @(posedge clk) begin
     if (push) begin
       base_q[tail_q] <= push_base;
@@ -235,6 +271,7 @@ module beq_scheduler (
       mu_shift_q[tail_q] <= push_mu_shift;
       carrier_q[tail_q] <= push_carrier;
       time_q[tail_q] <= push_time;
+      written_q[newest_q] <= current_words;
     end
     if (accept_result) begin
       solve_cycles <= cycle_count - time_q[solve_slot_q];
@@ -280,77 +317,85 @@ module beq_scheduler (
   end
 
   always @(*) begin
-    case (eq_slot_q)
+    case (prep_slot_q)
       2'd0: handoff_taps = handoff0_q;
       2'd1: handoff_taps = handoff1_q;
       default: handoff_taps = handoff2_q;
     endcase
   end
 
-  // equalizer start, tap choice and write-back
+  // start taps of the next burst
+  // A flagged burst always gets its stored or unit taps here, and the choice of the direct
+  // path is left to the start, because a truncation of the running burst can still change it.
+  assign store_free = ~writeback_pending_q & ~writeback_active_q & ~eq_done;
+  assign prep_store = prep_state_q[1];
+  assign prep_finish = ((prep_state_q == PREP_SELECT) & ~prep_flag_q) |
+                       ((prep_state_q == PREP_LOOKUP) & ~tap_valid_bit) |
+                       ((prep_state_q == PREP_FETCH) & tap_read_done);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= STATE_IDLE;
-      eq_slot_q <= 2'd0;
-      source_last_q <= 1'b0;
-      eq_start <= 1'b0;
+      prep_state_q <= PREP_IDLE;
+      prep_slot_q <= 2'd0;
+      prep_flag_q <= 1'b0;
+      prep_carrier_q <= 7'd0;
+      prep_done_q <= 1'b0;
+      prep_void_q <= 1'b0;
       tap_read_start <= 1'b0;
-      writeback_start <= 1'b0;
-      last_valid_q <= 1'b0;
-      last_carrier_q <= 7'd0;
     end else begin
-      eq_start <= 1'b0;
       tap_read_start <= 1'b0;
-      writeback_start <= 1'b0;
-      case (state_q)
-        STATE_IDLE: begin
-          if (head_ready) begin
-            eq_slot_q <= head_q;
-            if (~flag_q[head_q] | head_direct | ~tap_valid_bit) begin
-              source_last_q <= flag_q[head_q];
-              eq_start <= 1'b1;
-              state_q <= STATE_RUN;
-            end else begin
-              source_last_q <= 1'b1;
-              tap_read_start <= 1'b1;
-              state_q <= STATE_FETCH;
-            end
+      case (prep_state_q)
+        PREP_IDLE: begin
+          if (candidate_live & ~prep_ok) begin
+            prep_slot_q <= candidate;
+            prep_flag_q <= flag_q[candidate];
+            prep_carrier_q <= carrier_q[candidate];
+            prep_done_q <= 1'b0;
+            prep_void_q <= 1'b0;
+            prep_state_q <= PREP_SELECT;
           end
         end
-        STATE_FETCH: begin
-          if (tap_read_done) begin
-            eq_start <= 1'b1;
-            state_q <= STATE_RUN;
+        PREP_SELECT: begin
+          if (~prep_flag_q) begin
+            prep_state_q <= PREP_IDLE;
+          end else if (store_free) begin
+            prep_state_q <= PREP_LOOKUP;
           end
         end
-        STATE_RUN: begin
-          if (eq_done) begin
-            last_valid_q <= 1'b1;
-            last_carrier_q <= eq_final_carrier;
-            writeback_start <= 1'b1;
-            state_q <= STATE_WRITEBACK;
+        PREP_LOOKUP: begin
+          if (tap_valid_bit) begin
+            tap_read_start <= 1'b1;
+            prep_state_q <= PREP_FETCH;
+          end else begin
+            prep_state_q <= PREP_IDLE;
           end
         end
         default: begin
-          if (writeback_done) begin
-            state_q <= STATE_IDLE;
+          if (tap_read_done) begin
+            prep_state_q <= PREP_IDLE;
           end
         end
       endcase
+
+      // a slot released while its taps were fetched gets a fresh preparation
+      if (prep_finish & ~prep_void_q) begin
+        prep_done_q <= 1'b1;
+      end
+      if (release_head & (head_q == prep_slot_q)) begin
+        prep_void_q <= 1'b1;
+      end
+      if (eq_start | (release_head & (head_q == prep_slot_q))) begin
+        prep_done_q <= 1'b0;
+      end
     end
   end
 
-  // Fallback and unit taps are loaded into the final-tap register, whose old content
-  // is dead once its write-back has finished and the new burst is not its carrier.
-  // The register is clocked in four segments, one for each store word.
-  assign final_load = (state_q == STATE_RUN) & eq_done;
-  assign unit_load = (state_q == STATE_IDLE) & head_ready & flag_q[head_q] & ~head_direct & ~tap_valid_bit;
-  assign full_load = final_load | unit_load;
-  assign full_taps = final_load ? eq_final_taps : UNIT_TAPS;
-  assign segment_load[0] = full_load | ((state_q == STATE_FETCH) & tap_word_valid & (tap_word_index == 2'd0));
-  assign segment_load[1] = full_load | ((state_q == STATE_FETCH) & tap_word_valid & (tap_word_index == 2'd1));
-  assign segment_load[2] = full_load | ((state_q == STATE_FETCH) & tap_word_valid & (tap_word_index == 2'd2));
-  assign segment_load[3] = full_load | ((state_q == STATE_FETCH) & tap_word_valid & (tap_word_index == 2'd3));
+  assign full_load = (prep_state_q == PREP_SELECT) & (~prep_flag_q | store_free);
+  assign full_taps = prep_flag_q ? UNIT_TAPS : handoff_taps;
+  assign segment_load[0] = full_load | ((prep_state_q == PREP_FETCH) & tap_word_valid & (tap_word_index == 2'd0));
+  assign segment_load[1] = full_load | ((prep_state_q == PREP_FETCH) & tap_word_valid & (tap_word_index == 2'd1));
+  assign segment_load[2] = full_load | ((prep_state_q == PREP_FETCH) & tap_word_valid & (tap_word_index == 2'd2));
+  assign segment_load[3] = full_load | ((prep_state_q == PREP_FETCH) & tap_word_valid & (tap_word_index == 2'd3));
 
   beq_clock_gate u_segment_gate_0 (
     .clk_i         (clk),
@@ -381,36 +426,92 @@ module beq_scheduler (
   );
 
   always @(posedge segment_clock[0]) begin
-    last_taps0_q <= full_load ? full_taps[31:0] : tap_word_data[63:32];
+    start_taps0_q <= full_load ? full_taps[31:0] : tap_word_data[63:32];
   end
 
   always @(posedge segment_clock[1]) begin
-    last_taps1_q <= full_load ? full_taps[95:32] : tap_word_data;
+    start_taps1_q <= full_load ? full_taps[95:32] : tap_word_data;
   end
 
   always @(posedge segment_clock[2]) begin
-    last_taps2_q <= full_load ? full_taps[159:96] : tap_word_data;
+    start_taps2_q <= full_load ? full_taps[159:96] : tap_word_data;
   end
 
   always @(posedge segment_clock[3]) begin
-    last_taps3_q <= full_load ? full_taps[223:160] : tap_word_data;
+    start_taps3_q <= full_load ? full_taps[223:160] : tap_word_data;
   end
 
-  assign last_taps = {last_taps3_q, last_taps2_q, last_taps1_q, last_taps0_q};
+  assign start_taps = {start_taps3_q, start_taps2_q, start_taps1_q, start_taps0_q};
 
-  assign tap_carrier = (state_q == STATE_WRITEBACK) ? last_carrier_q : carrier_q[head_q];
-  assign writeback_taps = last_taps;
+  // final taps of the last burst equalized to its end, for the direct path and the write-back
+  assign running_clean = running_q & ~truncated_q[head_q];
+  assign final_load = running_clean & eq_done;
 
-  assign eq_base = base_q[eq_slot_q];
-  assign eq_length = length_q[eq_slot_q];
-  assign eq_mod = mod_q[eq_slot_q];
-  assign eq_mu_shift = mu_shift_q[eq_slot_q];
-  assign eq_carrier = carrier_q[eq_slot_q];
-  assign eq_taps = source_last_q ? last_taps : handoff_taps;
+  beq_clock_gate u_final_gate (
+    .clk_i         (clk),
+    .enable_i      (final_load),
+    .test_enable_i (scan_en),
+    .gclk_o        (final_clock)
+  );
 
-  // A burst truncated after its equalization started is run to its end from the
-  // words already in the buffer, because the equalizer has no abort.
-  assign eq_words = ((eq_slot_q == newest_q) & ~truncated_q[eq_slot_q]) ? current_words : {1'b0, length_q[eq_slot_q]};
-  assign eq_complete = (eq_slot_q != newest_q) | truncated_q[eq_slot_q] | current_complete;
+  always @(posedge final_clock) begin
+    final_taps_q <= eq_final_taps;
+  end
+
+  // store write-back, never at the same time as a tap read
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid_q <= 1'b0;
+      last_carrier_q <= 7'd0;
+      writeback_pending_q <= 1'b0;
+      writeback_active_q <= 1'b0;
+      writeback_start <= 1'b0;
+    end else begin
+      writeback_start <= 1'b0;
+      if (final_load) begin
+        last_valid_q <= 1'b1;
+        last_carrier_q <= eq_final_carrier;
+        writeback_pending_q <= 1'b1;
+      end else if (writeback_pending_q & ~writeback_active_q & ~prep_store) begin
+        writeback_pending_q <= 1'b0;
+        writeback_active_q <= 1'b1;
+        writeback_start <= 1'b1;
+      end
+      if (writeback_done) begin
+        writeback_active_q <= 1'b0;
+      end
+    end
+  end
+
+  assign tap_carrier = prep_store ? prep_carrier_q : last_carrier_q;
+  assign writeback_taps = final_taps_q;
+
+  // direct path, judged a cycle ahead against the burst that will have been equalized last
+  assign recent_valid = running_clean | last_valid_q;
+  assign recent_carrier = running_clean ? carrier_q[head_q] : last_carrier_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      direct_q <= 1'b0;
+      fresh_q <= 1'b0;
+    end else begin
+      direct_q <= prep_flag_q & recent_valid & (recent_carrier == prep_carrier_q);
+      fresh_q <= running_clean;
+    end
+  end
+
+  // final_taps is only valid in the done cycle, later the captured copy is used
+  assign eq_taps = ~direct_q ? start_taps :
+                   (fresh_q & eq_done) ? eq_final_taps : final_taps_q;
+
+  assign eq_base = base_q[prep_slot_q];
+  assign eq_length = length_q[prep_slot_q];
+  assign eq_mod = mod_q[prep_slot_q];
+  assign eq_mu_shift = mu_shift_q[prep_slot_q];
+  assign eq_carrier = prep_carrier_q;
+
+  // a truncated burst already running reads its words up to the cut and zeros after it
+  assign eq_words = (head_q == newest_q) ? current_words : written_q[head_q];
+  assign eq_complete = (head_q != newest_q) | current_complete;
 
 endmodule

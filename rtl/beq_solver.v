@@ -53,12 +53,13 @@ module beq_solver #(
 
   assign busy = (state != IDLE);
 
-  // the rotation array and factor file also stop during back substitution
+  // the rotation array and factor file also stop during back substitution, and take the
+  // start edge to load the first schedule entry
   wire array_clk;
 
   beq_clock_gate u_array_gate (
     .clk_i         (clk),
-    .enable_i      (state == QR),
+    .enable_i      (start || state == QR),
     .test_enable_i (scan_en),
     .gclk_o        (array_clk)
   );
@@ -85,8 +86,10 @@ module beq_solver #(
   wire [9:0] drain_cycles;
 
   wire period_end = (slot == period_last);
-  wire consume = staged && (prefill != 2'd2 || period_end);
-  wire issue = staged && prefill == 2'd2 && period_end;
+  wire [5:0] slot_next = (state == IDLE || period_end) ? 6'd0 : slot + 6'd1;
+  wire loading = (state == QR);
+  wire consume = loading && staged && (prefill != 2'd2 || period_end);
+  wire issue = loading && staged && prefill == 2'd2 && period_end;
   wire request = (frame_phase == 3'd3 || frame_phase == 3'd5) && !pending && !staged &&
                  next_word < WORDS && words_written > {5'd0, next_word};
 
@@ -115,7 +118,7 @@ module beq_solver #(
       rd_en <= 1'b0;
     end else begin
       rd_en <= 1'b0;
-      if (state == QR && request && !abort) begin
+      if (loading && request && !abort) begin
         rd_en <= 1'b1;
         next_word <= next_word + 6'd1;
         pending <= 1'b1;
@@ -131,7 +134,7 @@ module beq_solver #(
         end
       end
 
-      slot <= period_end ? 6'd0 : slot + 6'd1;
+      slot <= slot_next;
       if (period_end) begin
         history_valid <= {history_valid[HISTORY-2:0], issue};
       end
@@ -141,7 +144,7 @@ module beq_solver #(
           draining <= 1'b1;
         end
       end
-      if (state != QR) begin
+      if (!loading) begin
         history_valid <= {HISTORY{1'b0}};
       end
     end
@@ -149,12 +152,11 @@ module beq_solver #(
 
   integer n;
 
+  // only the word shifted out last before row 0 needs clearing, it stands for word -1
   always @(posedge gclk) begin
     if (state == IDLE) begin
       base <= start_base;
-      for (n = 0; n < 4; n = n + 1) begin
-        window_word[n] <= 64'd0;
-      end
+      window_word[3] <= 64'd0;
     end
     if (request) begin
       rd_addr <= base + {5'd0, next_word};
@@ -192,7 +194,7 @@ module beq_solver #(
   wire [47:0] rhs = {PRE_I[row_index] ? level_minus : level_plus,
                      PRE_Q[row_index] ? level_minus : level_plus};
 
-  // factor register file, port 0 is shared with back substitution
+  // factor register file
   wire [NUM_ROT*6-1:0]  array_read_entry;
   wire [NUM_ROT*6-1:0]  read_entry;
   wire [NUM_ROT*48-1:0] read_data;
@@ -225,6 +227,7 @@ module beq_solver #(
   ) u_array (
     .clk                (array_clk),
     .slot               (slot),
+    .slot_next          (slot_next),
     .history_valid      (history_valid),
     .history_first      (history_first),
     .window             (window),

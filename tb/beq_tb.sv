@@ -23,6 +23,7 @@ module beq_tb;
   localparam logic [7:0] OP_READ_SAME = 8'h04;
   localparam logic [7:0] OP_READ_RANGE = 8'h05;
   localparam logic [7:0] OP_READ_NONZERO = 8'h06;
+  localparam logic [7:0] OP_READ_NEAR = 8'h07;
   localparam logic [7:0] OP_WAIT_SAMPLES = 8'h10;
   localparam logic [7:0] OP_WAIT_SYMBOLS = 8'h11;
   localparam logic [7:0] OP_WAIT_REG = 8'h12;
@@ -30,7 +31,6 @@ module beq_tb;
   localparam logic [7:0] OP_GATE = 8'h14;
   localparam logic [7:0] OP_WAIT_READY_LOW = 8'h15;
   localparam logic [7:0] OP_REPEAT = 8'h16;
-  localparam logic [7:0] OP_READ_NEAR = 8'h07;
   localparam logic [7:0] OP_SYM_STALL = 8'h20;
   localparam logic [7:0] OP_SYM_MODE = 8'h21;
   localparam logic [7:0] OP_CLK_RESET = 8'h30;
@@ -205,6 +205,9 @@ module beq_tb;
   bit burst_complete = 1'b1;
   int in_flight = 0;
   int finish_due [$];
+  int cut_cycles [$];
+  int passes_due = 0;
+  bit cut_pending = 1'b0;
   bit ready_seen = 1'b0;
   int stall_left = 0;
   bit rst_previous = 1'b0;
@@ -262,6 +265,9 @@ module beq_tb;
     burst_complete = 1'b1;
     in_flight = 0;
     finish_due.delete();
+    cut_cycles.delete();
+    passes_due = 0;
+    cut_pending = 1'b0;
     ready_seen = 1'b0;
   endtask
 
@@ -316,9 +322,12 @@ module beq_tb;
       if (first_accept_cycle < 0) first_accept_cycle = cycle;
       last_accept_cycle = cycle;
       last_progress = cycle;
+      // bit 59 marks a complete burst, 55 a truncated one without symbols and 47 a late truncation
       if (word[56]) begin
-        burst_complete = !word[59];
-        if (word[59] || word[55]) in_flight++;
+        if (cut_pending) cut_cycles.push_back(cycle);
+        cut_pending = word[55];
+        burst_complete = !(word[59] || word[55] || word[47]);
+        if (word[59] || word[55] || word[47]) in_flight++;
       end
       if (word[58]) burst_complete = 1'b1;
       sptr++;
@@ -368,14 +377,20 @@ module beq_tb;
                              got, want));
     end
     symbols_checked++;
-    // a truncated burst leaves the count when the equalizer passes it
+    // a truncated burst leaves the count when the equalizer passes it, which is never before its cut
     if (word[32]) begin
-      for (int n = 0; n <= int'(word[39:37]); n++) finish_due.push_back(cycle + FINISH_GRACE);
+      finish_due.push_back(cycle + FINISH_GRACE);
+      passes_due += int'(word[39:37]);
     end
     eptr++;
   endtask
 
   task automatic ready_step();
+    while (passes_due > 0 && cut_cycles.size() > 0) begin
+      void'(cut_cycles.pop_front());
+      finish_due.push_back(cycle + FINISH_GRACE);
+      passes_due--;
+    end
     while (finish_due.size() > 0 && finish_due[0] <= cycle) begin
       void'(finish_due.pop_front());
       if (in_flight > 0) in_flight--;
@@ -394,8 +409,9 @@ module beq_tb;
     end else if (ready_seen) begin
       ready_low_now = 1'b1;
       ready_low_cycles++;
-      // one report for each stretch of unexpected low cycles
-      if ((in_flight < 3 || !burst_complete) && !ready_low_bad) begin
+      // low is allowed between bursts with three in flight, and in mid-burst only with four, which
+      // takes a truncation; one report for each stretch of unexpected low cycles
+      if (!(in_flight >= 3 && burst_complete) && in_flight < 4 && !ready_low_bad) begin
         ready_low_bad = 1'b1;
         ready_low_stretches++;
         if (ready_low_stretches <= 3) begin

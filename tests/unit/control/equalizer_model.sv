@@ -37,6 +37,10 @@ module beq_equalizer (
   integer     next_return;
   reg [31:0]  pending [$];
   reg [31:0]  entry;
+  // one bit per word in flight, set for a word past the cut that returns as zero
+  bit         returns [$];
+  bit         returned;
+  reg [11:0]  data_i;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,6 +50,7 @@ module beq_equalizer (
       sym_last <= 1'b0;
       done <= 1'b0;
       pending.delete();
+      returns.delete();
     end else begin
       rd_en <= 1'b0;
       done <= 1'b0;
@@ -59,16 +64,33 @@ module beq_equalizer (
         taps = start_taps;
         next_word = 28;
         next_return = 28;
+        returns.delete();
       end else if (busy) begin
-        if ((frame_phase == 3'd1) && (next_word < length) && (next_word < words_written) && (pending.size() < 4)) begin
-          rd_en <= 1'b1;
-          rd_addr <= base + next_word[10:0];
+        if ((frame_phase == 3'd1) && (next_word < length) && ((next_word < words_written) || burst_complete) &&
+            (pending.size() < 4)) begin
+          if (next_word < words_written) begin
+            rd_en <= 1'b1;
+            rd_addr <= base + next_word[10:0];
+          end
+          returns.push_back(next_word >= words_written);
           next_word = next_word + 1;
         end
-        if (rd_valid) begin
+        returned = 0;
+        data_i = rd_data[27:16];
+        if (returns.size() > 0 && returns[0] && frame_phase == 3'd6) begin
+          returned = 1;
+          data_i = 12'd0;
+          void'(returns.pop_front());
+          if (rd_valid) $error("equalizer model: buffer data for a word past the cut");
+        end else if (rd_valid) begin
+          returned = 1;
+          if (returns.size() == 0 || returns[0]) $error("equalizer model: unexpected read data");
+          else void'(returns.pop_front());
+        end
+        if (returned) begin
           // sym_i shows the data path (sample 2k) and sym_q the tap set in use (tap 0 I)
           if (next_return >= 32) begin
-            pending.push_back({(next_return == length - 1), 7'd0, rd_data[27:16], taps[25:14]});
+            pending.push_back({(next_return == length - 1), 7'd0, data_i, taps[25:14]});
           end
           next_return = next_return + 1;
         end

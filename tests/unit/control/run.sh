@@ -31,7 +31,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$here/tb_control.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 status=0
-for run in ${RUNS:-basic short resets resets,slow traffic_resets workload workload,offset3 workload,offset6 stall}; do
+for run in ${RUNS:-basic short truncate resets resets,slow traffic_resets workload workload,offset3 workload,offset6 stall}; do
   test=${run%%,*}
   extra=
   case "$run" in

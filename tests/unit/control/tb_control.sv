@@ -183,6 +183,7 @@ module tb_control;
     int        send;
     int        extra;
     int        gap;
+    bit        started;
   } burst_t;
 
   typedef struct {
@@ -259,7 +260,7 @@ module tb_control;
     count_good++;
     if (b.send < 2 * b.length) begin
       count_truncated++;
-      return;
+      if (!b.started) return;
     end
     if (b.flag) count_flag++;
     producing = 1;
@@ -269,9 +270,10 @@ module tb_control;
     else used = 224'd1 << 166;
     final_taps = used;
     final_taps[27:14] = used[27:14] + 14'd1;
+    // a burst cut after its equalization started reads zeros from the cut on
     for (int k = 32; k < b.length; k++) begin
       symbol_t s;
-      s.i = 12'(2 * k);
+      s.i = (2 * k < b.send) ? 12'(2 * k) : 12'd0;
       s.q = used[25:14];
       s.carrier = b.carrier;
       s.mod = b.mod;
@@ -279,6 +281,7 @@ module tb_control;
       s.first = (k == 32);
       expected.push_back(s);
     end
+    if (b.send < 2 * b.length) return;
     last_taps = final_taps;
     last_carrier = b.carrier;
     last_valid = 1;
@@ -370,6 +373,7 @@ module tb_control;
     b.send = 2 * length;
     b.extra = 0;
     b.gap = 4;
+    b.started = 0;
     return b;
   endfunction
 
@@ -760,6 +764,31 @@ module tb_control;
   endtask
 
   // ------------------------------------------------------------------
+  // buffer words of a queued burst are never overwritten
+  // ------------------------------------------------------------------
+  int starts = 0;
+  int starts_at_done = 0;
+  int ready_low_full = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.wr_en) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if (dut.u_scheduler.valid_q[slot] && slot != dut.u_scheduler.newest_q &&
+            11'(dut.wr_addr - dut.u_scheduler.base_q[slot]) < dut.u_scheduler.written_q[slot]) begin
+          fail($sformatf("write to word %0d overwrites queue slot %0d", dut.wr_addr, slot));
+        end
+      end
+    end
+    if (rst_n && dut.eq_start) begin
+      starts++;
+      if (dut.eq_done) starts_at_done++;
+    end
+    if (rst_n && first_ready >= 0 && !burst_ready && burst_valid && !burst_sob && dut.bursts_queued == 2'd3) begin
+      ready_low_full++;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // test: sustained workload and demapper stall
   // ------------------------------------------------------------------
   task automatic test_workload(input bit stall);
@@ -807,8 +836,91 @@ module tb_control;
     $display("FIGURE ready_low_cycles %0d", ready_low_cycles);
     $display("FIGURE solve_cycles %0d", value);
     $display("FIGURE sample_rate_msps %0.2f", 1.0e6 * (accepted_samples - 1) / ((last_accept - first_accept) * 2.0 * clk_half));
+    $display("equalizer starts %0d, in the done cycle of the burst before %0d", starts, starts_at_done);
     if (!stall && ready_low_cycles != 0) fail($sformatf("burst_ready low for %0d cycles", ready_low_cycles));
     if (stall && ready_low_cycles == 0) fail("stall did not drop burst_ready");
+  endtask
+
+  // ------------------------------------------------------------------
+  // test: truncation after the equalizer start, a full queue in mid-burst
+  // and a store read behind a write-back
+  // ------------------------------------------------------------------
+  task automatic test_truncate();
+    int id;
+
+    start_up();
+    for (int c = 0; c < 128; c++) write_plan(c[6:0], plan_entry(1, 0, 4'd4, 10'd536, 10'd640));
+    id = 1;
+
+    // cut after the equalizer start, so the burst runs on zeros and is not written back
+    bursts.push_back(make_burst(id++, 7'd10, 600, 0, 0));
+    begin
+      burst_t b;
+      b = make_burst(id++, 7'd10, 640, 0, 0);
+      b.send = 1240;
+      b.started = 1;
+      bursts.push_back(b);
+    end
+    bursts.push_back(make_burst(id++, 7'd10, 560, 0, 1));
+    begin
+      burst_t b;
+      b = make_burst(id++, 7'd11, 640, 0, 1);
+      b.send = 1251;
+      b.started = 1;
+      bursts.push_back(b);
+    end
+    bursts.push_back(make_burst(id++, 7'd11, 580, 0, 1));
+    source_busy = 1;
+    fork
+      run_source();
+    join_none
+    wait_drained(200000);
+    check_store(7'd10, "cut after start");
+    check_store(7'd11, "cut after start");
+
+    // with the demapper stalled the cut lets a fourth burst start, which waits
+    // in the skid buffer with burst_ready low until the oldest burst leaves
+    sym_ready = 0;
+    bursts.push_back(make_burst(id++, 7'd20, 536, 0, 0));
+    bursts.push_back(make_burst(id++, 7'd21, 536, 0, 0));
+    begin
+      burst_t b;
+      b = make_burst(id++, 7'd22, 600, 0, 0);
+      b.send = 600;
+      bursts.push_back(b);
+    end
+    bursts.push_back(make_burst(id++, 7'd20, 560, 0, 1));
+    bursts.push_back(make_burst(id++, 7'd21, 540, 0, 1));
+    ready_low_full = 0;
+    source_busy = 1;
+    fork
+      run_source();
+    join_none
+    wait (sent_bursts == 8);
+    repeat (4000) @(posedge clk);
+    if (ready_low_full == 0) fail("burst_ready never low in mid-burst with a full queue");
+    sym_ready = 1;
+    wait_drained(200000);
+
+    // the flagged third burst reads its carrier's taps only after the first one's write-back
+    sym_ready = 0;
+    bursts.push_back(make_burst(id++, 7'd30, 536, 0, 0));
+    bursts.push_back(make_burst(id++, 7'd31, 536, 0, 0));
+    bursts.push_back(make_burst(id++, 7'd30, 540, 0, 1));
+    source_busy = 1;
+    fork
+      run_source();
+    join_none
+    wait (!source_busy);
+    repeat (6000) @(posedge clk);
+    starts_at_done = 0;
+    sym_ready = 1;
+    wait_drained(200000);
+    if (starts_at_done != 2) fail($sformatf("%0d of 2 backlogged bursts started in the done cycle", starts_at_done));
+    check_counters("truncate");
+    for (int c = 20; c < 23; c++) check_store(c[6:0], "full queue");
+    check_store(7'd30, "write-back order");
+    check_store(7'd31, "write-back order");
   endtask
 
   // ------------------------------------------------------------------
@@ -883,6 +995,7 @@ module tb_control;
       "workload": test_workload(0);
       "stall": test_workload(1);
       "short": test_short();
+      "truncate": test_truncate();
       default: fail({"unknown test ", test});
     endcase
     finish();

@@ -70,6 +70,7 @@ module beq_equalizer_tb;
   reg [63:0]  desc_mem [0:MAX_BURSTS-1];
   reg [223:0] taps_mem [0:MAX_BURSTS-1];
   reg [223:0] final_mem [0:MAX_BURSTS-1];
+  reg [9:0]   cut_mem [0:MAX_BURSTS-1];
   reg [63:0]  word_mem [0:MAX_WORDS-1];
   reg [23:0]  symbol_mem [0:MAX_WORDS-1];
   reg [63:0]  buffer [0:2047];
@@ -87,6 +88,7 @@ module beq_equalizer_tb;
   // burst being written and equalized
   integer current;
   integer current_length;
+  integer current_cut;
   integer current_offset;
   integer current_base;
   integer pacing = 0;
@@ -130,6 +132,7 @@ module beq_equalizer_tb;
     $readmemh({vectors, "/desc.hex"}, desc_mem);
     $readmemh({vectors, "/taps.hex"}, taps_mem);
     $readmemh({vectors, "/final.hex"}, final_mem);
+    $readmemh({vectors, "/cut.hex"}, cut_mem);
     $readmemh({vectors, "/words.hex"}, word_mem);
     $readmemh({vectors, "/symbols.hex"}, symbol_mem);
     bursts = count_mem[0];
@@ -184,7 +187,7 @@ module beq_equalizer_tb;
           $display("ERROR read request in frame phase %0d", frame_phase + 3'd1);
           errors++;
         end
-        if (word < 31 || word >= current_length || (word >= words_written && !burst_complete)) begin
+        if (word < 31 || word >= current_cut || (word >= words_written && !burst_complete)) begin
           $display("ERROR read of word %0d of burst %0d, written %0d", word, current, words_written);
           errors++;
         end
@@ -197,7 +200,7 @@ module beq_equalizer_tb;
         if (pacing == 0 || pacing_count == 0) begin
           write_word(words_written);
           words_written <= words_written + 1;
-          if (words_written + 1 == current_length) burst_complete <= 1'b1;
+          if (words_written + 1 == current_cut) burst_complete <= 1'b1;
           pacing_count = pacing;
         end else begin
           pacing_count--;
@@ -212,6 +215,7 @@ module beq_equalizer_tb;
       if (!busy && !start && delay_count == 0 && started < bursts && gap_wait == 0 && (current < 0 || burst_complete)) begin
         current = started;
         current_length = field(desc_mem[current], 11, 10);
+        current_cut = cut_mem[current];
         current_base = field(desc_mem[current], 0, 11);
         current_offset = field(desc_mem[current], 48, 16);
         pacing = field(desc_mem[current], 33, 8);
@@ -225,7 +229,7 @@ module beq_equalizer_tb;
         start_taps <= taps_mem[current];
         if (pacing == 0) begin
           for (int w = 0; w < current_length; w++) write_word(w);
-          words_written <= current_length;
+          words_written <= current_cut;
           burst_complete <= 1'b1;
         end else begin
           for (int w = 0; w < current_length; w++) buffer[(current_base + w) % 2048] = {$urandom, $urandom};

@@ -40,11 +40,14 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     base = int(rng.integers(0, 2048))
     offset = 0
-    lines = {"desc": [], "taps": [], "final": [], "words": [], "symbols": []}
+    lines = {"desc": [], "taps": [], "final": [], "cut": [], "words": [], "symbols": []}
 
     for index in range(args.bursts):
         samples, length, mod, mu_shift, taps = burst_case(rng, index)
-        symbols, final_taps = eq.equalize(samples, length, mod, mu_shift, taps)
+        # a truncated burst reads zeros from its cut on, the buffer keeps other words there
+        cut = int(rng.integers(20, length)) if index % 8 == 4 else length
+        received = samples[:2 * cut] + [(0, 0)] * (2 * (length - cut))
+        symbols, final_taps = eq.equalize(received, length, mod, mu_shift, taps)
         carrier = int(rng.integers(128))
         pacing = int(rng.integers(1, 12)) if index % 5 == 3 else 0
         desc = (base | length << 11 | mod << 21 | mu_shift << 22 | carrier << 26 |
@@ -52,6 +55,7 @@ def main():
         lines["desc"].append(f"{desc:016x}")
         lines["taps"].append(f"{eq.pack_taps(taps):056x}")
         lines["final"].append(f"{eq.pack_taps(final_taps):056x}")
+        lines["cut"].append(f"{cut:03x}")
         for w in range(length):
             (i0, q0), (i1, q1) = samples[2 * w], samples[2 * w + 1]
             word = (i1 & 0xFFFF) << 48 | (q1 & 0xFFFF) << 32 | (i0 & 0xFFFF) << 16 | (q0 & 0xFFFF)

@@ -11,6 +11,8 @@ from model import qr  # noqa: E402
 
 RECORD = 32
 ABORT_NONE = 0
+ABORT_BACKSUB = -1    # in the middle of back substitution
+ABORT_HELD = -2       # while the result waits for result_ready
 
 
 def pack_taps(taps):
@@ -52,9 +54,11 @@ def build_cases(rng):
     add(qr.random_case(rng, 2 ** 10, 0.05), gap=60, offset=200)
     add(qr.random_case(rng, 2 ** 13, 0.05), abort=300)
     add(qr.random_case(rng, 2 ** 12, 0.05))
-    add(qr.random_case(rng, 2 ** 12, 0.05), abort=1200, hold=5)
+    add(qr.random_case(rng, 2 ** 12, 0.05), abort=ABORT_BACKSUB, hold=5)
     add(qr.random_case(rng, 2 ** 12, 0.05), abort=5)
     add(qr.random_case(rng, 2 ** 11, 0.05), hold=30)
+    add(qr.random_case(rng, 2 ** 11, 0.05), abort=ABORT_HELD, hold=20)
+    add(qr.random_case(rng, 2 ** 10, 0.05))
     return cases
 
 
@@ -83,8 +87,13 @@ def main():
                 taps, flag = qr.solve(case["samples"], case["cond_fraction"], case["cond_min"])
                 ready = [case["offset"] + case["gap"] * w for w in range(qr.READ_WORDS)]
                 timing = qr.solve_timing(num_rot, s["period"], s["last"], ready, case["phase"], flag)
+                abort = case["abort"]
+                if abort == ABORT_BACKSUB:
+                    abort = timing["qr_end"] + 100
+                elif abort == ABORT_HELD:
+                    abort = timing["result"] + 5
                 record = [case["cond_fraction"], case["cond_min"], int(flag), timing["result"],
-                          case["abort"], case["phase"], case["gap"], case["offset"], case["base"],
+                          abort, case["phase"], case["gap"], case["offset"], case["base"],
                           case["hold"]]
                 packed = pack_taps(taps)
                 record += [(packed >> (32 * k)) & 0xFFFFFFFF for k in range(7)]

@@ -208,7 +208,7 @@ module tb_solver;
         if (result_valid) begin
           if (seen_valid < 0) begin
             seen_valid = cycle;
-            if (abort_at != 0) begin
+            if (abort_at != 0 && abort_at < cycle) begin
               if (!result_abort) begin
                 $display("case %0d: aborted solve without result_abort", index);
                 errors = errors + 1;
@@ -234,6 +234,10 @@ module tb_solver;
           if (held >= hold) begin
             result_ready = 1'b1;
             done = 1;
+            if (abort_at != 0 && !result_abort) begin
+              $display("case %0d: result handed off without result_abort", index);
+              errors = errors + 1;
+            end
           end
           held = held + 1;
         end

@@ -1,0 +1,201 @@
+# floorplan, pin and layer targets on a placed database
+# usage: openroad -exit check_floorplan.tcl with BEQ_ODB, BEQ_SYNTH_STAT and BEQ_FLOW_CONFIG set
+read_db $::env(BEQ_ODB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures {}
+set checked 0
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
+set ratio [expr {$die_width / $die_height}]
+if {abs($ratio - 1.6) > 0.01} {
+  fail "die ratio [format %.4f $ratio], not 1.6:1 with the long side west to east"
+}
+incr checked
+
+# starting utilization from the synthesized netlist
+set handle [open $::env(BEQ_SYNTH_STAT)]
+set stat [read $handle]
+close $handle
+if {![regexp {Chip area for top module '\\beq': ([0-9.]+)} $stat -> synth_area]} {
+  fail "no top-level area in $::env(BEQ_SYNTH_STAT)"
+} else {
+  set utilization [expr {100.0 * $synth_area / $core_area}]
+  if {$utilization < 51.0 || $utilization > 53.0} {
+    fail "starting utilization [format %.2f $utilization]%, target 52%"
+  }
+  puts [format "utilization at start %.2f%%" $utilization]
+}
+incr checked
+
+# macros: two columns of five, orientation by row
+set core_left [$core xMin]
+set core_right [$core xMax]
+set core_top [$core yMax]
+set site [expr {round(0.48 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 10} {
+  fail "[llength $macros] macros, expected 10"
+}
+set tops {}
+foreach macro $macros {
+  lappend tops [[$macro getBBox] yMax]
+}
+set row_tops [lsort -integer -decreasing -unique $tops]
+if {[llength $row_tops] != 5} {
+  fail "macros stand in [llength $row_tops] rows, expected 5"
+}
+set expected_orient {R0 MX R0 MX R0}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  set row [lsearch -exact $row_tops [$box yMax]]
+  set west [expr {[$box xMin] == $core_left}]
+  set east [expr {$core_right - [$box xMax] >= 0 && $core_right - [$box xMax] < $site}]
+  if {!$west && !$east} {
+    fail "$name is flush with neither the west nor the east core edge"
+  }
+  if {$row >= 0 && [$macro getOrient] ne [lindex $expected_orient $row]} {
+    fail "$name in row [expr {$row + 1}] is [$macro getOrient], expected [lindex $expected_orient $row]"
+  }
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "$name is [$macro getPlacementStatus], not fixed"
+  }
+  incr checked
+}
+if {[llength $row_tops] && [lindex $row_tops 0] != $core_top} {
+  fail "the top macro row is not flush with the north core edge"
+}
+
+# keep-outs: no standard cell inside a macro halo
+set halo [expr {round(6.0 * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [[$macro getBBox] clone]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+if {$intruders} {
+  fail "$intruders standard cells inside a 6 um macro halo"
+}
+incr checked
+
+# pin sides
+set sides {
+  west {burst_* cc_in_*}
+  east {sym_* cc_out_*}
+  south {csr_* clk rst_n reg_clk reg_rst_n test_mode scan_*}
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set expected ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {$expected eq ""} {
+    fail "port $name has no side in the floorplan"
+    continue
+  }
+  set box [$bterm getBBox]
+  switch $expected {
+    west {set on_side [expr {[$box xMin] == [$die xMin]}]}
+    east {set on_side [expr {[$box xMax] == [$die xMax]}]}
+    south {set on_side [expr {[$box yMin] == [$die yMin]}]}
+  }
+  if {!$on_side} {
+    fail "port $name is not on the $expected edge"
+  }
+  incr checked
+}
+
+# layers: signals up to Metal5, supplies on Metal5 and TopMetal1, nothing on TopMetal2
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer Metal5] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set signal [expr {[[$bterm getNet] getSigType] ni {POWER GROUND}}]
+      if {$signal && [$layer getRoutingLevel] > $top_signal} {
+        fail "signal pin [$bterm getName] on [$layer getName]"
+      }
+      if {[$layer getName] eq "TopMetal2"} {
+        fail "pin [$bterm getName] on TopMetal2"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[[$wire getTechLayer] getName] eq "TopMetal2"} {
+        fail "supply wire of [$net getName] on TopMetal2"
+        break
+      }
+    }
+  }
+}
+incr checked
+
+# flow settings
+set handle [open $::env(BEQ_FLOW_CONFIG)]
+set config [read $handle]
+close $handle
+foreach {key value} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+  if {![regexp -line "^export $key = (\\S+)" $config -> found] || $found ne $value} {
+    fail "flow setting $key is not $value"
+  }
+}
+incr checked
+
+# scan flops
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_dfrbp* $master]} {
+    incr plain
+  }
+}
+if {$plain} {
+  fail "$plain flops without scan"
+}
+incr checked
+
+foreach failure $failures {
+  puts "FLOORPLAN FAIL: $failure"
+}
+if {[llength $failures]} {
+  puts "FLOORPLAN CHECK FAILED: [llength $failures] failures"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED: $checked items"
