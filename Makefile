@@ -16,9 +16,9 @@ all: finish
 
 # stage inputs
 # a stage is redone when the content of its inputs or of the stage before it changes
-SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc flow/config.mk
-FLOORPLAN_INPUTS := flow/outline.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
-PLACE_INPUTS := flow/place_report.tcl
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc flow/synth.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS := flow/config.mk flow/place_report.tcl
 CTS_INPUTS :=
 GRT_INPUTS :=
 ROUTE_INPUTS :=
@@ -54,7 +54,8 @@ $(STAMP)/place_gp.done: $(STAMP)/place_gp.key $(STAMP)/floorplan.done
 	cp $< $@
 
 $(STAMP)/place.done: $(STAMP)/place.key $(STAMP)/place_gp.done
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	cp $< $@
 
 $(STAMP)/cts.done: $(STAMP)/cts.key $(STAMP)/place.done

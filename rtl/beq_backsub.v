@@ -198,6 +198,11 @@ module beq_backsub (
   reg       tap_write;
   reg [2:0] tap_row;
 
+  // each tap is written through a constant part-select, because yosys writes a variable one
+  // back as a select with a negative offset, which verilator does not simulate correctly
+  wire [27:0] tap_pair = {tap_code(w_re[tap_row]), tap_code(w_im[tap_row])};
+  integer     tap_index;
+
   always @(posedge clk) begin
     data_q <= factor_data;
     tap_write <= (state == STORE);
@@ -344,7 +349,11 @@ module beq_backsub (
 
     // tap codes one cycle after the store, together with done
     if (tap_write) begin
-      taps[28*tap_row +: 28] <= {tap_code(w_re[tap_row]), tap_code(w_im[tap_row])};
+      for (tap_index = 0; tap_index < 8; tap_index = tap_index + 1) begin
+        if (tap_row == tap_index) begin
+          taps[28*tap_index +: 28] <= tap_pair;
+        end
+      end
     end
 
     if (state == COMPARE && ill) begin

@@ -25,12 +25,13 @@ module beq_eq_samples (
   wire        early = at_slot[0] || at_slot[1];
   wire [31:0] feed = ({32{at_slot[2]}} & word[63:32]) | ({32{at_slot[3]}} & word[31:0]) |
                      ({32{!at_slot[2] && !at_slot[3]}} & history_2);
-  integer     n;
+  integer     ring_index;
+  integer     drop_index;
 
   always @(posedge clk) begin
     if (enable && !early) begin
-      for (n = 0; n < 5; n = n + 1) begin
-        ring[n] <= ring[n+1];
+      for (ring_index = 0; ring_index < 5; ring_index = ring_index + 1) begin
+        ring[ring_index] <= ring[ring_index+1];
       end
       ring[5] <= feed;
     end
@@ -49,8 +50,8 @@ module beq_eq_samples (
   always @(posedge clk) begin
     if (enable && early) begin
       dropped[0] <= history_2;
-      for (n = 1; n < 4; n = n + 1) begin
-        dropped[n] <= dropped[n-1];
+      for (drop_index = 1; drop_index < 4; drop_index = drop_index + 1) begin
+        dropped[drop_index] <= dropped[drop_index-1];
       end
     end
   end

@@ -25,14 +25,16 @@ module beq_factor_rf #(
   endfunction
 
   // entry n belongs to element n mod NUM_ROT, which alone writes and reads it
-  integer n;
-  integer p;
+  integer write_index;
+  integer write_port;
+  integer read_index;
+  integer read_port;
 
   always @(posedge clk) begin
-    for (n = 0; n < ENTRIES; n = n + 1) begin
-      p = n % NUM_ROT;
-      if (write_enable[p] && write_entry[6*p +: 6] == n) begin
-        entry[n] <= write_data[48*p +: 48];
+    for (write_index = 0; write_index < ENTRIES; write_index = write_index + 1) begin
+      write_port = write_index % NUM_ROT;
+      if (write_enable[write_port] && write_entry[6*write_port +: 6] == write_index) begin
+        entry[write_index] <= write_data[48*write_port +: 48];
       end
     end
   end
@@ -54,10 +56,10 @@ module beq_factor_rf #(
   // an address owned by another port reads as zero
   always @(*) begin
     read_data = {NUM_ROT*48{1'b0}};
-    for (n = 0; n < ENTRIES; n = n + 1) begin
-      p = n % NUM_ROT;
-      if (read_entry[6*p +: 6] == n) begin
-        read_data[48*p +: 48] = read_data[48*p +: 48] | view[n];
+    for (read_index = 0; read_index < ENTRIES; read_index = read_index + 1) begin
+      read_port = read_index % NUM_ROT;
+      if (read_entry[6*read_port +: 6] == read_index) begin
+        read_data[48*read_port +: 48] = read_data[48*read_port +: 48] | view[read_index];
       end
     end
   end

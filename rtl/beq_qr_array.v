@@ -94,34 +94,41 @@ module beq_qr_array #(
   wire [NUM_ROT*STAGES-1:0]   stage_decision;
   reg  [NUM_ROT*STAGES-1:0]   stage_direction;
 
-  function [4:0] iteration;
-    input integer stage;
-    input         late;
-    begin
-      if (stage < STAGES / 2) begin
-        iteration = FOLD * stage + late;
-      end else begin
-        iteration = 16 + FOLD * (stage - STAGES / 2) + late;
+  // direction bit that each stage works on in this cycle
+  wire [4:0] stage_iteration [0:STAGES-1];
+
+  genvar t;
+  generate
+    for (t = 0; t < STAGES; t = t + 1) begin : g_iteration
+      if (t < STAGES / 2) begin : g_first_pass
+        assign stage_iteration[t] = FOLD * t + second;
+      end else begin : g_second_pass
+        assign stage_iteration[t] = 16 + FOLD * (t - STAGES / 2) + second;
       end
     end
-  endfunction
+  endgenerate
 
-  integer s;
+  integer write_element;
+  integer write_stage;
+  integer read_element;
+  integer read_stage;
 
   always @(posedge clk) begin
-    for (e = 0; e < NUM_ROT; e = e + 1) begin
-      for (s = 0; s < STAGES; s = s + 1) begin
-        if (stage_boundary[STAGES*e + s]) begin
-          direction[stage_row[3*(STAGES*e + s) +: 3]][iteration(s, second)] <= stage_decision[STAGES*e + s];
+    for (write_element = 0; write_element < NUM_ROT; write_element = write_element + 1) begin
+      for (write_stage = 0; write_stage < STAGES; write_stage = write_stage + 1) begin
+        if (stage_boundary[STAGES*write_element + write_stage]) begin
+          direction[stage_row[3*(STAGES*write_element + write_stage) +: 3]][stage_iteration[write_stage]] <=
+            stage_decision[STAGES*write_element + write_stage];
         end
       end
     end
   end
 
   always @(*) begin
-    for (e = 0; e < NUM_ROT; e = e + 1) begin
-      for (s = 0; s < STAGES; s = s + 1) begin
-        stage_direction[STAGES*e + s] = direction[stage_row[3*(STAGES*e + s) +: 3]][iteration(s, second)];
+    for (read_element = 0; read_element < NUM_ROT; read_element = read_element + 1) begin
+      for (read_stage = 0; read_stage < STAGES; read_stage = read_stage + 1) begin
+        stage_direction[STAGES*read_element + read_stage] =
+          direction[stage_row[3*(STAGES*read_element + read_stage) +: 3]][stage_iteration[read_stage]];
       end
     end
   end

@@ -35,7 +35,8 @@ module beq_rotator #(
   wire advance = (FOLD == 1) || load;
   wire second = (FOLD == 2) && !load;
 
-  integer k;
+  integer p1_index;
+  integer p2_index;
 
   // issue register
   reg [W-1:0] in_u;
@@ -137,9 +138,9 @@ module beq_rotator #(
   endgenerate
 
   always @(posedge clk) begin
-    for (k = 0; k < S; k = k + 1) begin
-      p1_u[k] <= p1_u_next[k];
-      p1_v[k] <= p1_v_next[k];
+    for (p1_index = 0; p1_index < S; p1_index = p1_index + 1) begin
+      p1_u[p1_index] <= p1_u_next[p1_index];
+      p1_v[p1_index] <= p1_v_next[p1_index];
     end
     if (advance) begin
       p1_boundary[0] <= in_boundary;
@@ -148,13 +149,13 @@ module beq_rotator #(
       p1_entry[0] <= in_entry;
       p1_write[0] <= in_write;
       p1_first[0] <= in_first;
-      for (k = 1; k < S; k = k + 1) begin
-        p1_boundary[k] <= p1_boundary[k-1];
-        p1_flip[k] <= p1_flip[k-1];
-        p1_row[k] <= p1_row[k-1];
-        p1_entry[k] <= p1_entry[k-1];
-        p1_write[k] <= p1_write[k-1];
-        p1_first[k] <= p1_first[k-1];
+      for (p1_index = 1; p1_index < S; p1_index = p1_index + 1) begin
+        p1_boundary[p1_index] <= p1_boundary[p1_index-1];
+        p1_flip[p1_index] <= p1_flip[p1_index-1];
+        p1_row[p1_index] <= p1_row[p1_index-1];
+        p1_entry[p1_index] <= p1_entry[p1_index-1];
+        p1_write[p1_index] <= p1_write[p1_index-1];
+        p1_first[p1_index] <= p1_first[p1_index-1];
       end
     end
   end
@@ -257,27 +258,28 @@ module beq_rotator #(
   endgenerate
 
   always @(posedge clk) begin
-    for (k = 0; k < S; k = k + 1) begin
-      p2_ar[k] <= p2_ar_next[k];
-      p2_ai[k] <= p2_ai_next[k];
-      p2_br[k] <= p2_br_next[k];
-      p2_bi[k] <= p2_bi_next[k];
+    for (p2_index = 0; p2_index < S; p2_index = p2_index + 1) begin
+      p2_ar[p2_index] <= p2_ar_next[p2_index];
+      p2_ai[p2_index] <= p2_ai_next[p2_index];
+      p2_br[p2_index] <= p2_br_next[p2_index];
+      p2_bi[p2_index] <= p2_bi_next[p2_index];
     end
     if (advance) begin
       p2_boundary[0] <= p1_boundary[S-1];
       p2_row[0] <= p1_row[S-1];
       p2_entry[0] <= p1_entry[S-1];
       p2_write[0] <= p1_write[S-1];
-      for (k = 1; k < S; k = k + 1) begin
-        p2_boundary[k] <= p2_boundary[k-1];
-        p2_row[k] <= p2_row[k-1];
-        p2_entry[k] <= p2_entry[k-1];
-        p2_write[k] <= p2_write[k-1];
+      for (p2_index = 1; p2_index < S; p2_index = p2_index + 1) begin
+        p2_boundary[p2_index] <= p2_boundary[p2_index-1];
+        p2_row[p2_index] <= p2_row[p2_index-1];
+        p2_entry[p2_index] <= p2_entry[p2_index-1];
+        p2_write[p2_index] <= p2_write[p2_index-1];
       end
     end
   end
 
-  // gain correction, 1/K on the factor and 1/K^2 on the outgoing element
+  // gain correction by shift-and-add with fixed coefficients, as in "Design and Analysis of
+  // Efficient Reconfigurable Wavelet Filters", section IV: 1/K on the factor, 1/K^2 outgoing
   wire [W-1:0] ar_end = p2_ar[S-1];
   wire [W-1:0] ai_end = p2_ai[S-1];
   wire [W-1:0] br_end = p2_br[S-1];

@@ -22,7 +22,7 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 
 # supply straps hide the placement, so only cell outlines, pins and lower metal stay on
-hidden = ("Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via")
+hidden = ("Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via", "Cont", "Activ", "GatPoly", "NWell", "pSD", "nSD")
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
@@ -32,6 +32,8 @@ while not layer.at_end():
     layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("min-inst-label-size", "100000")
 view.zoom_fit()
 width = int(globals().get("width", "1600"))
 height = int(width * 0.66)
