@@ -2,6 +2,7 @@ module beq_eq_filter (
   input  wire        clk,
   input  wire        enable,
   input  wire        first,
+  input  wire        accumulate,
   input  wire [27:0] tap,
   input  wire [31:0] sample,
   output reg  [11:0] y_i,
@@ -36,10 +37,10 @@ module beq_eq_filter (
   reg  [15:0] low_q;
   reg  [21:0] high_i;
   reg  [21:0] high_q;
-  wire [15:0] low_base_i = first ? 16'd2048 : low_i;
-  wire [15:0] low_base_q = first ? 16'd2048 : low_q;
-  wire [21:0] high_base_i = first ? 22'd0 : high_i;
-  wire [21:0] high_base_q = first ? 22'd0 : high_q;
+  wire [15:0] low_base_i = accumulate ? low_i : 16'd2048;
+  wire [15:0] low_base_q = accumulate ? low_q : 16'd2048;
+  wire [21:0] high_base_i = accumulate ? high_i : 22'd0;
+  wire [21:0] high_base_q = accumulate ? high_q : 22'd0;
 
   always @(posedge clk) begin
     if (enable) begin

@@ -10,23 +10,23 @@ module beq_eq_output (
   output wire [6:0]  sym_carrier,
   output wire        sym_mod,
   output wire        sym_last,
-  output wire [1:0]  count
+  output wire [1:0]  count_next
 );
 
   reg [32:0] head;
   reg [32:0] spare;
   reg        spare_valid;
   wire       head_free = !sym_valid || sym_ready;
+  wire       sym_valid_next = head_free ? (spare_valid || push) : sym_valid;
+  wire       spare_valid_next = spare_valid ? (!head_free || push) : (push && !head_free);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if (head_free) begin
-        sym_valid <= spare_valid || push;
-      end
-      spare_valid <= spare_valid ? (!head_free || push) : (push && !head_free);
+      sym_valid <= sym_valid_next;
+      spare_valid <= spare_valid_next;
     end
   end
 
@@ -40,6 +40,6 @@ module beq_eq_output (
   end
 
   assign {sym_i, sym_q, sym_carrier, sym_mod, sym_last} = head;
-  assign count = {sym_valid && spare_valid, sym_valid ^ spare_valid};
+  assign count_next = {sym_valid_next && spare_valid_next, sym_valid_next ^ spare_valid_next};
 
 endmodule

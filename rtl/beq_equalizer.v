@@ -123,17 +123,31 @@ module beq_equalizer (
   reg  [9:0] steps_left;
   reg  [1:0] warm_left;
   reg        drain_pending;
-  wire [1:0] queue_count;
-  wire       next_word = (steps_left[9:1] != 9'd0);
-  wire       next_symbol = (warm_left == 2'd0);
-  wire       next_final = (steps_left == 10'd0);
-  wire       credit = ({1'b0, queue_count} + {2'b00, current_symbol}) <= 3'd1;
-  wire       go_step = steps_pending && (!next_word || word_full) && (!next_symbol || credit);
-  wire       go_drain = drain_pending && !go_step;
-  wire       step_start = !mid_step && (go_step || go_drain);
-  wire       enable = mid_step || step_start;
+  reg        next_word;
+  reg        next_symbol;
+  reg        next_final;
+  reg        go_step;
+  reg        accumulate;
+  wire [1:0] queue_count_next;
+  wire       step_start = !mid_step && (go_step || drain_pending);
+  wire       begin_step = !mid_step && go_step;
+  wire       enable = mid_step || go_step || drain_pending;
 
-  assign take_word = step_start && go_step && next_word;
+  assign take_word = begin_step && next_word;
+
+  // The start condition of a step goes to the taps and the whole datapath, so it is
+  // computed from the next state and kept in a flop to take it off the counter compare.
+  wire [9:0] steps_left_next = accept ? start_length - 10'd30 :
+                               begin_step ? steps_left - 10'd1 : steps_left;
+  wire [1:0] warm_left_next = accept ? 2'd3 :
+                              (begin_step && !next_symbol) ? warm_left - 2'd1 : warm_left;
+  wire       steps_pending_next = accept || (begin_step ? !next_final : steps_pending);
+  wire       word_full_next = capture || (word_full && !take_word);
+  wire       symbol_next = step_start ? (go_step && next_symbol) : current_symbol;
+  wire       word_next = (steps_left_next[9:1] != 9'd0);
+  wire       warm_next = (warm_left_next != 2'd0);
+  wire       credit_next = ({1'b0, queue_count_next} + {2'b00, symbol_next}) <= 3'd1;
+  wire       go_step_next = steps_pending_next && (!word_next || word_full_next) && (warm_next || credit_next);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,6 +157,11 @@ module beq_equalizer (
       steps_pending <= 1'b0;
       steps_left <= 10'd0;
       warm_left <= 2'd0;
+      next_word <= 1'b0;
+      next_symbol <= 1'b1;
+      next_final <= 1'b1;
+      go_step <= 1'b0;
+      accumulate <= 1'b1;
       drain_pending <= 1'b0;
       current_word <= 1'b0;
       current_symbol <= 1'b0;
@@ -153,23 +172,24 @@ module beq_equalizer (
       previous_lms <= 1'b0;
       previous_last <= 1'b0;
     end else begin
-      // slot decodes are kept in flops to take them off the multiplier paths
+      // slot decodes are kept in flops to take them off the multiplier paths, and the
+      // accumulator gets its own inverted copy of slot 1 to keep that select off the
+      // sample muxes
       if (enable) begin
         slot <= slot + 3'd1;
         mid_step <= (slot != 3'd7);
         at_slot <= {slot == 3'd6, slot == 3'd5, slot == 3'd4, slot == 3'd3, slot == 3'd2, slot == 3'd1, slot == 3'd0};
+        accumulate <= (slot != 3'd0);
       end
-      if (accept) begin
-        steps_pending <= 1'b1;
-        steps_left <= start_length - 10'd30;
-        warm_left <= 2'd3;
-      end else if (step_start && go_step) begin
-        steps_pending <= !next_final;
-        steps_left <= steps_left - 10'd1;
-        if (!next_symbol) begin
-          warm_left <= warm_left - 2'd1;
-        end
-      end
+
+      steps_pending <= steps_pending_next;
+      steps_left <= steps_left_next;
+      warm_left <= warm_left_next;
+      next_word <= word_next;
+      next_symbol <= !warm_next;
+      next_final <= (steps_left_next == 10'd0);
+      go_step <= go_step_next;
+
       if (step_start) begin
         drain_pending <= go_step && next_final;
         current_word <= go_step && next_word;
@@ -210,7 +230,7 @@ module beq_equalizer (
   );
 
   // tap set, rotating so that the filter always reads the head
-  wire               rotate = enable && (mid_step ? current_burst : go_step);
+  wire               rotate = mid_step ? current_burst : go_step;
   wire               step_valid;
   wire signed [18:0] step_i;
   wire signed [18:0] step_q;
@@ -234,13 +254,14 @@ module beq_equalizer (
   wire [11:0] y_q;
 
   beq_eq_filter u_filter (
-    .clk    (clk),
-    .enable (enable),
-    .first  (at_slot[1]),
-    .tap    (head_tap),
-    .sample (filter_sample),
-    .y_i    (y_i),
-    .y_q    (y_q)
+    .clk        (clk),
+    .enable     (enable),
+    .first      (at_slot[1]),
+    .accumulate (accumulate),
+    .tap        (head_tap),
+    .sample     (filter_sample),
+    .y_i        (y_i),
+    .y_q        (y_q)
   );
 
   // decision and error
@@ -295,7 +316,7 @@ module beq_equalizer (
     .sym_carrier (sym_carrier),
     .sym_mod     (sym_mod),
     .sym_last    (sym_last),
-    .count       (queue_count)
+    .count_next  (queue_count_next)
   );
 
   // burst end

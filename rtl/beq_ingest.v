@@ -93,6 +93,7 @@ module beq_ingest (
   wire        sob_pop;
   wire        sample_pop;
   wire        sob_allowed;
+  wire        queue_open;
   wire        burst_takes;
   wire        pack_room;
   wire        word_may_leave;
@@ -165,7 +166,8 @@ module beq_ingest (
         head_q <= port_entry;
       end
     end
-    if (port_accept & (tail_valid_q | (head_valid_q & ~pop))) begin
+    // the tail loads on every accept, its value only counts once tail_valid_q is set
+    if (port_accept) begin
       tail_q <= port_entry;
     end
   end
@@ -213,7 +215,8 @@ module beq_ingest (
   // checked at that point is discarded either way, as a failure or as truncated.
   // A queued burst cut after an odd sample first closes its last word with a zero sample.
   assign need_pad = taking_q & pushed_q & half_valid_q;
-  assign sob_allowed = (~checking_q | plan_valid) & (bursts_queued != 2'd3) & ~need_pad;
+  assign queue_open = (bursts_queued != 2'd3);
+  assign sob_allowed = (~checking_q | plan_valid) & queue_open & ~need_pad;
   assign burst_takes = taking_q & (checking_q | good_q);
   assign pack_room = ~half_valid_q | word_free;
   assign sob_pop = head_valid_q & head_sob & sob_allowed;
@@ -399,7 +402,9 @@ module beq_ingest (
   // A burst enters the queue only when every word of the bursts before it has been
   // written, so that the words-written count of the newest entry is exact.
   assign drained = ~queued_valid_q & ~wr_en & ~(word_valid_q & ~word_current_q);
-  assign push = good_q & ~pushed_q & ~checking_q & drained & ~sob_pop;
+  // the burst_sob pop is written out here without the check term, which is idle at a push
+  assign push = good_q & ~pushed_q & ~checking_q & drained &
+                ~(head_valid_q & head_sob & queue_open & ~need_pad);
 
   assign push_base = write_pointer_q;
   assign push_length = length_q;

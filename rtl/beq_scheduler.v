@@ -68,6 +68,8 @@ module beq_scheduler (
   localparam [223:0] UNIT_TAPS = 224'd1 << 166;
 
   reg  [2:0]   valid_q;
+  reg  [2:0]   valid_next;
+  reg  [1:0]   queued_q;
   reg  [2:0]   truncated_q;
   reg  [2:0]   lag_q;
   reg  [2:0]   solved_q;
@@ -155,7 +157,7 @@ module beq_scheduler (
   assign tail_next = next_slot(tail_q);
   assign solve_next_inc = next_slot(solve_next_q);
 
-  assign bursts_queued = {1'b0, valid_q[0]} + {1'b0, valid_q[1]} + {1'b0, valid_q[2]};
+  assign bursts_queued = queued_q;
   assign handoff_count = {1'b0, solved_q[0]} + {1'b0, solved_q[1]} + {1'b0, solved_q[2]};
   assign equalizer_busy = running_q;
 
@@ -190,9 +192,22 @@ module beq_scheduler (
   assign eq_start = start_ready_q & (~running_q | eq_done);
 
   // queue entries
+  // The queue count gates the burst_sob pop of the ingest, so it is counted from the
+  // next state and kept in a flop to avoid an adder ahead of that pop.
+  always @(*) begin
+    valid_next = valid_q;
+    if (push) begin
+      valid_next[tail_q] = 1'b1;
+    end
+    if (release_head) begin
+      valid_next[head_q] = 1'b0;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 3'd0;
+      queued_q <= 2'd0;
       truncated_q <= 3'd0;
       lag_q <= 3'd0;
       solved_q <= 3'd0;
@@ -214,9 +229,10 @@ module beq_scheduler (
       solve_done <= 1'b0;
       solve_flagged <= 1'b0;
       lag_q <= lag_q | (valid_q & elapsed_ok);
+      valid_q <= valid_next;
+      queued_q <= {1'b0, valid_next[0]} + {1'b0, valid_next[1]} + {1'b0, valid_next[2]};
 
       if (push) begin
-        valid_q[tail_q] <= 1'b1;
         truncated_q[tail_q] <= 1'b0;
         lag_q[tail_q] <= 1'b0;
         solved_q[tail_q] <= 1'b0;
@@ -230,7 +246,6 @@ module beq_scheduler (
       end
 
       if (release_head) begin
-        valid_q[head_q] <= 1'b0;
         solved_q[head_q] <= 1'b0;
         head_q <= head_next;
       end

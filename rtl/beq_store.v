@@ -79,6 +79,18 @@ module beq_store (
   reg  [63:0]  csr_first_q;
 
   wire         issue_plan;
+  wire         taps_want;
+  wire         csr_want;
+  wire         other_issue;
+  wire         other_write;
+  wire [8:0]   other_addr;
+  wire         other_bank;
+  wire         bank0_men_next;
+  wire         bank0_wen_next;
+  wire         bank0_ren_next;
+  wire         bank1_men_next;
+  wire         bank1_wen_next;
+  wire         bank1_ren_next;
   wire         issue_taps;
   wire         issue_csr;
   wire         issue;
@@ -111,26 +123,44 @@ module beq_store (
   // read returns either the old or the new tap and never one half of each.
   assign csr_holds = csr_active_q & csr_second_q & ~csr_issued_q;
   assign issue_plan = plan_req;
-  assign issue_taps = ~issue_plan & taps_active_q & ~taps_issued_q & ~csr_holds;
-  assign issue_csr = ~issue_plan & ~issue_taps & csr_active_q & ~csr_issued_q;
-  assign issue = issue_plan | issue_taps | issue_csr;
+
+  // The time-plan request arrives late from the ingest, so the tap and register-port
+  // access is chosen without it and the request only masks that choice at the end.
+  assign taps_want = taps_active_q & ~taps_issued_q & ~csr_holds;
+  assign csr_want = ~taps_want & csr_active_q & ~csr_issued_q;
+  assign other_write = taps_want ? taps_write_q : (csr_want & csr_write);
+  assign other_addr = taps_want ? {tap_carrier, taps_word_q} : {csr_carrier, csr_word};
+  assign other_issue = taps_want | csr_want;
+
+  assign issue_taps = ~issue_plan & taps_want;
+  assign issue_csr = ~issue_plan & csr_want;
+  assign issue = issue_plan | other_issue;
 
   assign taps_din = (taps_word_q == 2'd0) ? {writeback_taps[31:0], 32'd0} :
                      (taps_word_q == 2'd1) ? writeback_taps[95:32] :
                      (taps_word_q == 2'd2) ? writeback_taps[159:96] :
                      writeback_taps[223:160];
 
-  assign issue_write = issue_taps ? taps_write_q : (issue_csr & csr_write);
-  assign issue_addr = issue_plan ? {plan_carrier, 2'd0} :
-                      issue_taps ? {tap_carrier, taps_word_q} :
-                      {csr_carrier, csr_word};
-  assign issue_din = issue_taps ? taps_din : {32'd0, csr_wdata};
+  assign issue_write = ~issue_plan & other_write;
+  assign issue_addr = issue_plan ? {plan_carrier, 2'd0} : other_addr;
+  // data and masks follow the tap or register access even under a time-plan read,
+  // which writes nothing
+  assign issue_din = taps_want ? taps_din : {32'd0, csr_wdata};
   // a tap write-back leaves the time-plan half of word 0 alone, a register write the taps
-  assign issue_mask_high = issue_taps;
-  assign issue_mask_low = ~issue_taps | (taps_word_q != 2'd0);
+  assign issue_mask_high = taps_want;
+  assign issue_mask_low = ~taps_want | (taps_word_q != 2'd0);
   assign issue_source = issue_plan ? SOURCE_PLAN :
                         issue_taps ? SOURCE_TAPS :
                         csr_last_access ? SOURCE_CSR_LAST : SOURCE_CSR_FIRST;
+
+  // macro enables, the late time-plan request is kept to the last gate
+  assign other_bank = other_addr[8];
+  assign bank0_men_next = issue_plan ? ~plan_carrier[6] : other_issue & ~other_bank;
+  assign bank1_men_next = issue_plan ? plan_carrier[6] : other_issue & other_bank;
+  assign bank0_wen_next = ~issue_plan & other_issue & ~other_bank & other_write;
+  assign bank1_wen_next = ~issue_plan & other_issue & other_bank & other_write;
+  assign bank0_ren_next = issue_plan ? ~plan_carrier[6] : other_issue & ~other_bank & ~other_write;
+  assign bank1_ren_next = issue_plan ? plan_carrier[6] : other_issue & other_bank & ~other_write;
 
   // requests
   always @(posedge clk) begin
@@ -193,12 +223,12 @@ module beq_store (
       bank1_wen_q <= 1'b0;
       bank1_ren_q <= 1'b0;
     end else begin
-      bank0_men_q <= issue & ~issue_addr[8];
-      bank0_wen_q <= issue & ~issue_addr[8] & issue_write;
-      bank0_ren_q <= issue & ~issue_addr[8] & ~issue_write;
-      bank1_men_q <= issue & issue_addr[8];
-      bank1_wen_q <= issue & issue_addr[8] & issue_write;
-      bank1_ren_q <= issue & issue_addr[8] & ~issue_write;
+      bank0_men_q <= bank0_men_next;
+      bank0_wen_q <= bank0_wen_next;
+      bank0_ren_q <= bank0_ren_next;
+      bank1_men_q <= bank1_men_next;
+      bank1_wen_q <= bank1_wen_next;
+      bank1_ren_q <= bank1_ren_next;
     end
   end
 

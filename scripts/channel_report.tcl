@@ -1,7 +1,6 @@
 # placement density in each macro channel and global-route overflow at the channel mouths
 # usage: openroad -exit channel_report.tcl with BEQ_ODB (placed) and BEQ_REPORT_DIR set
 read_db $::env(BEQ_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -42,7 +41,7 @@ foreach channel $channels {
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
-      set cell_area [expr {$cell_area + [$box dx] / $dbu * [$box dy] / $dbu}]
+      set cell_area [expr {$cell_area + [$box getDX] / $dbu * [$box getDY] / $dbu}]
     }
   }
   set area [expr {($x1 - $x0) / $dbu * ($y1 - $y0) / $dbu}]
@@ -53,12 +52,22 @@ foreach channel $channels {
 # global route, overflow near each channel mouth (40 um either side of the open end)
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 set_routing_layers -signal Metal2-Metal5
-global_route -congestion_report_file $::env(BEQ_REPORT_DIR)/congestion.rpt -allow_congestion -verbose
+tee -variable route_log {
+  global_route -congestion_report_file $::env(BEQ_REPORT_DIR)/congestion.rpt -allow_congestion -verbose
+}
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) / +(\d+) / +(\d+)} $route_log -> max_h max_v total_overflow]} {
+  utl::error FLW 921 "no total overflow line in the global route log"
+}
 set core [$block getCoreArea]
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set handle [open $::env(BEQ_REPORT_DIR)/congestion.rpt]
-set congestion [read $handle]
-close $handle
+# the router writes the report only when some gcell overflows
+set congestion ""
+if {[file exists $::env(BEQ_REPORT_DIR)/congestion.rpt]} {
+  set handle [open $::env(BEQ_REPORT_DIR)/congestion.rpt]
+  set congestion [read $handle]
+  close $handle
+} elseif {$total_overflow != 0} {
+  utl::error FLW 922 "overflow $total_overflow but no congestion report"
+}
 set boxes [regexp -all -inline {\(\s*([0-9.]+),\s*([0-9.]+)\s*\)\s*-\s*\(\s*([0-9.]+),\s*([0-9.]+)\s*\)} $congestion]
 puts $report ""
 puts $report [format "%-44s %12s" "channel mouth" "overflow_gcells"]
@@ -75,6 +84,6 @@ foreach channel $channels {
   }
   puts $report [format "%-44s %12d" [regsub {/u_sram/u_macro$} $name ""] $count]
 }
-puts $report "\noverflowing gcells in the whole block: [expr {[llength $boxes] / 5}]"
+puts $report "\nglobal route total overflow $total_overflow (horizontal $max_h, vertical $max_v), overflowing gcells listed: [expr {[llength $boxes] / 5}]"
 close $report
 puts [exec cat $::env(BEQ_REPORT_DIR)/channels.txt]

@@ -78,8 +78,9 @@ foreach macro $macros {
   }
   incr checked
 }
-if {[llength $row_tops] && [lindex $row_tops 0] != $core_top} {
-  fail "the top macro row is not flush with the north core edge"
+# macros stand on the row grid, so the top row sits within one row of the north core edge
+if {[llength $row_tops] && $core_top - [lindex $row_tops 0] >= round(3.78 * $dbu)} {
+  fail "the top macro row is more than one row below the north core edge"
 }
 
 # keep-outs: no standard cell inside a macro halo
@@ -91,7 +92,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   foreach macro $macros {
-    set keep [[$macro getBBox] clone]
+    set keep [$macro getBBox]
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
         [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
       incr intruders
@@ -119,7 +120,7 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+  if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   if {$expected eq ""} {
@@ -145,7 +146,7 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      set signal [expr {[[$bterm getNet] getSigType] ni {POWER GROUND}}]
+      set signal [expr {[$bterm getSigType] ni {POWER GROUND}}]
       if {$signal && [$layer getRoutingLevel] > $top_signal} {
         fail "signal pin [$bterm getName] on [$layer getName]"
       }
@@ -158,7 +159,13 @@ foreach bterm [$block getBTerms] {
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[[$wire getTechLayer] getName] eq "TopMetal2"} {
+      if {[$wire isVia]} {
+        set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$wire getTechLayer]
+      }
+      if {[$layer getName] eq "TopMetal2"} {
         fail "supply wire of [$net getName] on TopMetal2"
         break
       }
