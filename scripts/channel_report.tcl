@@ -52,9 +52,8 @@ foreach channel $channels {
 # global route, overflow near each channel mouth (40 um either side of the open end)
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 set_routing_layers -signal Metal2-Metal5
-tee -variable route_log {
-  global_route -congestion_report_file $::env(BEQ_REPORT_DIR)/congestion.rpt -allow_congestion -verbose
-}
+tee -variable route_log [list global_route -congestion_report_file $::env(BEQ_REPORT_DIR)/congestion.rpt \
+  -allow_congestion -verbose]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) / +(\d+) / +(\d+)} $route_log -> max_h max_v total_overflow]} {
   utl::error FLW 921 "no total overflow line in the global route log"
 }

@@ -1,40 +1,56 @@
-# layout picture from a DEF: klayout -zz -r layout_picture.py -rd def=FILE -rd png=FILE [-rd width=1600]
-import glob
-import os
-
+# placement picture by unit: klayout -zz -r layout_picture.py -rd boxes=FILE -rd png=FILE [-rd width=1400]
 import pya
 
-pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
-flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-lefs = [f"{flow}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-        f"{flow}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-        f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"]
+colors = {
+    "macro": 0xB0B0B0, "u_solver": 0xD62728, "u_equalizer": 0x1F77B4, "u_buffer": 0x2CA02C,
+    "u_scheduler": 0xFF7F0E, "u_ingest": 0x9467BD, "u_store": 0x8C564B, "u_csr_regs": 0xE377C2,
+    "u_csr_front": 0xE377C2, "u_throughbus": 0x17BECF, "top": 0x7F7F7F, "pin": 0x000000,
+}
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("beq")
+layers = {}
+numbers = {}
+with open(boxes) as handle:
+    header = handle.readline().split()
+    scale = 1000.0 / float(header[5])
+    die = pya.Box(*[int(float(value) * scale) for value in header[1:5]])
+    for line in handle:
+        unit, *values = line.split()
+        if unit not in colors:
+            unit = "top"
+        if unit not in layers:
+            numbers[len(layers) + 1] = unit
+            layers[unit] = layout.layer(len(layers) + 1, 0)
+        box = pya.Box(*[int(float(value) * scale) for value in values])
+        top.shapes(layers[unit]).insert(box)
+numbers[100] = "die"
+top.shapes(layout.layer(100, 0)).insert(die)
 
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
-
-# supply straps hide the placement, so only cell outlines, pins and lower metal stay on
-hidden = ("Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via", "Cont", "Activ", "GatPoly", "NWell", "pSD", "nSD")
-layer = view.begin_layers()
-while not layer.at_end():
-    props = layer.current()
-    if props.source_name.startswith(hidden) or props.name.startswith(hidden):
-        props.visible = False
-        view.set_layer_properties(layer, props)
-    layer.next()
+view.create_layout(True)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell_name = "beq"
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.set_config("min-inst-label-size", "100000")
+view.add_missing_layers()
+
+# one solid colour for each unit, macros grey, die outline only
+layer = view.begin_layers()
+while not layer.at_end():
+    props = layer.current()
+    unit = numbers.get(props.source_layer, "top")
+    color = colors.get(unit, 0x000000)
+    props.fill_color = color
+    props.frame_color = color
+    props.dither_pattern = 1 if unit == "die" else 0
+    props.width = 1
+    view.set_layer_properties(layer, props)
+    layer.next()
+
+view.max_hier()
 view.zoom_fit()
-width = int(globals().get("width", "1600"))
-height = int(width * 0.66)
-view.save_image(png, width, height)
+width = int(globals().get("width", "1400"))
+view.save_image(png, width, int(width * 0.66))

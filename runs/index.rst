@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is setup at the
+slow corner (1.08 V, 125 C) with 5% derate and 0.22 ns uncertainty; before the clock tree
+it uses ideal clocks and wire estimates from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell and macro area (mm\ :sup:`2`)
+   * - r01
+     - eb7258a
+     - synthesis (netlist unreadable by OpenSTA)
+     - -6.2 (floorplan estimate)
+     - 
+     - 
+     - 
+     - 
+     - 2.757
+   * - r02
+     - eb7258a and the port fix of r01
+     - synthesis, area script
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.415
+   * - r03
+     - 0505b1f and the delay-line loop change of ecae4b5
+     - detailed placement
+     - -9.68
+     - -19,766
+     - -0.75 (SRAM inputs, no tree)
+     - @R03_OVERFLOW@
+     - not run
+     - 2.45

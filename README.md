@@ -41,10 +41,10 @@ project's sign-off.
 ## Test
 
 ```
-make ci
+make -j2 ci
 ```
 
-This runs `signoff run signoff/beq.toml --only lock,design,bench,mutants`, the flow
+This runs `signoff run signoff/beq.toml --only lock,design,bench,mutants` beside the flow
 through global placement with its checks, `signoff run --early` on the placed database,
 and the floorplan target check on that database and on a copy with one macro turned.
 
