@@ -5,8 +5,9 @@ module beq_eq_samples (
   input  wire        capture,
   input  wire        clear,
   input  wire [63:0] rd_data,
-  output reg  [31:0] filter_sample,
-  output reg  [31:0] lms_sample
+  output wire        filter_load,
+  output wire [31:0] filter_sample,
+  output wire [31:0] lms_sample
 );
 
   // filter input register, later sample in the upper half
@@ -56,24 +57,16 @@ module beq_eq_samples (
     end
   end
 
-  // operands are picked a cycle ahead to keep the mux out of the multiplier stage. A word
-  // that arrives while the steps wait goes straight into the filter operand.
+  // Operands are picked a cycle ahead and registered in the multipliers as Booth digits,
+  // which keeps the mux and the encoder out of the multiplier stage. A word that arrives
+  // while the steps wait goes straight into the filter operand.
   wire [31:0] next_word = capture ? rd_data[63:32] : word[63:32];
   wire        ring_next = !at_slot[7] && !at_slot[0] && !at_slot[1];
 
-  always @(posedge clk) begin
-    if (enable) begin
-      filter_sample <= ({32{at_slot[7]}} & next_word) | ({32{at_slot[0]}} & word[31:0]) |
-                       ({32{at_slot[1]}} & ring[0]) | ({32{ring_next}} & ring[1]);
-    end else if (capture) begin
-      filter_sample <= rd_data[63:32];
-    end
-  end
-
-  always @(posedge clk) begin
-    if (enable) begin
-      lms_sample <= (at_slot[1] || at_slot[2]) ? dropped[2] : history_1;
-    end
-  end
+  assign filter_load = enable || capture;
+  assign filter_sample = enable ? (({32{at_slot[7]}} & next_word) | ({32{at_slot[0]}} & word[31:0]) |
+                                   ({32{at_slot[1]}} & ring[0]) | ({32{ring_next}} & ring[1])) :
+                                  rd_data[63:32];
+  assign lms_sample = (at_slot[1] || at_slot[2]) ? dropped[2] : history_1;
 
 endmodule

@@ -215,6 +215,7 @@ module beq_equalizer (
 
   // sample delay line
   wire [63:0] read_data = read_zero ? 64'd0 : rd_data;
+  wire        filter_load;
   wire [31:0] filter_sample;
   wire [31:0] lms_sample;
 
@@ -225,6 +226,7 @@ module beq_equalizer (
     .capture       (capture),
     .clear         (enable && at_slot[3] && current_word),
     .rd_data       (read_data),
+    .filter_load   (filter_load),
     .filter_sample (filter_sample),
     .lms_sample    (lms_sample)
   );
@@ -254,14 +256,15 @@ module beq_equalizer (
   wire [11:0] y_q;
 
   beq_eq_filter u_filter (
-    .clk        (clk),
-    .enable     (enable),
-    .first      (at_slot[1]),
-    .accumulate (accumulate),
-    .tap        (head_tap),
-    .sample     (filter_sample),
-    .y_i        (y_i),
-    .y_q        (y_q)
+    .clk         (clk),
+    .enable      (enable),
+    .first       (at_slot[1]),
+    .accumulate  (accumulate),
+    .tap         (head_tap),
+    .sample_load (filter_load),
+    .sample      (filter_sample),
+    .y_i         (y_i),
+    .y_q         (y_q)
   );
 
   // decision and error

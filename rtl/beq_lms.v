@@ -17,21 +17,24 @@ module beq_lms (
   wire [29:0] sum_q;
   wire [29:0] carry_q;
 
+  // the sample takes the Booth side, and CONJUGATE gives error * conj(sample)
   beq_complex_mult #(
-    .A_WIDTH   (13),
+    .A_WIDTH   (16),
+    .B_WIDTH   (14),
     .WIDTH     (30),
     .CONJUGATE (1)
   ) u_mult (
-    .clk     (clk),
-    .enable  (enable),
-    .a_i     (error_i),
-    .a_q     (error_q),
-    .b_i     (sample[31:16]),
-    .b_q     (sample[15:0]),
-    .sum_i   (sum_i),
-    .carry_i (carry_i),
-    .sum_q   (sum_q),
-    .carry_q (carry_q)
+    .clk      (clk),
+    .enable   (enable),
+    .a_load   (enable),
+    .a_next_i (sample[31:16]),
+    .a_next_q (sample[15:0]),
+    .b_i      ({error_i[12], error_i}),
+    .b_q      ({error_q[12], error_q}),
+    .sum_i    (sum_i),
+    .carry_i  (carry_i),
+    .sum_q    (sum_q),
+    .carry_q  (carry_q)
   );
 
   reg [29:0] gradient_i;

@@ -21,7 +21,7 @@ for mode in "+stall=0 +start_delay=0" "+stall=0 +start_delay=2" "+stall=0 +start
   "+stall=0 +reset_at=61234"; do
   echo "run $mode"
   "$build/obj/beq_equalizer_tb" +verilator+rand+reset+2 +vectors="$build/vectors" $mode | tee "$build/run.log" | tail -8
-  tail -1 "$build/run.log" | grep -q '^PASS' || status=1
+  grep -q '^PASS$' "$build/run.log" || status=1
 done
 # four-state run on a few bursts
 python3 "$root/tests/unit/equalizer/gen_vectors.py" --out "$build/vectors_short" --bursts 4 --seed 11
@@ -31,6 +31,6 @@ iverilog -g2012 -o "$build/beq_equalizer_tb.vvp" "$root/tests/unit/equalizer/beq
   "$root/rtl/beq_lms.v" "$root/rtl/beq_complex_mult.v"
 echo "run icarus +stall=1 +gap=1"
 vvp -n "$build/beq_equalizer_tb.vvp" +vectors="$build/vectors_short" +stall=1 +gap=1 +seed=9 | tee "$build/run_icarus.log" | tail -4
-tail -1 "$build/run_icarus.log" | grep -q '^PASS' || status=1
+grep -q '^PASS$' "$build/run_icarus.log" || status=1
 
 exit $status
