@@ -34,63 +34,110 @@ module beq_eq_filter (
     .carry_q  (carry_q)
   );
 
-  // carry-save accumulator, two 3:2 levels per part
-  // The first product of a symbol starts from the rounding half instead of the old sum.
-  reg  [33:0] total_sum_i;
-  reg  [33:0] total_carry_i;
-  reg  [33:0] total_sum_q;
-  reg  [33:0] total_carry_q;
-  wire [33:0] base_sum_i = accumulate ? total_sum_i : 34'd2048;
-  wire [33:0] base_carry_i = accumulate ? total_carry_i : 34'd0;
-  wire [33:0] base_sum_q = accumulate ? total_sum_q : 34'd2048;
-  wire [33:0] base_carry_q = accumulate ? total_carry_q : 34'd0;
+  // binary accumulator in three blocks (bits 11:0, 22:12 and 33:23)
+  // The carry out of a block is held for a cycle and enters the next block with the
+  // following product, so no add spans more than twelve bits. The first product of a
+  // symbol starts from the rounding half instead of the old sum.
+  reg  [11:0] low_i;
+  reg  [11:0] low_q;
+  reg  [10:0] middle_i;
+  reg  [10:0] middle_q;
+  reg  [10:0] top_i;
+  reg  [10:0] top_q;
+  reg  [1:0]  low_carry_i;
+  reg  [1:0]  low_carry_q;
+  reg  [1:0]  middle_carry_i;
+  reg  [1:0]  middle_carry_q;
 
-  wire [33:0] partial_i = sum_i ^ carry_i ^ base_sum_i;
-  wire [33:0] partial_q = sum_q ^ carry_q ^ base_sum_q;
-  wire [33:0] spill_i = (sum_i & carry_i) | (sum_i & base_sum_i) | (carry_i & base_sum_i);
-  wire [33:0] spill_q = (sum_q & carry_q) | (sum_q & base_sum_q) | (carry_q & base_sum_q);
-  wire [33:0] shifted_i = {spill_i[32:0], 1'b0};
-  wire [33:0] shifted_q = {spill_q[32:0], 1'b0};
-  wire [33:0] last_spill_i = (partial_i & shifted_i) | (partial_i & base_carry_i) | (shifted_i & base_carry_i);
-  wire [33:0] last_spill_q = (partial_q & shifted_q) | (partial_q & base_carry_q) | (shifted_q & base_carry_q);
+  wire [11:0] base_low_i = accumulate ? low_i : 12'd2048;
+  wire [11:0] base_low_q = accumulate ? low_q : 12'd2048;
+  wire [10:0] base_middle_i = accumulate ? middle_i : 11'd0;
+  wire [10:0] base_middle_q = accumulate ? middle_q : 11'd0;
+  wire [10:0] base_top_i = accumulate ? top_i : 11'd0;
+  wire [10:0] base_top_q = accumulate ? top_q : 11'd0;
+  wire [1:0]  base_low_carry_i = accumulate ? low_carry_i : 2'd0;
+  wire [1:0]  base_low_carry_q = accumulate ? low_carry_q : 2'd0;
+  wire [1:0]  base_middle_carry_i = accumulate ? middle_carry_i : 2'd0;
+  wire [1:0]  base_middle_carry_q = accumulate ? middle_carry_q : 2'd0;
+
+  wire [13:0] low_next_i = {2'd0, base_low_i} + {2'd0, sum_i[11:0]} + {2'd0, carry_i[11:0]};
+  wire [13:0] low_next_q = {2'd0, base_low_q} + {2'd0, sum_q[11:0]} + {2'd0, carry_q[11:0]};
+  wire [12:0] middle_next_i = {2'd0, base_middle_i} + {2'd0, sum_i[22:12]} + {2'd0, carry_i[22:12]} +
+                              {11'd0, base_low_carry_i};
+  wire [12:0] middle_next_q = {2'd0, base_middle_q} + {2'd0, sum_q[22:12]} + {2'd0, carry_q[22:12]} +
+                              {11'd0, base_low_carry_q};
+  wire [10:0] top_next_i = base_top_i + sum_i[33:23] + carry_i[33:23] + {9'd0, base_middle_carry_i};
+  wire [10:0] top_next_q = base_top_q + sum_q[33:23] + carry_q[33:23] + {9'd0, base_middle_carry_q};
 
   always @(posedge clk) begin
     if (enable) begin
-      total_sum_i <= partial_i ^ shifted_i ^ base_carry_i;
-      total_sum_q <= partial_q ^ shifted_q ^ base_carry_q;
-      total_carry_i <= {last_spill_i[32:0], 1'b0};
-      total_carry_q <= {last_spill_q[32:0], 1'b0};
+      low_i <= low_next_i[11:0];
+      low_q <= low_next_q[11:0];
+      low_carry_i <= low_next_i[13:12];
+      low_carry_q <= low_next_q[13:12];
+      middle_i <= middle_next_i[10:0];
+      middle_q <= middle_next_q[10:0];
+      middle_carry_i <= middle_next_i[12:11];
+      middle_carry_q <= middle_next_q[12:11];
+      top_i <= top_next_i;
+      top_q <= top_next_q;
     end
   end
 
   // round and saturate to 12 bits, the rounding half was preloaded
-  // The final add is split into carry-select blocks of at most twelve bits. Synthesis
-  // turns a plain 34-bit add into a ripple chain that misses the cycle after placement.
-  wire [12:0] bottom_i = {1'b0, total_sum_i[11:0]} + {1'b0, total_carry_i[11:0]};
-  wire [12:0] bottom_q = {1'b0, total_sum_q[11:0]} + {1'b0, total_carry_q[11:0]};
-  wire [11:0] middle_zero_i = {1'b0, total_sum_i[22:12]} + {1'b0, total_carry_i[22:12]};
-  wire [11:0] middle_one_i = {1'b0, total_sum_i[22:12]} + {1'b0, total_carry_i[22:12]} + 12'd1;
-  wire [11:0] middle_zero_q = {1'b0, total_sum_q[22:12]} + {1'b0, total_carry_q[22:12]};
-  wire [11:0] middle_one_q = {1'b0, total_sum_q[22:12]} + {1'b0, total_carry_q[22:12]} + 12'd1;
-  wire [10:0] top_zero_i = total_sum_i[33:23] + total_carry_i[33:23];
-  wire [10:0] top_one_i = total_sum_i[33:23] + total_carry_i[33:23] + 11'd1;
-  wire [10:0] top_zero_q = total_sum_q[33:23] + total_carry_q[33:23];
-  wire [10:0] top_one_q = total_sum_q[33:23] + total_carry_q[33:23] + 11'd1;
-  wire [11:0] middle_i = bottom_i[12] ? middle_one_i : middle_zero_i;
-  wire [11:0] middle_q = bottom_q[12] ? middle_one_q : middle_zero_q;
-  wire        top_carry_i = bottom_i[12] ? middle_one_i[11] : middle_zero_i[11];
-  wire        top_carry_q = bottom_q[12] ? middle_one_q[11] : middle_zero_q[11];
-  wire [10:0] top_i = top_carry_i ? top_one_i : top_zero_i;
-  wire [10:0] top_q = top_carry_q ? top_one_q : top_zero_q;
-  wire [21:0] scaled_i = {top_i, middle_i[10:0]};
-  wire [21:0] scaled_q = {top_q, middle_q[10:0]};
-  wire        over_i = (scaled_i[21:11] != {11{scaled_i[21]}});
-  wire        over_q = (scaled_q[21:11] != {11{scaled_q[21]}});
+  // Only the held block carries are left to add. The middle block takes its carry as
+  // an increment and the top block is never summed, because only its lowest bit, its
+  // sign and whether it is all zeros or all ones are needed. That keeps the stage free
+  // of carry chains, which synthesis maps as ripples that miss the cycle after placement.
+  wire [11:0] middle_total_i;
+  wire [11:0] middle_total_q;
+
+  genvar b;
+
+  generate
+    for (b = 0; b < 12; b = b + 1) begin : increment
+      if (b == 0) begin : lowest
+        assign middle_total_i[0] = middle_i[0] ^ low_carry_i[0];
+        assign middle_total_q[0] = middle_q[0] ^ low_carry_q[0];
+      end else if (b == 1) begin : second
+        wire toggle_i = (low_carry_i[0] & middle_i[0]) | low_carry_i[1];
+        wire toggle_q = (low_carry_q[0] & middle_q[0]) | low_carry_q[1];
+        assign middle_total_i[1] = middle_i[1] ^ toggle_i;
+        assign middle_total_q[1] = middle_q[1] ^ toggle_q;
+      end else begin : upper
+        wire toggle_i = (low_carry_i[0] & (&middle_i[b-1:0])) | (low_carry_i[1] & (&middle_i[b-1:1]));
+        wire toggle_q = (low_carry_q[0] & (&middle_q[b-1:0])) | (low_carry_q[1] & (&middle_q[b-1:1]));
+        if (b == 11) begin : out
+          assign middle_total_i[11] = toggle_i;
+          assign middle_total_q[11] = toggle_q;
+        end else begin : inner
+          assign middle_total_i[b] = middle_i[b] ^ toggle_i;
+          assign middle_total_q[b] = middle_q[b] ^ toggle_q;
+        end
+      end
+    end
+  endgenerate
+
+  // top block plus its pending count (0 to 3)
+  wire [1:0] count_i = middle_carry_i + {1'b0, middle_total_i[11]};
+  wire [1:0] count_q = middle_carry_q + {1'b0, middle_total_q[11]};
+  wire       ones_i = &top_i[10:2];
+  wire       ones_q = &top_q[10:2];
+  wire       fits_i = ((top_i == 11'd0) && (count_i == 2'd0)) || (ones_i && (top_i[1:0] + count_i == 2'd3)) ||
+                      (ones_i && ({1'b0, top_i[1:0]} + {1'b0, count_i} == 3'd4));
+  wire       fits_q = ((top_q == 11'd0) && (count_q == 2'd0)) || (ones_q && (top_q[1:0] + count_q == 2'd3)) ||
+                      (ones_q && ({1'b0, top_q[1:0]} + {1'b0, count_q} == 3'd4));
+  wire       carry_out_i = (&top_i[9:2]) && ({1'b0, top_i[1:0]} + {1'b0, count_i} >= 3'd4);
+  wire       carry_out_q = (&top_q[9:2]) && ({1'b0, top_q[1:0]} + {1'b0, count_q} >= 3'd4);
+  wire       sign_i = top_i[10] ^ carry_out_i;
+  wire       sign_q = top_q[10] ^ carry_out_q;
+  wire [11:0] scaled_i = {top_i[0] ^ count_i[0], middle_total_i[10:0]};
+  wire [11:0] scaled_q = {top_q[0] ^ count_q[0], middle_total_q[10:0]};
 
   always @(posedge clk) begin
     if (enable && first) begin
-      y_i <= over_i ? {scaled_i[21], {11{~scaled_i[21]}}} : scaled_i[11:0];
-      y_q <= over_q ? {scaled_q[21], {11{~scaled_q[21]}}} : scaled_q[11:0];
+      y_i <= fits_i ? scaled_i : {sign_i, {11{~sign_i}}};
+      y_q <= fits_q ? scaled_q : {sign_q, {11{~sign_q}}};
     end
   end
 

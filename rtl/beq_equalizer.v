@@ -131,7 +131,15 @@ module beq_equalizer (
   wire [1:0] queue_count_next;
   wire       step_start = !mid_step && (go_step || drain_pending);
   wire       begin_step = !mid_step && go_step;
-  wire       enable = mid_step || go_step || drain_pending;
+
+  // The step enable reaches about 1,500 flops, so it is registered from its next state
+  // in one copy per unit. Every copy decides the end of the step from its own output,
+  // which keeps synthesis from merging the copies into one flop.
+  reg        enable;
+  reg        samples_enable;
+  reg        filter_enable;
+  reg        lms_enable;
+  reg        rotate;
 
   assign take_word = begin_step && next_word;
 
@@ -148,6 +156,27 @@ module beq_equalizer (
   wire       warm_next = (warm_left_next != 2'd0);
   wire       credit_next = ({1'b0, queue_count_next} + {2'b00, symbol_next}) <= 3'd1;
   wire       go_step_next = steps_pending_next && (!word_next || word_full_next) && (warm_next || credit_next);
+  wire       mid_step_next = enable ? (slot != 3'd7) : mid_step;
+  wire       drain_pending_next = step_start ? (go_step && next_final) : drain_pending;
+  wire       burst_next = step_start ? go_step : current_burst;
+  wire       stay_next = go_step_next || drain_pending_next;
+  wire       rotate_next = mid_step_next ? burst_next : go_step_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      samples_enable <= 1'b0;
+      filter_enable <= 1'b0;
+      lms_enable <= 1'b0;
+      rotate <= 1'b0;
+    end else begin
+      enable <= mid_step_next || stay_next;
+      samples_enable <= (samples_enable ? (slot != 3'd7) : mid_step) || stay_next;
+      filter_enable <= (filter_enable ? (slot != 3'd7) : mid_step) || stay_next;
+      lms_enable <= (lms_enable ? (slot != 3'd7) : mid_step) || stay_next;
+      rotate <= rotate_next;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,7 +250,7 @@ module beq_equalizer (
 
   beq_eq_samples u_samples (
     .clk           (clk),
-    .enable        (enable),
+    .enable        (samples_enable),
     .at_slot       ({at_slot, !mid_step}),
     .capture       (capture),
     .clear         (enable && at_slot[3] && current_word),
@@ -232,7 +261,6 @@ module beq_equalizer (
   );
 
   // tap set, rotating so that the filter always reads the head
-  wire               rotate = mid_step ? current_burst : go_step;
   wire               step_valid;
   wire signed [18:0] step_i;
   wire signed [18:0] step_q;
@@ -257,7 +285,7 @@ module beq_equalizer (
 
   beq_eq_filter u_filter (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (filter_enable),
     .first       (at_slot[1]),
     .accumulate  (accumulate),
     .tap         (head_tap),
@@ -295,7 +323,7 @@ module beq_equalizer (
   beq_lms u_lms (
     .clk        (clk),
     .rst_n      (rst_n),
-    .enable     (enable),
+    .enable     (lms_enable),
     .issue      (error_lms),
     .mu_shift   (mu_shift),
     .error_i    (error_i),

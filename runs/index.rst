@@ -41,6 +41,6 @@ it uses ideal clocks and wire estimates from placement.
      - -9.68
      - -19,766
      - -0.75 (SRAM inputs, no tree)
-     - @R03_OVERFLOW@
+     - 583 (44 at a channel mouth)
      - not run
      - 2.45

@@ -31,4 +31,27 @@ decode the burst queue state in the cycle it is used. repair_timing was started 
 database and stopped after 15 minutes without finishing its first pass, since no sizing
 recovers paths twice the period. The fixes went into the RTL (r04).
 
-Not run: the clock tree, routing and any hold repair.
+Channels and mouths (DR9), from ``scripts/channel_report.tcl`` on the detailed placement,
+with a global route at the flow's layer adjustment of 0.3:
+
+.. code-block:: text
+
+   channel                          height_um  area_um2  cells_um2  density
+   u_buffer/u_channel_0/u_bank_even      89.1     69913      25429    36.4%
+   u_buffer/u_channel_1/u_bank_even      89.1     69913      38830    55.5%
+   u_buffer/u_channel_2/u_bank_even      89.1     69913      24972    35.7%
+   u_buffer/u_channel_3/u_bank_even      89.1     69913      27711    39.6%
+
+   channel mouth                    overflow_gcells
+   u_channel_0 0, u_channel_1 0, u_channel_2 0, u_channel_3 44
+   global route total overflow 583 (horizontal 8, vertical 4), overflowing gcells listed: 553
+
+The channels are about 40% full, so the 90 um height of the plan holds the bank registers
+with room to spare; placement also pulls solver cells into the west lower channel. The
+overflow sits around the east lower channel (banks 6 and 7) and its mouth at x = 1,973 um:
+340 of the 553 gcells lie between x = 2,000 and 2,400 um and y = 900 and 1,200 um, where
+the read returns of channels 2 and 3 (``channel2_data``, ``channel3_data``, ``rd_data``)
+leave toward the select register in the centre column. Only Metal5 crosses the macros,
+and the SRAM grid's Metal5 straps (2 um at a 20 um pitch for each net) take a fifth of it.
+
+Not run: the clock tree, detailed routing and any hold repair.
