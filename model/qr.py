@@ -37,10 +37,10 @@ FOLDS = (1, 2)
 
 # row loader and back substitution timing of the RTL
 READ_WORDS = 34
-BS_FLAG = 21
+BS_FLAG = 22
 BS_TERM = 10
 BS_DIVIDE = 18
-BS_ROW_FIXED = 15
+BS_ROW_FIXED = 17
 
 
 def wrap(value, bits=WIDTH):

@@ -20,12 +20,14 @@ module beq_backsub (
   localparam PRODUCT = 4'd2;
   localparam COMPARE = 4'd3;
   localparam DIAG    = 4'd4;
-  localparam RHS     = 4'd5;
-  localparam TERMS   = 4'd6;
-  localparam COMBINE = 4'd7;
-  localparam SHIFT   = 4'd8;
-  localparam SCALE   = 4'd9;
-  localparam STORE   = 4'd10;
+  localparam FETCH   = 4'd5;
+  localparam ALIGN   = 4'd6;
+  localparam RHS     = 4'd7;
+  localparam TERMS   = 4'd8;
+  localparam COMBINE = 4'd9;
+  localparam SHIFT   = 4'd10;
+  localparam SCALE   = 4'd11;
+  localparam STORE   = 4'd12;
 
   reg [3:0]  state;
   reg [4:0]  count;
@@ -52,9 +54,14 @@ module beq_backsub (
     end
   endfunction
 
+  // the entry is registered before the factor file and its data after it, so data
+  // arrives two cycles after the entry is set
+  reg [5:0] next_entry;
+
   // smallest and largest diagonal entry
   reg signed [23:0] low;
   reg signed [23:0] high;
+  wire signed [23:0] diag = factor_data[47:24];
   wire signed [23:0] diag_q = data_q[47:24];
 
   // tap estimates, 18 bits with 14 fractional bits
@@ -209,13 +216,22 @@ module beq_backsub (
     tap_row <= row;
   end
 
+  // entry read ahead, the next term's entry is set two cycles before its load
   always @(*) begin
     case (state)
-      SCAN:    factor_entry = entry_of(count[2:0], {1'b0, count[2:0]});
-      DIAG:    factor_entry = entry_of(row, {1'b0, row});
-      RHS:     factor_entry = entry_of(row, 4'd8);
-      default: factor_entry = entry_of(row, {1'b0, column});
+      SCAN:    next_entry = entry_of(count[2:0], {1'b0, count[2:0]});
+      DIAG:    next_entry = entry_of(row, {1'b0, row});
+      FETCH:   next_entry = entry_of(row, 4'd8);
+      ALIGN:   next_entry = entry_of(row, 4'd7);
+      default: next_entry = entry_of(row, {1'b0, column - 3'd1});
     endcase
+  end
+
+  always @(posedge clk) begin
+    if (state == SCAN || state == DIAG || state == FETCH || state == ALIGN ||
+        (state == TERMS && count == 5'd8)) begin
+      factor_entry <= next_entry;
+    end
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -241,7 +257,7 @@ module beq_backsub (
 
         SCAN: begin
           count <= count + 5'd1;
-          if (count == 5'd8) begin
+          if (count == 5'd9) begin
             state <= PRODUCT;
             count <= 5'd0;
           end
@@ -266,6 +282,14 @@ module beq_backsub (
         end
 
         DIAG: begin
+          state <= FETCH;
+        end
+
+        FETCH: begin
+          state <= ALIGN;
+        end
+
+        ALIGN: begin
           state <= RHS;
         end
 
@@ -323,12 +347,12 @@ module beq_backsub (
   end
 
   always @(posedge clk) begin
-    if (state == SCAN && count != 5'd0) begin
-      if (count == 5'd1 || diag_q < low) begin
-        low <= diag_q;
+    if (state == SCAN && count >= 5'd2) begin
+      if (count == 5'd2 || diag < low) begin
+        low <= diag;
       end
-      if (count == 5'd1 || diag_q > high) begin
-        high <= diag_q;
+      if (count == 5'd2 || diag > high) begin
+        high <= diag;
       end
     end
 

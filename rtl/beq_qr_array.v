@@ -7,6 +7,7 @@ module beq_qr_array #(
 
   input  wire [5:0]            slot,
   input  wire [5:0]            slot_next,
+  input  wire [NUM_ROT*4+1:0]  phase_lead,
   input  wire [HISTORY-1:0]    history_valid,
   input  wire [HISTORY-1:0]    history_first,
   input  wire [255:0]          window,
@@ -25,9 +26,28 @@ module beq_qr_array #(
   localparam DELAY = 4;
   localparam STAGES = 32 / FOLD;
 
-  // folded elements take operations in even slots and advance their stages in odd slots
-  wire load = (FOLD == 1) || slot[0];
-  wire second = (FOLD == 2) && !slot[0];
+  // folded elements take operations in even slots and advance their stages in odd slots,
+  // and the phase select reaches the delay lines and direction bits through toggling copies
+  wire [NUM_ROT*DELAY-1:0] delay_shift;
+  wire [STAGES-1:0]        stage_second;
+
+  generate
+    if (FOLD == 2) begin : g_phase
+      reg [NUM_ROT*DELAY-1:0] delay_copy;
+      reg [STAGES-1:0]        stage_copy;
+
+      always @(posedge clk) begin
+        delay_copy <= ~({NUM_ROT*DELAY{phase_lead[NUM_ROT*4]}} & delay_copy);
+        stage_copy <= ~({STAGES{phase_lead[NUM_ROT*4+1]}} & stage_copy);
+      end
+
+      assign delay_shift = delay_copy;
+      assign stage_second = stage_copy;
+    end else begin : g_single
+      assign delay_shift = {NUM_ROT*DELAY{1'b1}};
+      assign stage_second = {STAGES{1'b0}};
+    end
+  endgenerate
 
   // the table is read a cycle ahead, so the operations of a slot start from flops
   wire [NUM_ROT-1:0]   table_valid;
@@ -76,10 +96,12 @@ module beq_qr_array #(
   integer d;
 
   always @(posedge clk) begin
-    if (FOLD == 1 || second) begin
-      for (e = 0; e < NUM_ROT; e = e + 1) begin
+    for (e = 0; e < NUM_ROT; e = e + 1) begin
+      if (delay_shift[DELAY*e + 1]) begin
         delay_line[e][1] <= element_x[e];
-        for (d = 2; d < DELAY; d = d + 1) begin
+      end
+      for (d = 2; d < DELAY; d = d + 1) begin
+        if (delay_shift[DELAY*e + d]) begin
           delay_line[e][d] <= delay_line[e][d-1];
         end
       end
@@ -101,9 +123,9 @@ module beq_qr_array #(
   generate
     for (t = 0; t < STAGES; t = t + 1) begin : g_iteration
       if (t < STAGES / 2) begin : g_first_pass
-        assign stage_iteration[t] = FOLD * t + second;
+        assign stage_iteration[t] = FOLD * t + stage_second[t];
       end else begin : g_second_pass
-        assign stage_iteration[t] = 16 + FOLD * (t - STAGES / 2) + second;
+        assign stage_iteration[t] = 16 + FOLD * (t - STAGES / 2) + stage_second[t];
       end
     end
   endgenerate
@@ -175,7 +197,7 @@ module beq_qr_array #(
         .FOLD (FOLD)
       ) u_rotator (
         .clk                (clk),
-        .load               (load),
+        .phase_lead         (phase_lead[4*g +: 4]),
         .issue_boundary     (op_valid[g] && row == column[2:0] && !column[3]),
         .issue_row          (row),
         .issue_entry        (entry),

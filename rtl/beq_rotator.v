@@ -2,7 +2,7 @@ module beq_rotator #(
   parameter FOLD = 2
 ) (
   input  wire        clk,
-  input  wire        load,
+  input  wire [3:0]  phase_lead,
 
   input  wire        issue_boundary,
   input  wire [2:0]  issue_row,
@@ -29,11 +29,71 @@ module beq_rotator #(
   // 24-bit two's complement, a sample enters as sample * 8
   localparam W = 24;
 
-  // a folded stage runs two iterations, taking the operation from the stage before it when
-  // load is high and iterating on its own register in the next cycle
+  // a folded stage runs two iterations, taking the operation from the stage before it in
+  // one cycle and iterating on its own register in the next
   localparam S = 16 / FOLD;
-  wire advance = (FOLD == 1) || load;
-  wire second = (FOLD == 2) && !load;
+
+  // the phase select drives every operand bit, so each stage and operand gets its own
+  // copy, which toggles on its own output and is set while phase_lead is low at the start
+  // of a solve to keep synthesis from merging the copies back into one flop
+  wire [S-1:0] p1_second_u;
+  wire [S-1:0] p1_second_v;
+  wire [S-1:0] p1_advance;
+  wire [S-1:0] p2_second_ar;
+  wire [S-1:0] p2_second_ai;
+  wire [S-1:0] p2_second_br;
+  wire [S-1:0] p2_second_bi;
+  wire [S-1:0] p2_advance;
+  wire [3:0]   scale_advance;
+  wire         hold_result;
+
+  generate
+    if (FOLD == 2) begin : g_phase
+      reg [S-1:0] p1_copy_u;
+      reg [S-1:0] p1_copy_v;
+      reg [S-1:0] p1_copy_control;
+      reg [S-1:0] p2_copy_ar;
+      reg [S-1:0] p2_copy_ai;
+      reg [S-1:0] p2_copy_br;
+      reg [S-1:0] p2_copy_bi;
+      reg [S-1:0] p2_copy_control;
+      reg [4:0]   scale_copy;
+
+      always @(posedge clk) begin
+        p1_copy_u <= ~({S{phase_lead[0]}} & p1_copy_u);
+        p1_copy_v <= ~({S{phase_lead[0]}} & p1_copy_v);
+        p1_copy_control <= ~({S{phase_lead[0]}} & p1_copy_control);
+        p2_copy_ar <= ~({S{phase_lead[1]}} & p2_copy_ar);
+        p2_copy_ai <= ~({S{phase_lead[1]}} & p2_copy_ai);
+        p2_copy_br <= ~({S{phase_lead[2]}} & p2_copy_br);
+        p2_copy_bi <= ~({S{phase_lead[2]}} & p2_copy_bi);
+        p2_copy_control <= ~({S{phase_lead[3]}} & p2_copy_control);
+        scale_copy <= ~({5{phase_lead[3]}} & scale_copy);
+      end
+
+      assign p1_second_u = p1_copy_u;
+      assign p1_second_v = p1_copy_v;
+      assign p1_advance = ~p1_copy_control;
+      assign p2_second_ar = p2_copy_ar;
+      assign p2_second_ai = p2_copy_ai;
+      assign p2_second_br = p2_copy_br;
+      assign p2_second_bi = p2_copy_bi;
+      assign p2_advance = ~p2_copy_control;
+      assign scale_advance = ~scale_copy[3:0];
+      assign hold_result = scale_copy[4];
+    end else begin : g_single
+      assign p1_second_u = {S{1'b0}};
+      assign p1_second_v = {S{1'b0}};
+      assign p1_advance = {S{1'b1}};
+      assign p2_second_ar = {S{1'b0}};
+      assign p2_second_ai = {S{1'b0}};
+      assign p2_second_br = {S{1'b0}};
+      assign p2_second_bi = {S{1'b0}};
+      assign p2_advance = {S{1'b1}};
+      assign scale_advance = 4'b1111;
+      assign hold_result = 1'b1;
+    end
+  endgenerate
 
   integer p1_index;
   integer p2_index;
@@ -92,10 +152,10 @@ module beq_rotator #(
         assign row_before = p1_row[m-1];
       end
 
-      wire [W-1:0] u = second ? p1_u[m] : u_before;
-      wire [W-1:0] v = second ? p1_v[m] : v_before;
-      wire boundary = second ? p1_boundary[m] : boundary_before;
-      wire flip = second ? p1_flip[m] : flip_before;
+      wire [W-1:0] u = p1_second_u[m] ? p1_u[m] : u_before;
+      wire [W-1:0] v = p1_second_v[m] ? p1_v[m] : v_before;
+      wire boundary = p1_second_u[m] ? p1_boundary[m] : boundary_before;
+      wire flip = p1_second_v[m] ? p1_flip[m] : flip_before;
 
       // shifted terms and their rounding bits for both iterations of the stage
       wire [W-1:0] u_shift;
@@ -106,7 +166,7 @@ module beq_rotator #(
         .FOLD  (FOLD),
         .STAGE (m)
       ) u_shift_u (
-        .second (second),
+        .second (p1_second_v[m]),
         .value  (u),
         .term   (u_shift),
         .half   (u_half)
@@ -115,7 +175,7 @@ module beq_rotator #(
         .FOLD  (FOLD),
         .STAGE (m)
       ) u_shift_v (
-        .second (second),
+        .second (p1_second_u[m]),
         .value  (v),
         .term   (v_shift),
         .half   (v_half)
@@ -131,7 +191,7 @@ module beq_rotator #(
       assign p1_u_next[m] = u + (v_shift ^ {W{~d}}) + {{W-1{1'b0}}, u_carry};
       assign p1_v_next[m] = v + (u_shift ^ {W{d}}) + {{W-1{1'b0}}, v_carry};
 
-      assign stage_row[3*m +: 3] = second ? p1_row[m] : row_before;
+      assign stage_row[3*m +: 3] = p1_advance[m] ? row_before : p1_row[m];
       assign stage_boundary[m] = boundary;
       assign stage_decision[m] = decision;
     end
@@ -142,14 +202,16 @@ module beq_rotator #(
       p1_u[p1_index] <= p1_u_next[p1_index];
       p1_v[p1_index] <= p1_v_next[p1_index];
     end
-    if (advance) begin
+    if (p1_advance[0]) begin
       p1_boundary[0] <= in_boundary;
       p1_flip[0] <= in_u[W-1];
       p1_row[0] <= in_row;
       p1_entry[0] <= in_entry;
       p1_write[0] <= in_write;
       p1_first[0] <= in_first;
-      for (p1_index = 1; p1_index < S; p1_index = p1_index + 1) begin
+    end
+    for (p1_index = 1; p1_index < S; p1_index = p1_index + 1) begin
+      if (p1_advance[p1_index]) begin
         p1_boundary[p1_index] <= p1_boundary[p1_index-1];
         p1_flip[p1_index] <= p1_flip[p1_index-1];
         p1_row[p1_index] <= p1_row[p1_index-1];
@@ -220,11 +282,11 @@ module beq_rotator #(
         assign row_before = p2_row[m-1];
       end
 
-      wire [W-1:0] ar = second ? p2_ar[m] : ar_before;
-      wire [W-1:0] ai = second ? p2_ai[m] : ai_before;
-      wire [W-1:0] br = second ? p2_br[m] : br_before;
-      wire [W-1:0] bi = second ? p2_bi[m] : bi_before;
-      wire boundary = second ? p2_boundary[m] : boundary_before;
+      wire [W-1:0] ar = p2_second_ar[m] ? p2_ar[m] : ar_before;
+      wire [W-1:0] ai = p2_second_ai[m] ? p2_ai[m] : ai_before;
+      wire [W-1:0] br = p2_second_br[m] ? p2_br[m] : br_before;
+      wire [W-1:0] bi = p2_second_bi[m] ? p2_bi[m] : bi_before;
+      wire boundary = p2_advance[m] ? boundary_before : p2_boundary[m];
 
       wire [W-1:0] ar_shift;
       wire [W-1:0] ai_shift;
@@ -234,10 +296,10 @@ module beq_rotator #(
       wire ai_half;
       wire br_half;
       wire bi_half;
-      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_ar (.second (second), .value (ar), .term (ar_shift), .half (ar_half));
-      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_ai (.second (second), .value (ai), .term (ai_shift), .half (ai_half));
-      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_br (.second (second), .value (br), .term (br_shift), .half (br_half));
-      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_bi (.second (second), .value (bi), .term (bi_shift), .half (bi_half));
+      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_ar (.second (p2_second_br[m]), .value (ar), .term (ar_shift), .half (ar_half));
+      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_ai (.second (p2_second_bi[m]), .value (ai), .term (ai_shift), .half (ai_half));
+      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_br (.second (p2_second_ar[m]), .value (br), .term (br_shift), .half (br_half));
+      beq_rotator_shift #(.FOLD (FOLD), .STAGE (m)) u_shift_bi (.second (p2_second_ai[m]), .value (bi), .term (bi_shift), .half (bi_half));
 
       wire decision = ~br[W-1];
       wire d = boundary ? decision : stage_direction[S+m];
@@ -251,7 +313,7 @@ module beq_rotator #(
       assign p2_ai_next[m] = ai + (bi_shift ^ {W{~d}}) + {{W-1{1'b0}}, ai_carry};
       assign p2_bi_next[m] = bi + (ai_shift ^ {W{d}}) + {{W-1{1'b0}}, bi_carry};
 
-      assign stage_row[3*(S+m) +: 3] = second ? p2_row[m] : row_before;
+      assign stage_row[3*(S+m) +: 3] = p2_advance[m] ? row_before : p2_row[m];
       assign stage_boundary[S+m] = boundary;
       assign stage_decision[S+m] = decision;
     end
@@ -264,12 +326,14 @@ module beq_rotator #(
       p2_br[p2_index] <= p2_br_next[p2_index];
       p2_bi[p2_index] <= p2_bi_next[p2_index];
     end
-    if (advance) begin
+    if (p2_advance[0]) begin
       p2_boundary[0] <= p1_boundary[S-1];
       p2_row[0] <= p1_row[S-1];
       p2_entry[0] <= p1_entry[S-1];
       p2_write[0] <= p1_write[S-1];
-      for (p2_index = 1; p2_index < S; p2_index = p2_index + 1) begin
+    end
+    for (p2_index = 1; p2_index < S; p2_index = p2_index + 1) begin
+      if (p2_advance[p2_index]) begin
         p2_boundary[p2_index] <= p2_boundary[p2_index-1];
         p2_row[p2_index] <= p2_row[p2_index-1];
         p2_entry[p2_index] <= p2_entry[p2_index-1];
@@ -314,18 +378,24 @@ module beq_rotator #(
   reg [5:0]   scale_entry;
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (scale_advance[0]) begin
       factor_plus_r <= ar_1 + ar_3 + {23'd0, ar_end[2]};
       factor_minus_r <= ar_6 + ar_9 + {23'd0, ar_end[8]};
-      factor_plus_i <= ai_1 + ai_3 + {23'd0, ai_end[2]};
-      factor_minus_i <= ai_6 + ai_9 + {23'd0, ai_end[8]};
-      out_plus_r <= br_1 + br_9 + {23'd0, br_end[8]};
-      out_minus_r <= br_3 + br_7 + {23'd0, br_end[6]};
-      out_plus_i <= bi_1 + bi_9 + {23'd0, bi_end[8]};
-      out_minus_i <= bi_3 + bi_7 + {23'd0, bi_end[6]};
       scale_entry <= p2_entry[S-1];
     end
-    scale_write <= advance && p2_write[S-1];
+    if (scale_advance[1]) begin
+      factor_plus_i <= ai_1 + ai_3 + {23'd0, ai_end[2]};
+      factor_minus_i <= ai_6 + ai_9 + {23'd0, ai_end[8]};
+    end
+    if (scale_advance[2]) begin
+      out_plus_r <= br_1 + br_9 + {23'd0, br_end[8]};
+      out_minus_r <= br_3 + br_7 + {23'd0, br_end[6]};
+    end
+    if (scale_advance[3]) begin
+      out_plus_i <= bi_1 + bi_9 + {23'd0, bi_end[8]};
+      out_minus_i <= bi_3 + bi_7 + {23'd0, bi_end[6]};
+    end
+    scale_write <= scale_advance[0] && p2_write[S-1];
   end
 
   // factor written straight from the last adder, so the next row can read it 19 cycles after issue
@@ -335,7 +405,7 @@ module beq_rotator #(
 
   // a folded element holds its output for two cycles
   always @(posedge clk) begin
-    if (FOLD == 1 || !load) begin
+    if (hold_result) begin
       result_x <= {out_plus_r - out_minus_r, out_plus_i - out_minus_i};
     end
   end

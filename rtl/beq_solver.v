@@ -95,6 +95,20 @@ module beq_solver #(
 
   wire backsub_start = (state == QR) && draining && drain == 10'd1;
 
+  // first iteration of a folded stage in the cycle after next, one toggling copy per group
+  // of array flops, low while idle
+  reg [NUM_ROT*4+1:0] phase_lead;
+
+  wire idle_next = (state == IDLE && !start) || (state == RESULT && result_ready) || state > RESULT;
+
+  always @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_lead <= {NUM_ROT*4+2{1'b0}};
+    end else begin
+      phase_lead <= ~phase_lead & {NUM_ROT*4+2{!idle_next}};
+    end
+  end
+
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       next_word <= 6'd0;
@@ -150,8 +164,6 @@ module beq_solver #(
     end
   end
 
-  integer n;
-
   // only the word shifted out last before row 0 needs clearing, it stands for word -1
   always @(posedge gclk) begin
     if (state == IDLE) begin
@@ -203,7 +215,9 @@ module beq_solver #(
   wire [NUM_ROT*48-1:0] write_data;
   wire [5:0]            backsub_entry;
 
-  // back substitution addresses every port and takes the one that owns the entry
+  // back substitution addresses every port and takes the one that owns the entry, a cycle
+  // after the read
+  reg [47:0] backsub_read;
   reg [47:0] backsub_data;
 
   genvar port;
@@ -213,11 +227,17 @@ module beq_solver #(
     end
   endgenerate
 
+  integer port_index;
+
   always @(*) begin
-    backsub_data = 48'd0;
-    for (n = 0; n < NUM_ROT; n = n + 1) begin
-      backsub_data = backsub_data | read_data[48*n +: 48];
+    backsub_read = 48'd0;
+    for (port_index = 0; port_index < NUM_ROT; port_index = port_index + 1) begin
+      backsub_read = backsub_read | read_data[48*port_index +: 48];
     end
+  end
+
+  always @(posedge gclk) begin
+    backsub_data <= backsub_read;
   end
 
   beq_qr_array #(
@@ -228,6 +248,7 @@ module beq_solver #(
     .clk                (array_clk),
     .slot               (slot),
     .slot_next          (slot_next),
+    .phase_lead         (phase_lead),
     .history_valid      (history_valid),
     .history_first      (history_first),
     .window             (window),
