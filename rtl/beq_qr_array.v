@@ -30,6 +30,7 @@ module beq_qr_array #(
   // and the phase select reaches the delay lines and direction bits through toggling copies
   wire [NUM_ROT*DELAY-1:0] delay_shift;
   wire [STAGES-1:0]        stage_second;
+  wire [STAGES-1:0]        stage_second_next;
 
   generate
     if (FOLD == 2) begin : g_phase
@@ -43,9 +44,11 @@ module beq_qr_array #(
 
       assign delay_shift = delay_copy;
       assign stage_second = stage_copy;
+      assign stage_second_next = ~({STAGES{phase_lead[NUM_ROT*4+1]}} & stage_copy);
     end else begin : g_single
       assign delay_shift = {NUM_ROT*DELAY{1'b1}};
       assign stage_second = {STAGES{1'b0}};
+      assign stage_second_next = {STAGES{1'b0}};
     end
   endgenerate
 
@@ -76,16 +79,30 @@ module beq_qr_array #(
   reg [NUM_ROT*3-1:0] op_row;
   reg [NUM_ROT*4-1:0] op_column;
   reg [NUM_ROT*4-1:0] op_depth;
-  reg [NUM_ROT*2-1:0] op_source;
-  reg [NUM_ROT*4-1:0] op_tap;
+
+  // one-hot source and tap, so each select bit drives a single 48-bit operand
+  reg [NUM_ROT*NUM_ROT*DELAY-1:0] op_select;
+
+  integer select_element;
+  integer select_source;
+  integer select_tap;
+
+  always @(posedge clk) begin
+    for (select_element = 0; select_element < NUM_ROT; select_element = select_element + 1) begin
+      for (select_source = 0; select_source < NUM_ROT; select_source = select_source + 1) begin
+        for (select_tap = 0; select_tap < DELAY; select_tap = select_tap + 1) begin
+          op_select[NUM_ROT*DELAY*select_element + DELAY*select_source + select_tap] <=
+            table_source[2*select_element +: 2] == select_source && table_tap[4*select_element +: 4] == select_tap;
+        end
+      end
+    end
+  end
 
   always @(posedge clk) begin
     op_valid <= table_valid;
     op_row <= table_row;
     op_column <= table_column;
     op_depth <= table_depth;
-    op_source <= table_source;
-    op_tap <= table_tap;
   end
 
   // outgoing elements wait in a short delay line behind each element
@@ -112,20 +129,24 @@ module beq_qr_array #(
   reg  [31:0] direction [0:7];
 
   wire [NUM_ROT*STAGES*3-1:0] stage_row;
+  wire [NUM_ROT*STAGES*3-1:0] stage_row_next;
   wire [NUM_ROT*STAGES-1:0]   stage_boundary;
   wire [NUM_ROT*STAGES-1:0]   stage_decision;
   reg  [NUM_ROT*STAGES-1:0]   stage_direction;
 
   // direction bit that each stage works on in this cycle
   wire [4:0] stage_iteration [0:STAGES-1];
+  wire [4:0] stage_iteration_next [0:STAGES-1];
 
   genvar t;
   generate
     for (t = 0; t < STAGES; t = t + 1) begin : g_iteration
       if (t < STAGES / 2) begin : g_first_pass
         assign stage_iteration[t] = FOLD * t + stage_second[t];
+        assign stage_iteration_next[t] = FOLD * t + stage_second_next[t];
       end else begin : g_second_pass
         assign stage_iteration[t] = 16 + FOLD * (t - STAGES / 2) + stage_second[t];
+        assign stage_iteration_next[t] = 16 + FOLD * (t - STAGES / 2) + stage_second_next[t];
       end
     end
   endgenerate
@@ -134,6 +155,7 @@ module beq_qr_array #(
   integer write_stage;
   integer read_element;
   integer read_stage;
+  integer bypass_element;
 
   always @(posedge clk) begin
     for (write_element = 0; write_element < NUM_ROT; write_element = write_element + 1) begin
@@ -146,11 +168,22 @@ module beq_qr_array #(
     end
   end
 
-  always @(*) begin
+  // the direction bit is read a cycle ahead from the row and iteration the stage will hold
+  // next, so the rotator adders start from a flop, and a bit written in this cycle is
+  // forwarded because only the same stage of some element can write it
+  always @(posedge clk) begin
     for (read_element = 0; read_element < NUM_ROT; read_element = read_element + 1) begin
       for (read_stage = 0; read_stage < STAGES; read_stage = read_stage + 1) begin
-        stage_direction[STAGES*read_element + read_stage] =
-          direction[stage_row[3*(STAGES*read_element + read_stage) +: 3]][stage_iteration[read_stage]];
+        stage_direction[STAGES*read_element + read_stage] <=
+          direction[stage_row_next[3*(STAGES*read_element + read_stage) +: 3]][stage_iteration_next[read_stage]];
+        for (bypass_element = 0; bypass_element < NUM_ROT; bypass_element = bypass_element + 1) begin
+          if (stage_boundary[STAGES*bypass_element + read_stage] &&
+              stage_row[3*(STAGES*bypass_element + read_stage) +: 3] ==
+                stage_row_next[3*(STAGES*read_element + read_stage) +: 3] &&
+              stage_iteration[read_stage] == stage_iteration_next[read_stage]) begin
+            stage_direction[STAGES*read_element + read_stage] <= stage_decision[STAGES*bypass_element + read_stage];
+          end
+        end
       end
     end
   end
@@ -161,12 +194,25 @@ module beq_qr_array #(
       wire [2:0]  row = op_row[3*g +: 3];
       wire [3:0]  column = op_column[4*g +: 4];
       wire [3:0]  depth = op_depth[4*g +: 4];
-      wire [1:0]  source = op_source[2*g +: 2];
-      wire [3:0]  tap = op_tap[4*g +: 4];
+      wire [NUM_ROT*DELAY-1:0] select = op_select[NUM_ROT*DELAY*g +: NUM_ROT*DELAY];
 
       reg  [5:0]  entry;
       reg  [47:0] x;
+      reg  [47:0] earlier;
       reg  [31:0] sample;
+
+      integer source_index;
+      integer tap_index;
+
+      always @(*) begin
+        earlier = 48'd0;
+        for (source_index = 0; source_index < NUM_ROT; source_index = source_index + 1) begin
+          earlier = earlier | ({48{select[DELAY*source_index]}} & element_x[source_index]);
+          for (tap_index = 1; tap_index < DELAY; tap_index = tap_index + 1) begin
+            earlier = earlier | ({48{select[DELAY*source_index + tap_index]}} & delay_line[source_index][tap_index]);
+          end
+        end
+      end
 
       always @(*) begin
         case (row)
@@ -185,7 +231,7 @@ module beq_qr_array #(
       always @(*) begin
         sample = window[32*column[2:0] +: 32];
         if (row != 3'd0) begin
-          x = (tap == 4'd0) ? element_x[source] : delay_line[source][tap];
+          x = earlier;
         end else if (column[3]) begin
           x = rhs;
         end else begin
@@ -205,6 +251,7 @@ module beq_qr_array #(
         .issue_first        (history_first[depth]),
         .issue_x            (x),
         .stage_row          (stage_row[3*STAGES*g +: 3*STAGES]),
+        .stage_row_next     (stage_row_next[3*STAGES*g +: 3*STAGES]),
         .stage_boundary     (stage_boundary[STAGES*g +: STAGES]),
         .stage_decision     (stage_decision[STAGES*g +: STAGES]),
         .stage_direction    (stage_direction[STAGES*g +: STAGES]),

@@ -12,6 +12,7 @@ module beq_rotator #(
   input  wire [47:0] issue_x,
 
   output wire [3*32/FOLD-1:0] stage_row,
+  output wire [3*32/FOLD-1:0] stage_row_next,
   output wire [32/FOLD-1:0]   stage_boundary,
   output wire [32/FOLD-1:0]   stage_decision,
   input  wire [32/FOLD-1:0]   stage_direction,
@@ -46,6 +47,8 @@ module beq_rotator #(
   wire [S-1:0] p2_advance;
   wire [3:0]   scale_advance;
   wire         hold_result;
+  wire [S-1:0] p1_advance_next;
+  wire [S-1:0] p2_advance_next;
 
   generate
     if (FOLD == 2) begin : g_phase
@@ -81,6 +84,8 @@ module beq_rotator #(
       assign p2_advance = ~p2_copy_control;
       assign scale_advance = ~scale_copy[3:0];
       assign hold_result = scale_copy[4];
+      assign p1_advance_next = {S{phase_lead[0]}} & p1_copy_control;
+      assign p2_advance_next = {S{phase_lead[3]}} & p2_copy_control;
     end else begin : g_single
       assign p1_second_u = {S{1'b0}};
       assign p1_second_v = {S{1'b0}};
@@ -92,6 +97,8 @@ module beq_rotator #(
       assign p2_advance = {S{1'b1}};
       assign scale_advance = 4'b1111;
       assign hold_result = 1'b1;
+      assign p1_advance_next = {S{1'b1}};
+      assign p2_advance_next = {S{1'b1}};
     end
   endgenerate
 
@@ -185,13 +192,22 @@ module beq_rotator #(
       wire decision = ~v[W-1] ^ flip;
       wire d = boundary ? decision : stage_direction[m];
 
-      // the rounding bit of the shifted term is the carry input
-      wire u_carry = d ? v_half : ~v_half;
-      wire v_carry = d ? ~u_half : u_half;
-      assign p1_u_next[m] = u + (v_shift ^ {W{~d}}) + {{W-1{1'b0}}, u_carry};
-      assign p1_v_next[m] = v + (u_shift ^ {W{d}}) + {{W-1{1'b0}}, v_carry};
+      // both directions are added and d picks the result, because d arrives late from the
+      // boundary decision and its buffer tree would otherwise sit in front of the carry chain,
+      // the rounding bit of the shifted term being the carry input
+      wire [W-1:0] u_plus = u + v_shift + {{W-1{1'b0}}, v_half};
+      wire [W-1:0] u_minus = u + ~v_shift + {{W-1{1'b0}}, ~v_half};
+      wire [W-1:0] v_plus = v + u_shift + {{W-1{1'b0}}, u_half};
+      wire [W-1:0] v_minus = v + ~u_shift + {{W-1{1'b0}}, ~u_half};
+      assign p1_u_next[m] = d ? u_plus : u_minus;
+      assign p1_v_next[m] = d ? v_minus : v_plus;
 
       assign stage_row[3*m +: 3] = p1_advance[m] ? row_before : p1_row[m];
+      if (m == 0) begin : g_next_head
+        assign stage_row_next[2:0] = p1_advance_next[0] ? issue_row : stage_row[2:0];
+      end else begin : g_next_body
+        assign stage_row_next[3*m +: 3] = p1_advance_next[m] ? stage_row[3*(m-1) +: 3] : stage_row[3*m +: 3];
+      end
       assign stage_boundary[m] = boundary;
       assign stage_decision[m] = decision;
     end
@@ -304,16 +320,22 @@ module beq_rotator #(
       wire decision = ~br[W-1];
       wire d = boundary ? decision : stage_direction[S+m];
 
-      wire ar_carry = d ? br_half : ~br_half;
-      wire br_carry = d ? ~ar_half : ar_half;
-      wire ai_carry = d ? bi_half : ~bi_half;
-      wire bi_carry = d ? ~ai_half : ai_half;
-      assign p2_ar_next[m] = ar + (br_shift ^ {W{~d}}) + {{W-1{1'b0}}, ar_carry};
-      assign p2_br_next[m] = br + (ar_shift ^ {W{d}}) + {{W-1{1'b0}}, br_carry};
-      assign p2_ai_next[m] = ai + (bi_shift ^ {W{~d}}) + {{W-1{1'b0}}, ai_carry};
-      assign p2_bi_next[m] = bi + (ai_shift ^ {W{d}}) + {{W-1{1'b0}}, bi_carry};
+      wire [W-1:0] ar_plus = ar + br_shift + {{W-1{1'b0}}, br_half};
+      wire [W-1:0] ar_minus = ar + ~br_shift + {{W-1{1'b0}}, ~br_half};
+      wire [W-1:0] br_plus = br + ar_shift + {{W-1{1'b0}}, ar_half};
+      wire [W-1:0] br_minus = br + ~ar_shift + {{W-1{1'b0}}, ~ar_half};
+      wire [W-1:0] ai_plus = ai + bi_shift + {{W-1{1'b0}}, bi_half};
+      wire [W-1:0] ai_minus = ai + ~bi_shift + {{W-1{1'b0}}, ~bi_half};
+      wire [W-1:0] bi_plus = bi + ai_shift + {{W-1{1'b0}}, ai_half};
+      wire [W-1:0] bi_minus = bi + ~ai_shift + {{W-1{1'b0}}, ~ai_half};
+      assign p2_ar_next[m] = d ? ar_plus : ar_minus;
+      assign p2_br_next[m] = d ? br_minus : br_plus;
+      assign p2_ai_next[m] = d ? ai_plus : ai_minus;
+      assign p2_bi_next[m] = d ? bi_minus : bi_plus;
 
       assign stage_row[3*(S+m) +: 3] = p2_advance[m] ? row_before : p2_row[m];
+      assign stage_row_next[3*(S+m) +: 3] =
+        p2_advance_next[m] ? stage_row[3*(S+m-1) +: 3] : stage_row[3*(S+m) +: 3];
       assign stage_boundary[S+m] = boundary;
       assign stage_decision[S+m] = decision;
     end
