@@ -8,6 +8,8 @@ BUILD := build
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/beq/base
 STAMP := $(BUILD)/stamp
+SYNTH_STAT = $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/synth_stat.txt
+STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
@@ -44,7 +46,7 @@ $(STAMP)/synth.done: $(STAMP)/synth.key
 	cp $< $@
 
 $(STAMP)/floorplan.done: $(STAMP)/floorplan.key $(STAMP)/synth.done
-	tclsh flow/outline.tcl $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/synth_stat.txt > $(STAMP)/outline.mk
+	tclsh flow/outline.tcl $(SYNTH_STAT) $(STDCELL_SLOW_LIB) > $(STAMP)/outline.mk
 	$(ORFS) OUTLINE_MK=$(abspath $(STAMP)/outline.mk) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
 	cp $< $@
@@ -89,7 +91,6 @@ clean-flow:
 
 # checks
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
-SYNTH_STAT := $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/synth_stat.txt
 
 .PHONY: bench early check-floorplan check-floorplan-fails ci
 bench:
@@ -99,13 +100,19 @@ early: place-gp
 	signoff run signoff/beq.toml --early $(PLACED_ODB)
 
 check-floorplan: place-gp
-	BEQ_ODB=$(PLACED_ODB) BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_FLOW_CONFIG=flow/config.mk \
+	BEQ_ODB=$(PLACED_ODB) BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # the same check on a copy with one macro turned must fail
 check-floorplan-fails: place-gp
 	openroad -no_init -exit tests/faults/turn_macro.tcl
-	if BEQ_ODB=$(BUILD)/faults/turned.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_FLOW_CONFIG=flow/config.mk \
+	if BEQ_ODB=$(BUILD)/faults/turned.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl; then echo "check passed a turned macro"; exit 1; fi
 
 ci: bench place-gp early check-floorplan check-floorplan-fails
+
+# layout picture of the latest placement, by unit
+.PHONY: picture
+picture: place
+	BEQ_ODB=$(RESULTS)/3_place.odb BEQ_BOXES=$(BUILD)/picture.boxes openroad -no_init -exit scripts/placement_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/picture.boxes -rd png=runs/layout.png -rd width=1000

@@ -21,6 +21,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
 export SYNTH_HIERARCHICAL = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7350
-export ABC_AREA = 1
+# ABC maps for delay against 6.0 ns, leaving 1.35 ns of the 7.35 ns period to the wires;
+# its buffers are removed at the floorplan and left out of the outline
+export ABC_CLOCK_PERIOD_IN_PS = 6000
 

@@ -23,13 +23,25 @@ if {abs($ratio - 1.6) > 0.01} {
 }
 incr checked
 
-# starting utilization from the synthesized netlist
+# starting utilization from the synthesized netlist, ABC's buffers left out
 set handle [open $::env(BEQ_SYNTH_STAT)]
 set stat [read $handle]
+close $handle
+set handle [open $::env(BEQ_LIBERTY)]
+set liberty [read $handle]
 close $handle
 if {![regexp {Chip area for top module '\\beq': ([0-9.]+)} $stat -> synth_area]} {
   fail "no top-level area in $::env(BEQ_SYNTH_STAT)"
 } else {
+  set hierarchy [string range $stat [string first "design hierarchy" $stat] end]
+  foreach {all count cell} [regexp -all -inline -line {^\s+(\d+)\s+\S+\s+(sg13g2_buf_\d+)$} $hierarchy] {
+    set pattern [format {cell \(%s\) \{\s+area : ([0-9.]+);} $cell]
+    if {![regexp $pattern $liberty -> cell_area]} {
+      fail "no area for $cell in $::env(BEQ_LIBERTY)"
+      continue
+    }
+    set synth_area [expr {$synth_area - $count * $cell_area}]
+  }
   set utilization [expr {100.0 * $synth_area / $core_area}]
   if {$utilization < 51.0 || $utilization > 53.0} {
     fail "starting utilization [format %.2f $utilization]%, target 52%"
