@@ -1,6 +1,6 @@
 module beq_eq_taps (
   input  wire               clk,
-  input  wire               load,
+  input  wire               idle,
   input  wire [223:0]       load_taps,
   input  wire               rotate,
   input  wire               update,
@@ -26,10 +26,12 @@ module beq_eq_taps (
   wire [27:0]        incoming = update ? {updated_i, updated_q} : tap[1];
 
   // the head is always the tap that the filter uses in this slot
+  // While idle the taps follow load_taps every cycle, so the start of a burst loads them
+  // without the start strobe, which arrives late from the done cycle of the burst before.
   integer t;
 
   always @(posedge clk) begin
-    if (load) begin
+    if (idle) begin
       for (t = 0; t < 8; t = t + 1) begin
         tap[t] <= load_taps[28*t +: 28];
       end

@@ -269,7 +269,7 @@ module beq_equalizer (
 
   beq_eq_taps u_taps (
     .clk            (clk),
-    .load           (accept),
+    .idle           (!busy),
     .load_taps      (start_taps),
     .rotate         (rotate),
     .update         (step_valid),

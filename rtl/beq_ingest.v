@@ -336,11 +336,10 @@ module beq_ingest (
     if (sob_pop | (sample_pop & ~half_valid_q)) begin
       half_q <= head_sample;
     end
-    if (sample_pop & half_valid_q) begin
-      word_q <= {head_sample, half_q};
-    end
-    if (pad) begin
-      word_q <= {32'd0, half_q};
+    // The word loads whenever its slot is free, not only on a pairing pop, to keep the
+    // pop decision off the 64 enables. Its value only counts once word_valid_q is set.
+    if (word_free) begin
+      word_q <= {head_sob ? 32'd0 : head_sample, half_q};
     end
   end
 

@@ -98,6 +98,7 @@ module beq_scheduler (
 
   reg  [1:0]   prep_state_q;
   reg  [1:0]   prep_slot_q;
+  reg  [2:0]   prep_pick_q;
   reg          prep_flag_q;
   reg  [6:0]   prep_carrier_q;
   reg          prep_done_q;
@@ -331,12 +332,12 @@ module beq_scheduler (
     handoff2_q <= result_taps;
   end
 
+  // The hand-off entry is picked by a one-hot copy of the slot that is already cleared
+  // for a flagged burst, to keep the slot decode and the flag off the 224 start taps.
   always @(*) begin
-    case (prep_slot_q)
-      2'd0: handoff_taps = handoff0_q;
-      2'd1: handoff_taps = handoff1_q;
-      default: handoff_taps = handoff2_q;
-    endcase
+    handoff_taps = ({224{prep_pick_q[0]}} & handoff0_q) |
+                   ({224{prep_pick_q[1]}} & handoff1_q) |
+                   ({224{prep_pick_q[2]}} & handoff2_q);
   end
 
   // start taps of the next burst
@@ -352,6 +353,7 @@ module beq_scheduler (
     if (!rst_n) begin
       prep_state_q <= PREP_IDLE;
       prep_slot_q <= 2'd0;
+      prep_pick_q <= 3'b001;
       prep_flag_q <= 1'b0;
       prep_carrier_q <= 7'd0;
       prep_done_q <= 1'b0;
@@ -363,6 +365,7 @@ module beq_scheduler (
         PREP_IDLE: begin
           if (candidate_live & ~prep_ok) begin
             prep_slot_q <= candidate;
+            prep_pick_q <= {candidate == 2'd2, candidate == 2'd1, candidate == 2'd0} & {3{~flag_q[candidate]}};
             prep_flag_q <= flag_q[candidate];
             prep_carrier_q <= carrier_q[candidate];
             prep_done_q <= 1'b0;
@@ -406,7 +409,7 @@ module beq_scheduler (
   end
 
   assign full_load = (prep_state_q == PREP_SELECT) & (~prep_flag_q | store_free);
-  assign full_taps = prep_flag_q ? UNIT_TAPS : handoff_taps;
+  assign full_taps = handoff_taps | ({224{prep_flag_q}} & UNIT_TAPS);
   assign segment_load[0] = full_load | ((prep_state_q == PREP_FETCH) & tap_word_valid & (tap_word_index == 2'd0));
   assign segment_load[1] = full_load | ((prep_state_q == PREP_FETCH) & tap_word_valid & (tap_word_index == 2'd1));
   assign segment_load[2] = full_load | ((prep_state_q == PREP_FETCH) & tap_word_valid & (tap_word_index == 2'd2));

@@ -39,6 +39,7 @@ module beq_store (
   reg          taps_active_q;
   reg          taps_write_q;
   reg  [1:0]   taps_word_q;
+  reg  [3:0]   taps_pick_q;
   reg          taps_issued_q;
 
   reg          csr_active_q;
@@ -136,10 +137,10 @@ module beq_store (
   assign issue_csr = ~issue_plan & csr_want;
   assign issue = issue_plan | other_issue;
 
-  assign taps_din = (taps_word_q == 2'd0) ? {writeback_taps[31:0], 32'd0} :
-                     (taps_word_q == 2'd1) ? writeback_taps[95:32] :
-                     (taps_word_q == 2'd2) ? writeback_taps[159:96] :
-                     writeback_taps[223:160];
+  assign taps_din = ({64{taps_pick_q[0]}} & {writeback_taps[31:0], 32'd0}) |
+                    ({64{taps_pick_q[1]}} & writeback_taps[95:32]) |
+                    ({64{taps_pick_q[2]}} & writeback_taps[159:96]) |
+                    ({64{taps_pick_q[3]}} & writeback_taps[223:160]);
 
   assign issue_write = ~issue_plan & other_write;
   assign issue_addr = issue_plan ? {plan_carrier, 2'd0} : other_addr;
@@ -163,11 +164,14 @@ module beq_store (
   assign bank1_ren_next = issue_plan ? plan_carrier[6] : other_issue & other_bank & ~other_write;
 
   // requests
+  // taps_pick_q is a one-hot copy of taps_word_q that selects the write-back data
+  // without a decode ahead of the 128 macro data inputs
   always @(posedge clk) begin
     if (!rst_n) begin
       taps_active_q <= 1'b0;
       taps_write_q <= 1'b0;
       taps_word_q <= 2'd0;
+      taps_pick_q <= 4'b0001;
       taps_issued_q <= 1'b0;
       csr_active_q <= 1'b0;
       csr_second_q <= 1'b0;
@@ -182,9 +186,11 @@ module beq_store (
         taps_active_q <= 1'b1;
         taps_write_q <= writeback_start;
         taps_word_q <= 2'd0;
+        taps_pick_q <= 4'b0001;
         taps_issued_q <= 1'b0;
       end else if (issue_taps) begin
         taps_word_q <= taps_word_q + 2'd1;
+        taps_pick_q <= {taps_pick_q[2:0], taps_pick_q[3]};
         if (taps_word_q == 2'd3) begin
           taps_issued_q <= 1'b1;
           if (taps_write_q) begin
