@@ -37,10 +37,10 @@ FOLDS = (1, 2)
 
 # row loader and back substitution timing of the RTL
 READ_WORDS = 34
-BS_FLAG = 22
+BS_FLAG = 25
 BS_TERM = 10
 BS_DIVIDE = 18
-BS_ROW_FIXED = 17
+BS_ROW_FIXED = 26
 
 
 def wrap(value, bits=WIDTH):

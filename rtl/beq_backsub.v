@@ -97,6 +97,9 @@ module beq_backsub (
   wire [17:0] w_column_re = w_re[column];
   wire [17:0] w_column_im = w_im[column];
 
+  // the product starts from -low*2^16 - 1, so the condition test is the sign of the result
+  wire [43:0] low_extended = {{4{low[23]}}, low, 16'd0};
+
   reg  [43:0] num_re;
   reg  [43:0] num_im;
   reg  [20:0] scaled_re;
@@ -105,7 +108,7 @@ module beq_backsub (
   beq_booth_mac u_mac_a (
     .clk          (clk),
     .clear        (clear_rows || product_load || scale_load),
-    .init_value   (clear_rows ? {{6{factor_data[47]}}, factor_data[47:24], 14'd0} : 44'd0),
+    .init_value   (clear_rows ? {{6{factor_data[47]}}, factor_data[47:24], 14'd0} : (product_load ? ~low_extended : 44'd0)),
     .load         (term_load || product_load || scale_load),
     .multiplicand (product_load ? high : (scale_load ? {{3{scaled_re[20]}}, scaled_re} : factor_data[47:24])),
     .multiplier   (product_load ? {2'b00, cond_fraction} : (scale_load ? {1'b0, recip} : w_column_re)),
@@ -150,9 +153,45 @@ module beq_backsub (
     .accumulator  (acc_d)
   );
 
+  // numerator in the same blocked form as the accumulators, loaded once they have settled
+  reg         num_start;
+  reg  [2:0]  num_re_carry;
+  reg  [2:0]  num_im_carry;
+  wire [43:0] num_re_left = num_start ? acc_a : num_re;
+  wire [43:0] num_re_right = num_start ? acc_b : 44'd0;
+  wire [43:0] num_im_left = num_start ? acc_c : num_im;
+  wire [43:0] num_im_right = num_start ? acc_d : 44'd0;
+  wire [3:0]  num_re_carry_in = {num_start ? 3'd0 : num_re_carry, 1'b0};
+  wire [3:0]  num_im_carry_in = {num_start ? 3'd0 : num_im_carry, 1'b0};
+  reg  [47:0] num_re_sum;
+  reg  [47:0] num_im_sum;
+  integer     part;
+
+  always @(*) begin
+    for (part = 0; part < 4; part = part + 1) begin
+      num_re_sum[12*part +: 12] = {1'b0, num_re_left[11*part +: 11]} + {1'b0, num_re_right[11*part +: 11]} +
+                                  {11'd0, num_re_carry_in[part]};
+      num_im_sum[12*part +: 12] = {1'b0, num_im_left[11*part +: 11]} + {1'b0, num_im_right[11*part +: 11]} +
+                                  {11'd0, num_im_carry_in[part]};
+    end
+  end
+
+  // separate exponent copies for the two shifters, loaded in different cycles to keep them apart
+  reg [4:0] exponent_re;
+  reg [4:0] exponent_im;
+
+  always @(posedge clk) begin
+    if (state == COMBINE && count == 5'd0) begin
+      exponent_re <= exponent;
+    end
+    if (state == COMBINE && count == 5'd1) begin
+      exponent_im <= exponent;
+    end
+  end
+
   // numerator scaled to the reciprocal's exponent, saturated to 21 bits
-  wire [43:0] shifted_re = $signed(num_re) >>> exponent;
-  wire [43:0] shifted_im = $signed(num_im) >>> exponent;
+  wire [43:0] shifted_re = $signed(num_re) >>> exponent_re;
+  wire [43:0] shifted_im = $signed(num_im) >>> exponent_im;
 
   function [20:0] saturate21;
     input [43:0] value;
@@ -198,9 +237,7 @@ module beq_backsub (
   wire [17:0] w_new_re = saturate18(acc_a[43:17]);
   wire [17:0] w_new_im = saturate18(acc_c[43:17]);
 
-  wire [39:0] low_scaled = {low, 16'd0};
-  wire        ill = (low == 24'sd0) || (low < $signed({3'b000, cond_min})) ||
-                    ($signed({{4{low_scaled[39]}}, low_scaled}) < $signed(acc_a));
+  wire        ill = (low == 24'sd0) || (low < $signed({3'b000, cond_min})) || !acc_a[43];
 
   reg       tap_write;
   reg [2:0] tap_row;
@@ -263,9 +300,10 @@ module beq_backsub (
           end
         end
 
+        // three more cycles after the last step for the carries to settle
         PRODUCT: begin
           count <= count + 5'd1;
-          if (count == 5'd9) begin
+          if (count == 5'd12) begin
             state <= COMPARE;
           end
         end
@@ -310,11 +348,15 @@ module beq_backsub (
           end
           if ((column == row || (column == row + 3'd1 && count == 5'd9)) && divide_done) begin
             state <= COMBINE;
+            count <= 5'd0;
           end
         end
 
         COMBINE: begin
-          state <= SHIFT;
+          count <= count + 5'd1;
+          if (count == 5'd6) begin
+            state <= SHIFT;
+          end
         end
 
         SHIFT: begin
@@ -324,7 +366,7 @@ module beq_backsub (
 
         SCALE: begin
           count <= count + 5'd1;
-          if (count == 5'd9) begin
+          if (count == 5'd12) begin
             state <= STORE;
           end
         end
@@ -356,10 +398,11 @@ module beq_backsub (
       end
     end
 
-    if (state == COMBINE) begin
-      num_re <= acc_a + acc_b;
-      num_im <= acc_c + acc_d;
-    end
+    num_start <= (state == COMBINE) && (count == 5'd2);
+    num_re <= {num_re_sum[46:36], num_re_sum[34:24], num_re_sum[22:12], num_re_sum[10:0]};
+    num_im <= {num_im_sum[46:36], num_im_sum[34:24], num_im_sum[22:12], num_im_sum[10:0]};
+    num_re_carry <= {num_re_sum[35], num_re_sum[23], num_re_sum[11]};
+    num_im_carry <= {num_im_sum[35], num_im_sum[23], num_im_sum[11]};
 
     if (state == SHIFT) begin
       scaled_re <= saturate21(shifted_re);

@@ -42,11 +42,28 @@ module beq_booth_mac (
   wire [44:0] first_partial = partial({multiplier[1:0], 1'b0}, first_value, subtract);
   wire [44:0] next_partial = partial({digits[1:0], previous}, shifted, subtract);
 
+  // the accumulator is kept as four 11-bit blocks with the carries between them registered.
+  // carries move up one block a cycle, so the sum is exact three cycles after the last step
+  reg  [2:0]  block_carry;
+  reg  [47:0] block_sum;
+  wire [43:0] step_addend = step ? addend : 44'd0;
+  wire [3:0]  carry_in = {block_carry, step & carry};
+  integer     block;
+
+  always @(*) begin
+    for (block = 0; block < 4; block = block + 1) begin
+      block_sum[12*block +: 12] = {1'b0, accumulator[11*block +: 11]} + {1'b0, step_addend[11*block +: 11]} +
+                                  {11'd0, carry_in[block]};
+    end
+  end
+
   always @(posedge clk) begin
     if (clear) begin
       accumulator <= init_value;
-    end else if (step) begin
-      accumulator <= accumulator + addend + {43'd0, carry};
+      block_carry <= 3'd0;
+    end else begin
+      accumulator <= {block_sum[46:36], block_sum[34:24], block_sum[22:12], block_sum[10:0]};
+      block_carry <= {block_sum[35], block_sum[23], block_sum[11]};
     end
 
     if (load) begin
