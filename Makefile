@@ -10,7 +10,7 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/beq/base
 STAMP := $(BUILD)/stamp
 SYNTH_STAT = $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/synth_stat.txt
 STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place place-gp cts grt route finish clean-flow FORCE
@@ -19,7 +19,7 @@ all: finish
 # stage inputs
 # a stage is redone when the content of its inputs or of the stage before it changes
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc flow/synth.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/halos.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS := flow/config.mk flow/place_report.tcl
 CTS_INPUTS :=
 GRT_INPUTS :=

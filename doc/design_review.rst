@@ -96,16 +96,18 @@ whose result covers the case. Results are kept with the runs.
      - moderate
      - Channels of 90 um, an explicit 6 um halo and one tie cell per constant bus in the
        SRAM wrapper.
-     - run record of the first placement, with the density in each channel and the
-       global-route overflow at the channel mouths
+     - run record r03, with channel densities of 36 to 56% and a global-route overflow
+       of 44 gcells at the mouth of the east lower channel, 583 in total and gathered
+       around that channel
    * - DR10
      - A modulo schedule of the 44 cell operations at a latency of 20 and one row every 22
        cycles kept about 41 complex values in flight, some 4,000 cells outside the
        register file and outside the estimate.
      - moderate
      - The QR array's estimate includes that store and the planned total became 35,000
-       cells. The model's schedule now keeps at most 7 values (13 with three elements).
-     - the model's schedule report, and the cells by unit of the first synthesis
+       cells. The model's schedule now keeps at most 6 values with two elements and 10
+       with three.
+     - the model's schedule report, and run record r02 with the cells by unit
    * - DR11
      - The fallback unit tap was not defined. With row k ending at sample 2k+5, a unit tap
        at position 3 or 4 would put a new carrier's fallback burst a symbol late or

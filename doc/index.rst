@@ -9,9 +9,9 @@ by decision-directed LMS and sends equalized 12-bit symbols, tagged with their c
 to the demapper. The neighbouring continuous-carrier demodulator's soft-decision bus
 passes through the block on its way east.
 
-The block is built flat on IHP SG13G2 and runs at 136 MHz. It holds about 32,000
-standard cells and ten 256x64 single-port SRAMs, eight for the burst buffer and two for
-the per-carrier store.
+The block is built flat on IHP SG13G2 and runs at 136 MHz. It holds ten 256x64
+single-port SRAMs, eight for the burst buffer and two for the per-carrier store, beside
+the standard cells, which are counted by unit in run record r02.
 
 .. toctree::
    :maxdepth: 2

@@ -51,8 +51,8 @@ up from burst to burst.
      - 4,352 cycles
      - solve budget plus 64 cycles for the hand-off, 1,088 samples or 544 words
    * - Equalizer time per burst
-     - at most 8 (N - 28) cycles
-     - N - 28 steps of 8 cycles for a burst of N symbols
+     - 8 (N - 28) cycles
+     - N - 28 steps of 8 cycles for a burst of N symbols, start to start
    * - Equalizer slack
      - 224 cycles a burst
      - 8 N - 8 (N - 28)
@@ -83,8 +83,8 @@ Equalizer slack
 ~~~~~~~~~~~~~~~
 
 The equalizer filters the payload and the last preamble symbols that fill its delay line,
-not the whole burst. It takes at most N - 28 steps of eight cycles for a burst of N
-symbols, 224 cycles less than the burst lasts at the input. The slack covers its switch
+not the whole burst. It takes N - 28 steps of eight cycles for a burst of N symbols, 224
+cycles less than the burst lasts at the input. The slack covers its switch
 between bursts and drains the backlog that demapper stalls leave behind.
 
 Stall tolerance
@@ -176,9 +176,10 @@ The solver (``beq_solver``) holds the QR array, the factor register file and the
 substitution. Memories, clock gates and synchronizers sit behind the wrappers
 ``beq_sram``, ``beq_clock_gate``, ``beq_sync`` and ``beq_reset_sync``.
 
-The planned total is about 35,000 cells with ``NUM_ROT`` = 2. The figures are estimates.
-The first synthesis reports the cells by unit, and ``NUM_ROT`` is then set to 2 or 3,
-whichever brings the total nearest 32,000.
+The planned total was about 35,000 cells with ``NUM_ROT`` = 2. The first synthesis with
+the area script (run record r02) counts the cells by unit. Neither value of ``NUM_ROT``
+comes near the plan, and ``NUM_ROT`` = 2 is used because its total is the nearer one. The
+solver's second parameter, ``FOLD``, is 2 (see :ref:`rotation-element`).
 
 
 Number formats
@@ -279,27 +280,29 @@ The datapath is 24 bits wide, two's complement, and every sum wraps at 24 bits. 
 element is the sample shifted left by 3 bits, and the right-hand side is the preamble
 symbol shifted left by 3 bits. Right shifts are arithmetic.
 
-A CORDIC pass is a quarter-turn pre-rotation followed by 16 micro-rotations. The
-pre-rotation takes (i, q) to (q, ~i) when q >= 0 and to (~q, i) otherwise, where ~ is the
-one's complement, so the stage is a multiplexer. Micro-rotation m (m = 0 to 15) takes
-(u, v) to (u + (v >> m), v - (u >> m)) when its direction bit is 1 and to
-(u - (v >> m), v + (u >> m)) when it is 0.
+A CORDIC pass is 16 micro-rotations with no pre-rotation. Micro-rotation m (m = 0 to 15)
+takes (u, v) to (u + r(v, m), v - r(u, m)) when its direction bit is 1 and to
+(u - r(v, m), v + r(u, m)) when it is 0. The shifted term is rounded,
+r(v, m) = (v >> m) + bit m - 1 of v, and r(v, 0) = v. The dropped half bit enters the
+adder as its carry.
 
 A boundary operation at (i, i) makes two vectoring passes. The first turns the incoming
-element x onto the real axis (pre-rotation direction 1 when the Q part of x is
-non-negative, micro-rotation direction 1 when v is non-negative). The second rotates the
-pair (r\ :sub:`ii`, u) onto r\ :sub:`ii` (direction 1 when the second element is
-non-negative). Its 33 direction bits go along the row, so no angle is ever computed. An
-internal operation at (i, j) applies the first pass to its incoming element with those
-bits, and then the second pass to the real pair and to the imaginary pair of
-(r\ :sub:`ij`, incoming) alike. The updated entry stays in the register file and the
-second element of each pair goes on to triangle row i + 1.
+element x = (u, v) onto the real axis, with direction 1 when v >= 0. An element with a
+negative I part is turned onto the negative real axis instead, by inverting every
+direction of the first pass, so no quarter or half turn is needed. The second pass rotates
+the pair (r\ :sub:`ii`, u) onto r\ :sub:`ii`, with direction 1 when the second element is
+non-negative. The 32 direction bits of the operation are written, iteration by iteration,
+into the direction store entry of triangle row i, so no angle is ever computed. An
+internal operation at (i, j) applies the first pass to its incoming element with bits 0
+to 15 of that entry, and then the second pass, with bits 16 to 31, to the real pair and to
+the imaginary pair of (r\ :sub:`ij`, incoming) alike. The updated entry stays in the
+register file and the second element of each pair goes on to triangle row i + 1.
 
 The CORDIC gain is corrected by fixed coefficients made of four signed powers of two,
 applied with shifts and adders and no multiplier, in the manner of the shift-and-add
 coefficient structures in "Design and Analysis of Efficient Reconfigurable Wavelet
-Filters", section IV. The scaling of a value v is (v >> a) + (v >> b) - ((v >> c) +
-(v >> d)), each sum wrapped at 24 bits.
+Filters", section IV. The scaling of a value v is (v >> a) + r(v, b) - ((v >> c) +
+r(v, d)), with r the rounded shift above and each sum wrapped at 24 bits.
 
 .. list-table::
    :header-rows: 1
@@ -318,16 +321,51 @@ Filters", section IV. The scaling of a value v is (v >> a) + (v >> b) - ((v >> c
      - (1, 9, 3, 7)
      - 0.3691
 
+.. _rotation-element:
+
+Rotation element
+~~~~~~~~~~~~~~~~
+
+Each rotation element (``beq_rotator``) is a pipeline of 32 CORDIC iterations, 16 for each
+pass, followed by the gain correction. The parameter ``FOLD`` sets how many iterations a
+pipeline stage holds. With ``FOLD`` = 1 there are 32 stages and the element accepts an
+operation every cycle. With ``FOLD`` = 2, the value in ``beq``, there are 16 stages of two
+iterations each. A stage takes the operation from the stage before it in one cycle and
+iterates on its own register in the next, so an element accepts an operation every other
+cycle (even cycles of the schedule) and holds its output for two cycles. In both cases a
+result can be used 35 cycles after issue, and the factor entry is read at the end of the
+first pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Implementation
+   * - Direction bit
+     - read from the direction store a cycle ahead, for the triangle row and iteration that
+       the stage will hold next, into a flop at each stage. A bit written by a boundary
+       operation in the same cycle is forwarded.
+   * - Micro-rotation
+     - both sums are formed and the direction bit selects the result, so the direction
+       never sits in front of a carry chain
+   * - Fold phase
+     - each stage and operand group has its own copy of the phase flop, set from a
+       signal two cycles ahead at the start of a solve
+   * - Operand select
+     - one-hot, from the schedule table
+
 Schedule
 ~~~~~~~~
 
-The array has ``NUM_ROT`` pipelined rotation elements. Each accepts one cell operation a
-cycle, and its result can be used 35 cycles after issue. The 44 operations of a row follow
-a static modulo schedule that the reference model generates and the RTL holds as a table.
-A new row is issued every period, 22 cycles with two elements and 19 with three. An
-operation at triangle row i must wait for the previous row's result at (i - 1, j), so one
-row's operations spread over several periods and successive rows overlap. The values held
-between triangle rows are kept in the QR array next to the register file.
+The array has ``NUM_ROT`` rotation elements. The 44 operations of a row follow a static
+modulo schedule that the reference model generates and the RTL holds as a table. Factor
+entry n belongs to element n mod ``NUM_ROT``, so every element reads and writes its own
+entries. A new row is issued every period. An operation at triangle row i must wait for
+the previous row's result at (i - 1, j), so one row's operations spread over several
+periods and successive rows overlap. The values waiting between triangle rows are kept in
+a delay line of four registers behind each element, which moves every other cycle when
+``FOLD`` = 2.
 
 The solve starts with the burst's first accepted sample and reads each word as soon as the
 ingest has written it, never earlier, in the two solver slots of the buffer frame. It
@@ -335,41 +373,66 @@ reads words 0 to 33. The solve time runs from the first accepted sample to the r
 entering the hand-off queue. The longest and the last are kept in ``SOLVE_MAX`` and
 ``SOLVE_LAST``.
 
+The figures below come from ``python3 -m model.qr --report``. They count from the start of
+the solve with samples accepted every four cycles and no pause. ``beq`` uses
+``NUM_ROT`` = 2 and ``FOLD`` = 2. The workload run reads the solve time from ``SOLVE_MAX``,
+which counts from the first accepted sample to taps ready, and its result is given under
+:ref:`verification`.
+
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 36 16 16 16 16
 
    * - Schedule figure (reference model)
-     - ``NUM_ROT`` = 2
-     - ``NUM_ROT`` = 3
+     - ``NUM_ROT`` 2, ``FOLD`` 2
+     - ``NUM_ROT`` 3, ``FOLD`` 2
+     - ``NUM_ROT`` 2, ``FOLD`` 1
+     - ``NUM_ROT`` 3, ``FOLD`` 1
    * - Period, cycles a row
-     - 22
-     - 19
+     - 46
+     - 36
+     - 24
+     - 20
+   * - Latency, cycles
+     - 35
+     - 35
+     - 35
+     - 35
    * - Schedule depth, periods
-     - 13
-     - 15
+     - 7
+     - 8
+     - 11
+     - 14
    * - Values held between triangle rows, largest and mean
-     - 7, 5.2
-     - 13, 5.2
+     - 6, 3.5
+     - 10, 6.1
+     - 7, 4.2
+     - 7, 3.9
    * - First row issued, cycle
-     - 45
-     - 39
+     - 47
+     - 37
+     - 49
+     - 41
    * - Last row issued, cycle
-     - 727
-     - 628
+     - 1,473
+     - 1,153
+     - 793
+     - 661
    * - QR finished, cycle
-     - 1,040
-     - 937
+     - 1,796
+     - 1,474
+     - 1,091
+     - 956
    * - Back substitution, cycles
-     - 441
-     - 441
+     - 539
+     - 539
+     - 539
+     - 539
    * - Solve, cycles (limit 4,288)
-     - 1,481
-     - 1,378
-
-The cycles count from the start of the solve with samples accepted every four cycles and
-no pause. The figures are the model's replay of the schedule and are to be confirmed by the
-workload run, which reads ``SOLVE_MAX``.
+     - 2,335
+     - 2,013
+     - 1,630
+     - 1,495
 
 Back substitution
 ~~~~~~~~~~~~~~~~~
@@ -385,8 +448,19 @@ w\ :sub:`0`. The internal tap format is 18 bits with 14 fractional bits. For tap
 4. w\ :sub:`i` = (s x reciprocal) >> 17, saturated to 18 bits.
 
 The tap code is (w + 2) >> 2 saturated to 14 bits, which rounds to 12 fractional bits.
-Back substitution takes 441 cycles. It is skipped for a flagged solve, whose result is
-ready 21 cycles after the QR ends and carries zero taps that are never used.
+
+The products are formed by four radix-4 Booth multiply-accumulate units
+(``beq_booth_mac``), one Booth digit a cycle, one unit for each real product of the
+complex multiply. The reciprocal is found by restoring division in 18 cycles while the
+terms are accumulated. Each 44-bit accumulator is kept as four 11-bit blocks with
+registered carries between them. A carry moves up one block a cycle, so the sum is exact
+three cycles after the last step. The two accumulators of each component are added in the
+same blocked form, and each shifter has its own copy of the exponent e.
+
+The flag test comes first and takes 25 cycles, including the scan of the eight diagonal
+entries. Tap i then takes max(18, 10 (7 - i)) + 26 cycles, so back substitution takes 539
+cycles in all. A flagged solve skips the taps, and its result is ready 25 cycles after the
+QR ends and carries zero taps that are never used.
 
 Ill-conditioning
 ~~~~~~~~~~~~~~~~
@@ -399,6 +473,11 @@ when any of these holds:
 - d\ :sub:`min` < m, where m is ``COND_MIN`` [21:0] (reset value 64),
 - d\ :sub:`min` x 65536 < f x d\ :sub:`max`, where f is ``COND_FRACTION`` [15:0]
   (reset value 16'h0400, a ratio of 1/64).
+
+The ratio test is the sign of one multiply-accumulate. Its accumulator starts from the
+one's complement of d\ :sub:`min` x 65536, which is -65536 d\ :sub:`min` - 1, and adds
+f x d\ :sub:`max`. The solve is flagged when the result is not negative, which is the
+rule above. The first two tests compare d\ :sub:`min` directly.
 
 The ratio test alone passes an all-zero preamble, because 0 < f x 0 is false, and the
 reciprocal of zero would then be used. The first two tests flag that case and a preamble
@@ -445,6 +524,10 @@ The equalizer starts burst b at the latest of these three moments:
   and is stretched by ``sym_ready`` stalls,
 - the arrival of b's hand-off entry, that is its taps ready.
 
+The next burst starts in the done cycle of the previous one, without waiting for its
+write-back. When the taps are ready, bursts therefore start exactly 8 (N - 28) cycles
+apart, N being the length of the earlier burst.
+
 A truncated burst whose equalization has not started is passed at its turn without taking
 equalizer time.
 
@@ -463,7 +546,8 @@ The starting taps of a burst are chosen when the equalizer starts it, in this or
 The choice does not depend on when a write-back reaches the store. The tap-valid bit and
 the stored taps are read after the write-back of every earlier burst, and the direct path
 of rule 2 gives the taps that the store will hold once the previous burst's write-back is
-done. A flagged burst carries only its flag through the hand-off queue, so a stored tap
+done. In the done cycle the direct path takes the final taps straight from the equalizer,
+and later from the copy captured in that cycle. A flagged burst carries only its flag through the hand-off queue, so a stored tap
 set that has been rewritten while the burst waited is still the one used. A truncated
 burst never takes the role of the most recently equalized burst, so the burst before it
 keeps that role. A reset of the clk domain forgets the most recently equalized burst.
@@ -517,8 +601,17 @@ multiply-accumulate a cycle and eight a step, and accumulates exactly. Its delay
 filled from the buffer, one word (two samples) a step, and samples outside the burst count
 as zero. The output is rounded by adding 2048 and shifting right by 12 bits, then
 saturated to [-2048, 2047], separately for I and Q. It leaves on ``sym_i`` and ``sym_q``
-for k = 32 to N - 1, with ``sym_last`` on k = N - 1. The tap set is double-buffered, so
-the next burst's starting taps are loaded while the current burst runs.
+for k = 32 to N - 1, with ``sym_last`` on k = N - 1.
+
+The multiplier operands are registered as radix-4 Booth digits. The 34-bit accumulator is
+kept in three blocks (bits 11:0, 22:12 and 33:23), and the carry out of a block is held
+for a cycle and enters the next block with the following product, so no add is wider than
+12 bits. The first product of a symbol starts from the rounding half instead of the old
+sum. None of this changes the numbers.
+
+The scheduler prepares the next burst's starting taps while the current burst runs. While
+the equalizer is idle its tap registers follow the prepared set every cycle, so a start
+loads nothing new.
 
 Slicer
 ~~~~~~
@@ -823,10 +916,16 @@ Floorplan
 Outline and core
 ~~~~~~~~~~~~~~~~
 
-The core is a rectangle of 1.6:1 with its long side west to east, sized for 52% starting
-utilization (standard cells and macros over the core). The die adds a margin of 20 um on
-every side for the ring. The outline is fixed at RTL freeze from the measured netlist.
-Until then the sizes below rest on the planned cell area and are estimates.
+The die is a rectangle of 1.6:1 with its long side west to east. The core is inset by a
+margin of 20 um on every side for the ring, so the core itself is slightly longer than
+1.6:1. ``flow/outline.tcl`` sizes the die from the synthesized netlist so that the standard
+cells and macros fill 52% of the core, and rounds the core to the site width (0.48 um) and
+the row height (3.78 um). Synthesis maps for delay against 6.0 ns, which leaves 1.35 ns of
+the 7.35 ns period for wires. ABC's timing buffers are removed at the floorplan, so their
+area is left out of the cell area that sizes the outline.
+
+Values marked ``MEASURED-LATER`` are filled in from the final netlist and floorplan. The
+others follow from them by the derivations given.
 
 .. list-table::
    :header-rows: 1
@@ -839,17 +938,17 @@ Until then the sizes below rest on the planned cell area and are estimates.
      - 0.932 mm\ :sup:`2`
      - 10 x 784.48 x 118.78 um
    * - Standard-cell area
-     - 0.70 mm\ :sup:`2` (estimate)
-     - planned cells, measured at the first synthesis
+     - ``MEASURED-LATER``
+     - synthesized netlist without ABC's buffers
    * - Core area
-     - 3.14 mm\ :sup:`2` (estimate)
-     - (0.70 + 0.932) / 0.52
+     - (cell area + 0.932 mm\ :sup:`2`) / 0.52
+     - 52% starting utilization
    * - Core
-     - 2,241 x 1,400 um (estimate)
-     - 1.6:1
+     - ``MEASURED-LATER``
+     - die less 20 um on each side, rounded to sites and rows
    * - Die
-     - 2,281 x 1,440 um (estimate)
-     - core plus 20 um on each side
+     - ``MEASURED-LATER``
+     - 1.6:1, core plus 20 um on each side
    * - Ring
      - 16.5 um from the core edge
      - 4.5 um offset, two 5 um rings 2 um apart, inside the 20 um margin
@@ -857,14 +956,14 @@ Until then the sizes below rest on the planned cell area and are estimates.
      - 798 um high
      - 5 x 118.78 + 2 channels of 90 + 2 back-to-back gaps of 12
    * - South band
-     - about 596 um high (estimate)
+     - ``MEASURED-LATER``
      - core height less the macro field and its 6 um halo
    * - Centre column
-     - about 672 um wide (estimate)
+     - ``MEASURED-LATER``
      - core width less two macro columns of 784.48 um
    * - Density outside the macros
-     - about 32% (estimate)
-     - 0.70 / (3.14 - 0.93)
+     - ``MEASURED-LATER``
+     - cell area / (core area - 0.932 mm\ :sup:`2`)
 
 Macros
 ~~~~~~
@@ -987,12 +1086,12 @@ Power grid
 ----------
 
 Signals use Metal1 to Metal5, and the router runs on Metal2 to Metal5. The grid uses
-Metal1, Metal5 and TopMetal1 and reaches the macros' Metal4 supply pins. Nothing is placed
-on TopMetal2, which belongs to the chip.
+Metal1, Metal4, Metal5 and TopMetal1 and reaches the macros' Metal4 supply pins. Nothing is
+placed on TopMetal2, which belongs to the chip.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 16 44
+   :widths: 22 14 14 50
 
    * - Layer
      - Width
@@ -1002,6 +1101,10 @@ on TopMetal2, which belongs to the chip.
      - 0.44 um
      - 3.78 um
      - followpins on every standard-cell row
+   * - Metal4
+     - 2.0 um
+     - 75.6 um
+     - vertical straps over the whole core, between the rails and Metal5
    * - Metal5, core
      - 2.0 um
      - 40 um
@@ -1018,7 +1121,11 @@ on TopMetal2, which belongs to the chip.
    * - Metal5 and TopMetal1 ring
      - 5.0 um
      -
-     - ring in the core margin
+     - ring in the core margin, 2 um spacing, 4.5 um from the core edge
+
+The Metal4 straps are an addition to the plan. Metal1 and Metal5 both run west to east, so
+the rails need an upright layer to climb to TopMetal1. The vias connect Metal1 to Metal4,
+Metal4 to Metal5 and Metal5 to TopMetal1.
 
 The 20 um pitch over the macros puts each net over both the periphery and the array half
 of every macro. ``VDD!`` and ``VDDARRAY!`` connect to ``VDD``, and ``VSS!`` to ``VSS``.
@@ -1060,6 +1167,8 @@ input and keeps its settling time. The SRAMs are not in the chains. Shift runs b
 at 25 MHz with ``test_mode`` and ``scan_en`` high. The chain lengths are to be measured
 at scan insertion.
 
+
+.. _verification:
 
 Verification
 ------------
@@ -1121,7 +1230,7 @@ the monitors over the register port. Its runs:
    * - ``solve_cycles``
      - longest solve, from ``SOLVE_MAX``
      - at most 4,288
-     - to be measured
+     - 2,342
    * - ``sample_rate_msps``
      - samples accepted from the first to the last acceptance, at the bench clock
      - at least 34.0

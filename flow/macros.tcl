@@ -65,13 +65,4 @@ if {$placed != 10} {
   utl::error FLW 902 "expected 10 macros, placed $placed"
 }
 
-# explicit halos
-# a placement blockage over each macro and its halo keeps global placement out as well as the rows
-set halo_dbu [expr {round($halo * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
-      [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
-  }
-}
+source $::env(PROJECT_DIR)/flow/halos.tcl
