@@ -26,7 +26,7 @@ GRT_INPUTS :=
 ROUTE_INPUTS :=
 
 define stage_key
-$(STAMP)/$(1).key: FORCE
+$(STAMP)/$(1).key: FORCE $(if $(2),$(STAMP)/$(2).done)
 	@mkdir -p $(STAMP)
 	@{ cat $(STAMP)/$(2).done 2>/dev/null; sha256sum $(3) /dev/null; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -92,7 +92,7 @@ clean-flow:
 # checks
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: bench early check-floorplan check-floorplan-fails ci
+.PHONY: bench early check-floorplan check-floorplan-fails check-placed ci
 bench:
 	signoff run signoff/beq.toml --only lock,design,bench,mutants
 
@@ -108,6 +108,11 @@ check-floorplan-fails: place-gp
 	openroad -no_init -exit tests/faults/turn_macro.tcl
 	if BEQ_ODB=$(BUILD)/faults/turned.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl; then echo "check passed a turned macro"; exit 1; fi
+
+# the same targets on the legalized placement, halos included
+check-placed: place
+	BEQ_ODB=$(RESULTS)/3_place.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
+	  BEQ_LEGAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
 
 ci: bench place-gp early check-floorplan check-floorplan-fails
 

@@ -924,8 +924,8 @@ the row height (3.78 um). Synthesis maps for delay against 6.0 ns, which leaves 
 the 7.35 ns period for wires. ABC's timing buffers are removed at the floorplan, so their
 area is left out of the cell area that sizes the outline.
 
-Values marked ``MEASURED-LATER`` are filled in from the final netlist and floorplan. The
-others follow from them by the derivations given.
+The measured values come from the synthesis and floorplan of run record r04 (commit
+254846f). They are not yet fixed: the outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -938,16 +938,16 @@ others follow from them by the derivations given.
      - 0.932 mm\ :sup:`2`
      - 10 x 784.48 x 118.78 um
    * - Standard-cell area
-     - ``MEASURED-LATER``
+     - 1.566 mm\ :sup:`2`
      - synthesized netlist without ABC's buffers
    * - Core area
      - (cell area + 0.932 mm\ :sup:`2`) / 0.52
      - 52% starting utilization
    * - Core
-     - ``MEASURED-LATER``
+     - 2,784.48 x 1,727.46 um (4.810 mm\ :sup:`2`)
      - die less 20 um on each side, rounded to sites and rows
    * - Die
-     - ``MEASURED-LATER``
+     - 2,824.48 x 1,767.46 um (1.598:1)
      - 1.6:1, core plus 20 um on each side
    * - Ring
      - 16.5 um from the core edge
@@ -956,13 +956,13 @@ others follow from them by the derivations given.
      - 798 um high
      - 5 x 118.78 + 2 channels of 90 + 2 back-to-back gaps of 12
    * - South band
-     - ``MEASURED-LATER``
+     - about 923 um
      - core height less the macro field and its 6 um halo
    * - Centre column
-     - ``MEASURED-LATER``
+     - 1,215.5 um
      - core width less two macro columns of 784.48 um
    * - Density outside the macros
-     - ``MEASURED-LATER``
+     - 40.4%
      - cell area / (core area - 0.932 mm\ :sup:`2`)
 
 Macros

@@ -95,26 +95,44 @@ if {[llength $row_tops] && $core_top - [lindex $row_tops 0] >= round(3.78 * $dbu
   fail "the top macro row is more than one row below the north core edge"
 }
 
-# keep-outs: no standard cell inside a macro halo
+# keep-outs: a placement blockage over every macro and its halo, and after legalization
+# (BEQ_LEGAL set) no standard cell inside a halo
 set halo [expr {round(6.0 * $dbu)}]
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
-        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      incr intruders
+foreach macro $macros {
+  set keep [$macro getBBox]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$keep xMin] - $halo && [$box yMin] <= [$keep yMin] - $halo &&
+        [$box xMax] >= [$keep xMax] + $halo && [$box yMax] >= [$keep yMax] + $halo} {
+      set covered 1
     }
   }
-}
-if {$intruders} {
-  fail "$intruders standard cells inside a 6 um macro halo"
+  if {!$covered} {
+    fail "no placement blockage covers [$macro getName] and its 6 um halo"
+  }
 }
 incr checked
+if {[info exists ::env(BEQ_LEGAL)]} {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set keep [$macro getBBox]
+      if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+          [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+        incr intruders
+      }
+    }
+  }
+  if {$intruders} {
+    fail "$intruders standard cells inside a 6 um macro halo"
+  }
+  incr checked
+}
 
 # pin sides
 set sides {
