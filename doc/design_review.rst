@@ -96,9 +96,10 @@ whose result covers the case. Results are kept with the runs.
      - moderate
      - Channels of 90 um, an explicit 6 um halo and one tie cell per constant bus in the
        SRAM wrapper.
-     - run record r03, with channel densities of 36 to 56% and a global-route overflow
-       of 44 gcells at the mouth of the east lower channel, 583 in total and gathered
-       around that channel
+     - run records r03 and r04: channel densities of 34 to 54%, so the height holds; but
+       global routing overflows (724 in r04, 25 gcells at the mouth of the east lower
+       channel), gathered in the strip beside the east macros where the east read returns
+       and the select register's output run south. Still open.
    * - DR10
      - A modulo schedule of the 44 cell operations at a latency of 20 and one row every 22
        cycles kept about 41 complex values in flight, some 4,000 cells outside the

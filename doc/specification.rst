@@ -925,7 +925,7 @@ the 7.35 ns period for wires. ABC's timing buffers are removed at the floorplan,
 area is left out of the cell area that sizes the outline.
 
 The measured values come from the synthesis and floorplan of run record r04 (commit
-254846f). They are not yet fixed: the outline is fixed at RTL freeze.
+6cd76a5). They are not yet fixed: the outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1

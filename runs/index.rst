@@ -44,3 +44,12 @@ it uses ideal clocks and wire estimates from placement.
      - 583 (44 at a channel mouth)
      - not run
      - 2.45
+   * - r04
+     - 6cd76a5 (RTL of cef5ee1)
+     - detailed placement
+     - -5.75
+     - -1,607
+     - not judged (no tree)
+     - not run
+     - not run
+     - 2.50 (ABC buffers left out)
