@@ -20,13 +20,13 @@ figures below come from the runs named in the last column; runs/ holds their rec
 |---|---|---|---|
 | clk period, slow corner, with OCV | 7.35 ns, WNS within 5% (-0.37 ns) at placement | WNS -5.75 ns, TNS -1,607 ns, 1,744 failing endpoints (detailed placement, no timing repair) | r04, 6cd76a5 |
 | reg_clk period | 20 ns | no failing reg_clk endpoint at placement | r04, 6cd76a5 |
-| port budgets, exceptions, crossings bounds | burst 3.3, symbol 2.9, through-bus 4.0 / 3.7, register port 10 ns | `signoff --early`: sdc, constrained and exceptions pass | r04, 6cd76a5 |
+| port budgets, exceptions, crossings bounds | burst 3.3, symbol 2.9, through-bus 4.0 / 3.7, register port 10 ns | `signoff --early` on the global placement: sdc, constrained and exceptions pass | CI from a clean clone, 6cd76a5 |
 | through-bus latency | exactly 2 cycles, no reset | every word checked in all nine bench runs, across both resets | bench, cef5ee1 |
 | burst-buffer read latency | at most 5 cycles | `bench_read_latency_cycles` 5 | bench, cef5ee1 |
 | `burst_ready` in the sustained workload | never low | `bench_ready_low_cycles` 0 | bench, cef5ee1 |
 | solve time | at most 4,288 cycles | `bench_solve_cycles` 2,342 | bench, cef5ee1 |
 | sample rate | at least 34.0 Msample/s | `bench_sample_rate_msps` 34.014 | bench, cef5ee1 |
-| mutants | 85% of 30, 70% of 20 in control | pass | CI bench, cef5ee1 |
+| mutants | 85% of 30, 70% of 20 in control | pass | CI from a clean clone, 6cd76a5 |
 | outline | 1.6:1, long side west to east, 52% starting utilization | 2,824.48 x 1,767.46 um die (1.598:1), 52.06% | r04, 6cd76a5 |
 | edges, macro orientation, halos, layers | as the floorplan states | floorplan check passes (464 items) on the legal placement | r04, 6cd76a5 |
 | size | about 32,000 cells | 123,344 cells in the synthesized netlist, about 97,900 without buffers and ties | r04, 6cd76a5 |
