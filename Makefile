@@ -7,7 +7,9 @@ NUM_CORES ?= 8
 BUILD := build
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/beq/base
+LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/beq/base
 STAMP := $(BUILD)/stamp
+SRAM_SLOW_LIBS := $(filter-out %512x64_c2_bm_bist_slow_1p08V_125C.lib,$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_*x64_c2_bm_bist_slow_1p08V_125C.lib))
 SYNTH_STAT = $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/synth_stat.txt
 STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -19,11 +21,12 @@ all: finish
 # stage inputs
 # a stage is redone when the content of its inputs or of the stage before it changes
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc flow/synth.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/halos.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/guides.tcl flow/outline.tcl flow/halos.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS := flow/config.mk flow/place_report.tcl
-CTS_INPUTS :=
-GRT_INPUTS :=
-ROUTE_INPUTS :=
+REPAIR_INPUTS := flow/place_repair.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS := flow/groute.tcl
+ROUTE_INPUTS := flow/route.mk
 
 define stage_key
 $(STAMP)/$(1).key: FORCE $(if $(2),$(STAMP)/$(2).done)
@@ -35,7 +38,7 @@ endef
 $(eval $(call stage_key,synth,,$(SYNTH_INPUTS)))
 $(eval $(call stage_key,floorplan,synth,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage_key,place_gp,floorplan,$(PLACE_INPUTS)))
-$(eval $(call stage_key,place,place_gp,))
+$(eval $(call stage_key,place,place_gp,$(REPAIR_INPUTS)))
 $(eval $(call stage_key,cts,place,$(CTS_INPUTS)))
 $(eval $(call stage_key,grt,cts,$(GRT_INPUTS)))
 $(eval $(call stage_key,route,grt,$(ROUTE_INPUTS)))
@@ -56,8 +59,9 @@ $(STAMP)/place_gp.done: $(STAMP)/place_gp.key $(STAMP)/floorplan.done
 	cp $< $@
 
 $(STAMP)/place.done: $(STAMP)/place.key $(STAMP)/place_gp.done
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
-	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	BEQ_RESULTS=$(RESULTS) BEQ_SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" openroad -no_init -threads $(NUM_CORES) -exit flow/place_repair.tcl \
+	  > $(LOGS)/3_6_place_repair.log 2>&1 || { tail -20 $(LOGS)/3_6_place_repair.log; exit 1; }
 	cp $< $@
 
 $(STAMP)/cts.done: $(STAMP)/cts.key $(STAMP)/place.done

@@ -66,3 +66,4 @@ if {$placed != 10} {
 }
 
 source $::env(PROJECT_DIR)/flow/halos.tcl
+source $::env(PROJECT_DIR)/flow/guides.tcl

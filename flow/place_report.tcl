@@ -62,3 +62,10 @@ foreach problem $problems {
 if {[llength $problems]} {
   utl::error FLW 910 "[llength $problems] flow check problems after global placement"
 }
+
+# the select register, firm through global placement, joins legalization and repair
+foreach inst [$block getInsts] {
+  if {[string match {u_buffer/rd_data_q*} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}

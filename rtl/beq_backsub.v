@@ -8,6 +8,7 @@ module beq_backsub (
   input  wire [21:0]  cond_min,
 
   output reg  [5:0]   factor_entry,
+  output wire [5:0]   factor_entry_next,
   input  wire [47:0]  factor_data,
 
   output reg          done,
@@ -264,9 +265,12 @@ module beq_backsub (
     endcase
   end
 
+  wire entry_load = state == SCAN || state == DIAG || state == FETCH || state == ALIGN ||
+                    (state == TERMS && count == 5'd8);
+  assign factor_entry_next = entry_load ? next_entry : factor_entry;
+
   always @(posedge clk) begin
-    if (state == SCAN || state == DIAG || state == FETCH || state == ALIGN ||
-        (state == TERMS && count == 5'd8)) begin
+    if (entry_load) begin
       factor_entry <= next_entry;
     end
   end

@@ -2,12 +2,13 @@ module beq_factor_rf #(
   parameter NUM_ROT = 2
 ) (
   input  wire                  clk,
+  input  wire                  select_clk,
 
   input  wire [NUM_ROT-1:0]    write_enable,
   input  wire [NUM_ROT*6-1:0]  write_entry,
   input  wire [NUM_ROT*48-1:0] write_data,
 
-  input  wire [NUM_ROT*6-1:0]  read_entry,
+  input  wire [NUM_ROT*6-1:0]  read_entry_next,
   output reg  [NUM_ROT*48-1:0] read_data
 );
 
@@ -53,13 +54,27 @@ module beq_factor_rf #(
     end
   endgenerate
 
-  // an address owned by another port reads as zero
-  always @(*) begin
-    read_data = {NUM_ROT*48{1'b0}};
+  // The read select is decoded a cycle ahead into one flop per entry, because the
+  // decoded address would otherwise reach 48 data bits of 22 entries through buffer trees.
+  // An address owned by another port selects nothing and reads as zero.
+  reg [ENTRIES-1:0] read_select;
+
+  always @(posedge select_clk) begin
     for (read_index = 0; read_index < ENTRIES; read_index = read_index + 1) begin
       read_port = read_index % NUM_ROT;
-      if (read_entry[6*read_port +: 6] == read_index) begin
-        read_data[48*read_port +: 48] = read_data[48*read_port +: 48] | view[read_index];
+      read_select[read_index] <= (read_entry_next[6*read_port +: 6] == read_index);
+    end
+  end
+
+  integer select_index;
+  integer select_port;
+
+  always @(*) begin
+    read_data = {NUM_ROT*48{1'b0}};
+    for (select_index = 0; select_index < ENTRIES; select_index = select_index + 1) begin
+      select_port = select_index % NUM_ROT;
+      if (read_select[select_index]) begin
+        read_data[48*select_port +: 48] = read_data[48*select_port +: 48] | view[select_index];
       end
     end
   end

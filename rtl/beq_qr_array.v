@@ -16,6 +16,7 @@ module beq_qr_array #(
   output wire [9:0]            drain_cycles,
 
   output wire [NUM_ROT*6-1:0]  factor_read_entry,
+  output wire [NUM_ROT*6-1:0]  factor_read_entry_next,
   input  wire [NUM_ROT*48-1:0] factor_read_data,
   output wire [NUM_ROT-1:0]    factor_write,
   output wire [NUM_ROT*6-1:0]  factor_write_entry,
@@ -256,6 +257,7 @@ module beq_qr_array #(
         .stage_decision     (stage_decision[STAGES*g +: STAGES]),
         .stage_direction    (stage_direction[STAGES*g +: STAGES]),
         .factor_read_entry  (factor_read_entry[6*g +: 6]),
+        .factor_read_entry_next (factor_read_entry_next[6*g +: 6]),
         .factor_read_data   (factor_read_data[48*g +: 48]),
         .factor_write       (factor_write[g]),
         .factor_write_entry (factor_write_entry[6*g +: 6]),

@@ -18,6 +18,7 @@ module beq_rotator #(
   input  wire [32/FOLD-1:0]   stage_direction,
 
   output wire [5:0]  factor_read_entry,
+  output wire [5:0]  factor_read_entry_next,
   input  wire [47:0] factor_read_data,
 
   output wire        factor_write,
@@ -244,9 +245,11 @@ module beq_rotator #(
   generate
     if (FOLD == 1) begin : g_read_unfolded
       assign factor_read_entry = p1_entry[S-2];
+      assign factor_read_entry_next = p1_entry[S-3];
       assign first_row = p1_first[S-2];
     end else begin : g_read_folded
       assign factor_read_entry = p1_entry[S-1];
+      assign factor_read_entry_next = p1_advance[S-1] ? p1_entry[S-2] : p1_entry[S-1];
       assign first_row = p1_first[S-1];
     end
   endgenerate

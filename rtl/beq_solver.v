@@ -208,22 +208,32 @@ module beq_solver #(
 
   // factor register file
   wire [NUM_ROT*6-1:0]  array_read_entry;
-  wire [NUM_ROT*6-1:0]  read_entry;
+  wire [NUM_ROT*6-1:0]  array_read_entry_next;
+  wire [NUM_ROT*6-1:0]  read_entry_next;
   wire [NUM_ROT*48-1:0] read_data;
   wire [NUM_ROT-1:0]    write_enable;
   wire [NUM_ROT*6-1:0]  write_entry;
   wire [NUM_ROT*48-1:0] write_data;
   wire [5:0]            backsub_entry;
+  wire [5:0]            backsub_entry_next;
 
   // back substitution addresses every port and takes the one that owns the entry, a cycle
   // after the read
   reg [47:0] backsub_read;
   reg [47:0] backsub_data;
 
+  // The factor file decodes its read address a cycle ahead, so every port is given the
+  // address that it will read after the next edge of gclk. The array's own entry only
+  // moves on edges of array_clk.
+  wire backsub_next = !abort && ((state == QR && backsub_start) || (state == BACKSUB && !backsub_done));
+  wire array_advance = start || state == QR;
+
   genvar port;
   generate
     for (port = 0; port < NUM_ROT; port = port + 1) begin : g_ports
-      assign read_entry[6*port +: 6] = (state == BACKSUB) ? backsub_entry : array_read_entry[6*port +: 6];
+      assign read_entry_next[6*port +: 6] = backsub_next ? backsub_entry_next :
+                                            array_advance ? array_read_entry_next[6*port +: 6] :
+                                            array_read_entry[6*port +: 6];
     end
   endgenerate
 
@@ -256,6 +266,7 @@ module beq_solver #(
     .period_last        (period_last),
     .drain_cycles       (drain_cycles),
     .factor_read_entry  (array_read_entry),
+    .factor_read_entry_next (array_read_entry_next),
     .factor_read_data   (read_data),
     .factor_write       (write_enable),
     .factor_write_entry (write_entry),
@@ -265,11 +276,12 @@ module beq_solver #(
   beq_factor_rf #(
     .NUM_ROT (NUM_ROT)
   ) u_factor_rf (
-    .clk          (array_clk),
-    .write_enable (write_enable),
-    .write_entry  (write_entry),
-    .write_data   (write_data),
-    .read_entry   (read_entry),
+    .clk             (array_clk),
+    .select_clk      (gclk),
+    .write_enable    (write_enable),
+    .write_entry     (write_entry),
+    .write_data      (write_data),
+    .read_entry_next (read_entry_next),
     .read_data    (read_data)
   );
 
@@ -284,6 +296,7 @@ module beq_solver #(
     .cond_fraction (cond_fraction),
     .cond_min      (cond_min),
     .factor_entry  (backsub_entry),
+    .factor_entry_next (backsub_entry_next),
     .factor_data   (backsub_data),
     .done          (backsub_done),
     .flag          (backsub_flag),

@@ -1,0 +1,61 @@
+# select register placement
+# The buffer's select register takes the four channel returns. Left free, global placement
+# pulls it into an east channel, and its 64-bit output then runs south beside the east
+# macros, where only Metal5 is left. Its flops are set in the centre column at the height
+# of the lower channels, four to a row over sixteen rows, and stay firm through global
+# placement; flow/place_report.tcl releases them afterwards.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+
+set lower_channel_y {}
+foreach inst [$block getInsts] {
+  if {[string match {u_buffer/u_channel_1/u_bank_odd*} [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set lower_channel_y [expr {[[$inst getBBox] yMax] + round(45.0 * $dbu)}]
+  }
+}
+if {$lower_channel_y eq ""} {
+  utl::error FLW 911 "no macro of buffer channel 1 found for the select register"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_buffer/rd_data_q*} [$inst getName]] && [string match {*df*} [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+if {[llength $flops] != 64} {
+  utl::error FLW 912 "found [llength $flops] select register flops, expected 64"
+}
+set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+
+# sixteen rows around the channel height, centre column rows only
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $centre_x && [$box xMax] > $centre_x && abs([$box yMin] - $lower_channel_y) < round(32.0 * $dbu)} {
+    lappend rows $row
+  }
+}
+set rows [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows] 0 15]
+if {[llength $rows] != 16} {
+  utl::error FLW 913 "found [llength $rows] rows for the select register, expected 16"
+}
+
+set pitch [expr {round(30.0 * $dbu)}]
+set site [expr {round(0.48 * $dbu)}]
+set index 0
+foreach row $rows {
+  set box [$row getBBox]
+  for {set slot 0} {$slot < 4} {incr slot} {
+    set inst [lindex $flops $index]
+    set x [expr {$centre_x + ($slot - 2) * $pitch}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+}
+puts "select register: 64 flops set firm around [format %.1f [expr {$centre_x / double($dbu)}]] [format %.1f [expr {$lower_channel_y / double($dbu)}]]"
