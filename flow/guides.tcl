@@ -48,9 +48,9 @@ set site [expr {round(0.48 * $dbu)}]
 set index 0
 foreach row $rows {
   set box [$row getBBox]
-  for {set slot 0} {$slot < 4} {incr slot} {
+  for {set position 0} {$position < 4} {incr position} {
     set inst [lindex $flops $index]
-    set x [expr {$centre_x + ($slot - 2) * $pitch}]
+    set x [expr {$centre_x + ($position - 2) * $pitch}]
     set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
     $inst setOrient [$row getOrient]
     $inst setLocation $x [$box yMin]
