@@ -20,9 +20,9 @@ all: finish
 
 # stage inputs
 # a stage is redone when the content of its inputs or of the stage before it changes
-SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc flow/synth.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/guides.tcl flow/outline.tcl flow/halos.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
-PLACE_INPUTS := flow/config.mk flow/place_report.tcl
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc constraints/beq_flow.sdc flow/synth.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/halos.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS := flow/config.mk flow/guides.tcl flow/scan_stitch.tcl flow/place_report.tcl
 REPAIR_INPUTS := flow/place_repair.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS := flow/groute.tcl
@@ -119,6 +119,20 @@ check-placed: place
 	  BEQ_LEGAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
 
 ci: bench place-gp early check-floorplan check-floorplan-fails
+
+# clock figures that sign-off does not give: insertion delay, skew at the port registers, SRAM lead
+.PHONY: clock-report power-sources signoff
+clock-report: cts
+	BEQ_ODB=$(RESULTS)/4_cts.odb BEQ_SDC=constraints/beq_func.sdc openroad -no_init -exit scripts/clock_report.tcl \
+	  | tee $(BUILD)/clock_report.txt | grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD)'
+
+# feed points of the static drop, from the routed grid
+power-sources: finish
+	BEQ_ODB=$(RESULTS)/6_final.odb BEQ_SOURCES=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
+
+# the whole sign-off from this checkout: layout to GDS, the project's own checks, then the command
+signoff: finish clock-report
+	signoff run signoff/beq.toml
 
 # layout picture of the latest placement, by unit
 .PHONY: picture

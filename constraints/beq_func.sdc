@@ -7,10 +7,14 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # functional mode
-# test_mode low keeps the reset synchronizers in the path
-set_case_analysis 0 [get_ports test_mode]
-# scan_en low selects functional data at every scan flop
-set_case_analysis 0 [get_ports scan_en]
+# The flow reads this file with ::beq_test_free set and leaves both test inputs free, so
+# that it also repairs hold on the shift paths.
+if {![info exists ::beq_test_free]} {
+  # test_mode low keeps the reset synchronizers in the path
+  set_case_analysis 0 [get_ports test_mode]
+  # scan_en low selects functional data at every scan flop
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # electrical
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -1,6 +1,6 @@
 # port budgets follow the tree
 set ::clock_tree_built 1
-source $::env(BEQ_FUNC_SDC)
+source $::env(BEQ_FLOW_SDC)
 estimate_parasitics -placement
 
 # sram clocks

@@ -66,4 +66,3 @@ if {$placed != 10} {
 }
 
 source $::env(PROJECT_DIR)/flow/halos.tcl
-source $::env(PROJECT_DIR)/flow/guides.tcl

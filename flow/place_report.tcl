@@ -7,7 +7,7 @@ set unconstrained [sta::with_output_to_variable report {
   check_setup -verbose -unconstrained_endpoints -no_clock
 }]
 set problems {}
-# scan data and enable pins stay idle until the chains are stitched
+# scan enables have no budget in the flow, which leaves scan_en free
 foreach line [split $report "\n"] {
   set line [string trim $line]
   if {$line eq "" || [regexp {/SC[DE]$} $line] || [string match "Warning: There are * unconstrained endpoints." $line]} {

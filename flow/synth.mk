@@ -1,7 +1,7 @@
 # sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
-export SDC_FILE = $(PROJECT_DIR)/constraints/beq_func.sdc
-export BEQ_FUNC_SDC = $(PROJECT_DIR)/constraints/beq_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/beq_flow.sdc
+export BEQ_FLOW_SDC = $(PROJECT_DIR)/constraints/beq_flow.sdc
 
 # memories
 # the kit's views are used as installed; the withdrawn 512x64 macro is dropped from the list

@@ -17,3 +17,9 @@ sdc = ["constraints/beq_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/beq_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"

@@ -1,0 +1,5 @@
+# flow constraints
+# the functional constraints with test_mode and scan_en left free, so that placement,
+# clock tree and routing repair also see the shift paths
+set ::beq_test_free 1
+source [file join [file dirname [info script]] beq_func.sdc]
