@@ -7,7 +7,6 @@ module beq_booth_mac (
   input  wire [23:0] multiplicand,
   input  wire [17:0] multiplier,
   input  wire        subtract,
-  input  wire        step,
 
   output reg  [43:0] accumulator
 );
@@ -16,6 +15,7 @@ module beq_booth_mac (
   reg [43:0] shifted;
   reg [17:0] digits;
   reg        previous;
+  reg        subtracting;
 
   // the partial product of the next step is selected a cycle ahead, so a step is one add
   reg [43:0] addend;
@@ -40,19 +40,21 @@ module beq_booth_mac (
 
   wire [43:0] first_value = {{20{multiplicand[23]}}, multiplicand};
   wire [44:0] first_partial = partial({multiplier[1:0], 1'b0}, first_value, subtract);
-  wire [44:0] next_partial = partial({digits[1:0], previous}, shifted, subtract);
+  wire [44:0] next_partial = partial({digits[1:0], previous}, shifted, subtracting);
 
   // the accumulator is kept as four 11-bit blocks with the carries between them registered.
   // carries move up one block a cycle, so the sum is exact three cycles after the last step
   reg  [2:0]  block_carry;
   reg  [47:0] block_sum;
-  wire [43:0] step_addend = step ? addend : 44'd0;
-  wire [3:0]  carry_in = {block_carry, step & carry};
+  wire [3:0]  carry_in = {block_carry, carry};
   integer     block;
 
+  // The digits shift in copies of the sign, so nine steps after a load every digit is zero
+  // and so is the addend. The accumulator therefore adds in every cycle with no step enable,
+  // and a clear without a load must wait until the last product has run out.
   always @(*) begin
     for (block = 0; block < 4; block = block + 1) begin
-      block_sum[12*block +: 12] = {1'b0, accumulator[11*block +: 11]} + {1'b0, step_addend[11*block +: 11]} +
+      block_sum[12*block +: 12] = {1'b0, accumulator[11*block +: 11]} + {1'b0, addend[11*block +: 11]} +
                                   {11'd0, carry_in[block]};
     end
   end
@@ -71,7 +73,8 @@ module beq_booth_mac (
       shifted <= {first_value[41:0], 2'b00};
       digits <= {{2{multiplier[17]}}, multiplier[17:2]};
       previous <= multiplier[1];
-    end else if (step) begin
+      subtracting <= subtract;
+    end else begin
       {addend, carry} <= next_partial;
       shifted <= {shifted[41:0], 2'b00};
       digits <= {{2{digits[17]}}, digits[17:2]};

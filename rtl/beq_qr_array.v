@@ -243,26 +243,26 @@ module beq_qr_array #(
       beq_rotator #(
         .FOLD (FOLD)
       ) u_rotator (
-        .clk                (clk),
-        .phase_lead         (phase_lead[4*g +: 4]),
-        .issue_boundary     (op_valid[g] && row == column[2:0] && !column[3]),
-        .issue_row          (row),
-        .issue_entry        (entry),
-        .issue_write        (op_valid[g] && history_valid[depth]),
-        .issue_first        (history_first[depth]),
-        .issue_x            (x),
-        .stage_row          (stage_row[3*STAGES*g +: 3*STAGES]),
-        .stage_row_next     (stage_row_next[3*STAGES*g +: 3*STAGES]),
-        .stage_boundary     (stage_boundary[STAGES*g +: STAGES]),
-        .stage_decision     (stage_decision[STAGES*g +: STAGES]),
-        .stage_direction    (stage_direction[STAGES*g +: STAGES]),
-        .factor_read_entry  (factor_read_entry[6*g +: 6]),
+        .clk                    (clk),
+        .phase_lead             (phase_lead[4*g +: 4]),
+        .issue_boundary         (op_valid[g] && row == column[2:0] && !column[3]),
+        .issue_row              (row),
+        .issue_entry            (entry),
+        .issue_write            (op_valid[g] && history_valid[depth]),
+        .issue_first            (history_first[depth]),
+        .issue_x                (x),
+        .stage_row              (stage_row[3*STAGES*g +: 3*STAGES]),
+        .stage_row_next         (stage_row_next[3*STAGES*g +: 3*STAGES]),
+        .stage_boundary         (stage_boundary[STAGES*g +: STAGES]),
+        .stage_decision         (stage_decision[STAGES*g +: STAGES]),
+        .stage_direction        (stage_direction[STAGES*g +: STAGES]),
+        .factor_read_entry      (factor_read_entry[6*g +: 6]),
         .factor_read_entry_next (factor_read_entry_next[6*g +: 6]),
-        .factor_read_data   (factor_read_data[48*g +: 48]),
-        .factor_write       (factor_write[g]),
-        .factor_write_entry (factor_write_entry[6*g +: 6]),
-        .factor_write_data  (factor_write_data[48*g +: 48]),
-        .result_x           (element_x[g])
+        .factor_read_data       (factor_read_data[48*g +: 48]),
+        .factor_write           (factor_write[g]),
+        .factor_write_entry     (factor_write_entry[6*g +: 6]),
+        .factor_write_data      (factor_write_data[48*g +: 48]),
+        .result_x               (element_x[g])
       );
     end
   endgenerate
