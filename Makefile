@@ -130,8 +130,29 @@ clock-report: cts
 power-sources: finish
 	BEQ_ODB=$(RESULTS)/6_final.odb BEQ_SOURCES=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
+# scan shift through every chain, and reset with four-state values, on the final netlist
+FINAL_V := $(RESULTS)/6_final.v
+.PHONY: scan-shift scan-shift-fails xprop xprop-fails
+scan-shift: finish
+	tests/scan/run.sh $(FINAL_V)
+
+xprop: finish
+	tests/xprop/run.sh $(FINAL_V)
+
+# the same runs on a netlist with one chain link cut, and with the clk reset synchronizer bypassed, must fail
+scan-shift-fails: finish
+	mkdir -p $(BUILD)/faults
+	awk '/\.SCD\(/ && ++n == 5000 { sub(/\.SCD\([^)]*\)/, ".SCD(1'\''b0)") } 1' $(FINAL_V) > $(BUILD)/faults/cut_link.v
+	if tests/scan/run.sh $(BUILD)/faults/cut_link.v; then echo "scan shift passed a cut chain"; exit 1; fi
+
+xprop-fails: finish
+	mkdir -p $(BUILD)/faults
+	sed 's/\.A0(\\u_reset_sync_clk\/stage2_q ),/.A0(1'\''b1),/' $(FINAL_V) > $(BUILD)/faults/no_clk_reset.v
+	if cmp -s $(FINAL_V) $(BUILD)/faults/no_clk_reset.v; then echo "no reset synchronizer mux to bypass"; exit 1; fi
+	if tests/xprop/run.sh $(BUILD)/faults/no_clk_reset.v; then echo "four-state run passed a bypassed reset"; exit 1; fi
+
 # the whole sign-off from this checkout: layout to GDS, the project's own checks, then the command
-signoff: finish clock-report
+signoff: finish clock-report scan-shift scan-shift-fails xprop xprop-fails
 	signoff run signoff/beq.toml
 
 # layout picture of the latest placement, by unit

@@ -5,12 +5,15 @@ module beq_complex_mult #(
   parameter CONJUGATE = 0
 ) (
   input  wire               clk,
-  input  wire               enable,
+  input  wire               enable_real,
+  input  wire               enable_imaginary,
   input  wire               a_load,
   input  wire [A_WIDTH-1:0] a_next_i,
   input  wire [A_WIDTH-1:0] a_next_q,
   input  wire [B_WIDTH-1:0] b_i,
   input  wire [B_WIDTH-1:0] b_q,
+  input  wire [B_WIDTH-1:0] cross_i,
+  input  wire [B_WIDTH-1:0] cross_q,
   output reg  [WIDTH-1:0]   sum_i,
   output reg  [WIDTH-1:0]   carry_i,
   output reg  [WIDTH-1:0]   sum_q,
@@ -55,7 +58,8 @@ module beq_complex_mult #(
 
   // partial product k of a * b is {~sign, B_WIDTH+1 bits} at bit 2k plus a negate bit at
   // bit 2k. The real part sums ii and qq, the imaginary part iq and qi, and CONJUGATE
-  // takes the conjugate of a.
+  // takes the conjugate of a. The imaginary rows take b from cross_i and cross_q, which
+  // carry the same value as b_i and b_q from a register of their own.
   localparam NEGATE_QQ = (CONJUGATE == 0) ? 1'b1 : 1'b0;
   localparam NEGATE_QI = (CONJUGATE == 0) ? 1'b0 : 1'b1;
 
@@ -63,6 +67,10 @@ module beq_complex_mult #(
   wire [ROW-1:0] twice_i = {b_i[B_WIDTH-1], b_i, 1'b0};
   wire [ROW-1:0] once_q = {{2{b_q[B_WIDTH-1]}}, b_q};
   wire [ROW-1:0] twice_q = {b_q[B_WIDTH-1], b_q, 1'b0};
+  wire [ROW-1:0] cross_once_i = {{2{cross_i[B_WIDTH-1]}}, cross_i};
+  wire [ROW-1:0] cross_twice_i = {cross_i[B_WIDTH-1], cross_i, 1'b0};
+  wire [ROW-1:0] cross_once_q = {{2{cross_q[B_WIDTH-1]}}, cross_q};
+  wire [ROW-1:0] cross_twice_q = {cross_q[B_WIDTH-1], cross_q, 1'b0};
 
   wire [WIDTH-1:0] real_row [0:ROWS-1];
   wire [WIDTH-1:0] imaginary_row [0:ROWS-1];
@@ -75,8 +83,10 @@ module beq_complex_mult #(
     for (k = 0; k < DIGITS; k = k + 1) begin : digit
       wire [ROW-1:0] value_ii = (({ROW{single_i[k]}} & once_i) | ({ROW{double_i[k]}} & twice_i)) ^ {ROW{negative_ii[k]}};
       wire [ROW-1:0] value_qq = (({ROW{single_q[k]}} & once_q) | ({ROW{double_q[k]}} & twice_q)) ^ {ROW{negative_qq[k]}};
-      wire [ROW-1:0] value_iq = (({ROW{single_i[k]}} & once_q) | ({ROW{double_i[k]}} & twice_q)) ^ {ROW{negative_iq[k]}};
-      wire [ROW-1:0] value_qi = (({ROW{single_q[k]}} & once_i) | ({ROW{double_q[k]}} & twice_i)) ^ {ROW{negative_qi[k]}};
+      wire [ROW-1:0] value_iq = (({ROW{single_i[k]}} & cross_once_q) | ({ROW{double_i[k]}} & cross_twice_q)) ^
+                                {ROW{negative_iq[k]}};
+      wire [ROW-1:0] value_qi = (({ROW{single_q[k]}} & cross_once_i) | ({ROW{double_q[k]}} & cross_twice_i)) ^
+                                {ROW{negative_qi[k]}};
 
       wire [WIDTH-1:0] row_ii = {{(WIDTH-ROW){1'b0}}, ~value_ii[ROW-1], value_ii[ROW-2:0]} << (2*k);
       wire [WIDTH-1:0] row_qq = {{(WIDTH-ROW){1'b0}}, ~value_qq[ROW-1], value_qq[ROW-2:0]} << (2*k);
@@ -143,9 +153,11 @@ module beq_complex_mult #(
 
   // carry-save result, the consumer does the final add
   always @(posedge clk) begin
-    if (enable) begin
+    if (enable_real) begin
       sum_i <= real_queue[QUEUE-2];
       carry_i <= real_queue[QUEUE-1];
+    end
+    if (enable_imaginary) begin
       sum_q <= imaginary_queue[QUEUE-2];
       carry_q <= imaginary_queue[QUEUE-1];
     end

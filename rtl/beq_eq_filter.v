@@ -1,9 +1,10 @@
 module beq_eq_filter (
   input  wire        clk,
-  input  wire        enable,
+  input  wire [3:0]  enable,
   input  wire        first,
-  input  wire        accumulate,
+  input  wire        restart,
   input  wire [27:0] tap,
+  input  wire [27:0] cross_tap,
   input  wire        sample_load,
   input  wire [31:0] sample,
   output reg  [11:0] y_i,
@@ -15,29 +16,34 @@ module beq_eq_filter (
   wire [33:0] sum_q;
   wire [33:0] carry_q;
 
+  // enable copies: real products, imaginary products, I sums, Q sums
   beq_complex_mult #(
     .A_WIDTH   (16),
     .B_WIDTH   (14),
     .WIDTH     (34),
     .CONJUGATE (0)
   ) u_mult (
-    .clk      (clk),
-    .enable   (enable),
-    .a_load   (sample_load),
-    .a_next_i (sample[31:16]),
-    .a_next_q (sample[15:0]),
-    .b_i      (tap[27:14]),
-    .b_q      (tap[13:0]),
-    .sum_i    (sum_i),
-    .carry_i  (carry_i),
-    .sum_q    (sum_q),
-    .carry_q  (carry_q)
+    .clk              (clk),
+    .enable_real      (enable[0]),
+    .enable_imaginary (enable[1]),
+    .a_load           (sample_load),
+    .a_next_i         (sample[31:16]),
+    .a_next_q         (sample[15:0]),
+    .b_i              (tap[27:14]),
+    .b_q              (tap[13:0]),
+    .cross_i          (cross_tap[27:14]),
+    .cross_q          (cross_tap[13:0]),
+    .sum_i            (sum_i),
+    .carry_i          (carry_i),
+    .sum_q            (sum_q),
+    .carry_q          (carry_q)
   );
 
   // binary accumulator in three blocks (bits 11:0, 22:12 and 33:23)
   // The carry out of a block is held for a cycle and enters the next block with the
   // following product, so no add spans more than twelve bits. The first product of a
-  // symbol starts from the rounding half instead of the old sum.
+  // symbol starts from the rounding half instead of the old sum. Both sums are formed and
+  // restart picks one after the adders, to keep its fanout off the carry chains.
   reg  [11:0] low_i;
   reg  [11:0] low_q;
   reg  [10:0] middle_i;
@@ -49,37 +55,40 @@ module beq_eq_filter (
   reg  [1:0]  middle_carry_i;
   reg  [1:0]  middle_carry_q;
 
-  wire [11:0] base_low_i = accumulate ? low_i : 12'd2048;
-  wire [11:0] base_low_q = accumulate ? low_q : 12'd2048;
-  wire [10:0] base_middle_i = accumulate ? middle_i : 11'd0;
-  wire [10:0] base_middle_q = accumulate ? middle_q : 11'd0;
-  wire [10:0] base_top_i = accumulate ? top_i : 11'd0;
-  wire [10:0] base_top_q = accumulate ? top_q : 11'd0;
-  wire [1:0]  base_low_carry_i = accumulate ? low_carry_i : 2'd0;
-  wire [1:0]  base_low_carry_q = accumulate ? low_carry_q : 2'd0;
-  wire [1:0]  base_middle_carry_i = accumulate ? middle_carry_i : 2'd0;
-  wire [1:0]  base_middle_carry_q = accumulate ? middle_carry_q : 2'd0;
-
-  wire [13:0] low_next_i = {2'd0, base_low_i} + {2'd0, sum_i[11:0]} + {2'd0, carry_i[11:0]};
-  wire [13:0] low_next_q = {2'd0, base_low_q} + {2'd0, sum_q[11:0]} + {2'd0, carry_q[11:0]};
-  wire [12:0] middle_next_i = {2'd0, base_middle_i} + {2'd0, sum_i[22:12]} + {2'd0, carry_i[22:12]} +
-                              {11'd0, base_low_carry_i};
-  wire [12:0] middle_next_q = {2'd0, base_middle_q} + {2'd0, sum_q[22:12]} + {2'd0, carry_q[22:12]} +
-                              {11'd0, base_low_carry_q};
-  wire [10:0] top_next_i = base_top_i + sum_i[33:23] + carry_i[33:23] + {9'd0, base_middle_carry_i};
-  wire [10:0] top_next_q = base_top_q + sum_q[33:23] + carry_q[33:23] + {9'd0, base_middle_carry_q};
+  wire [13:0] low_sum_i = {2'd0, low_i} + {2'd0, sum_i[11:0]} + {2'd0, carry_i[11:0]};
+  wire [13:0] low_sum_q = {2'd0, low_q} + {2'd0, sum_q[11:0]} + {2'd0, carry_q[11:0]};
+  wire [13:0] low_fresh_i = 14'd2048 + {2'd0, sum_i[11:0]} + {2'd0, carry_i[11:0]};
+  wire [13:0] low_fresh_q = 14'd2048 + {2'd0, sum_q[11:0]} + {2'd0, carry_q[11:0]};
+  wire [12:0] middle_sum_i = {2'd0, middle_i} + {2'd0, sum_i[22:12]} + {2'd0, carry_i[22:12]} +
+                             {11'd0, low_carry_i};
+  wire [12:0] middle_sum_q = {2'd0, middle_q} + {2'd0, sum_q[22:12]} + {2'd0, carry_q[22:12]} +
+                             {11'd0, low_carry_q};
+  wire [12:0] middle_fresh_i = {2'd0, sum_i[22:12]} + {2'd0, carry_i[22:12]};
+  wire [12:0] middle_fresh_q = {2'd0, sum_q[22:12]} + {2'd0, carry_q[22:12]};
+  wire [10:0] top_sum_i = top_i + sum_i[33:23] + carry_i[33:23] + {9'd0, middle_carry_i};
+  wire [10:0] top_sum_q = top_q + sum_q[33:23] + carry_q[33:23] + {9'd0, middle_carry_q};
+  wire [10:0] top_fresh_i = sum_i[33:23] + carry_i[33:23];
+  wire [10:0] top_fresh_q = sum_q[33:23] + carry_q[33:23];
+  wire [13:0] low_next_i = restart ? low_fresh_i : low_sum_i;
+  wire [13:0] low_next_q = restart ? low_fresh_q : low_sum_q;
+  wire [12:0] middle_next_i = restart ? middle_fresh_i : middle_sum_i;
+  wire [12:0] middle_next_q = restart ? middle_fresh_q : middle_sum_q;
+  wire [10:0] top_next_i = restart ? top_fresh_i : top_sum_i;
+  wire [10:0] top_next_q = restart ? top_fresh_q : top_sum_q;
 
   always @(posedge clk) begin
-    if (enable) begin
+    if (enable[2]) begin
       low_i <= low_next_i[11:0];
-      low_q <= low_next_q[11:0];
       low_carry_i <= low_next_i[13:12];
-      low_carry_q <= low_next_q[13:12];
       middle_i <= middle_next_i[10:0];
-      middle_q <= middle_next_q[10:0];
       middle_carry_i <= middle_next_i[12:11];
-      middle_carry_q <= middle_next_q[12:11];
       top_i <= top_next_i;
+    end
+    if (enable[3]) begin
+      low_q <= low_next_q[11:0];
+      low_carry_q <= low_next_q[13:12];
+      middle_q <= middle_next_q[10:0];
+      middle_carry_q <= middle_next_q[12:11];
       top_q <= top_next_q;
     end
   end
@@ -135,8 +144,10 @@ module beq_eq_filter (
   wire [11:0] scaled_q = {top_q[0] ^ count_q[0], middle_total_q[10:0]};
 
   always @(posedge clk) begin
-    if (enable && first) begin
+    if (enable[2] && first) begin
       y_i <= fits_i ? scaled_i : {sign_i, {11{~sign_i}}};
+    end
+    if (enable[3] && first) begin
       y_q <= fits_q ? scaled_q : {sign_q, {11{~sign_q}}};
     end
   end

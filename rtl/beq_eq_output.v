@@ -10,7 +10,7 @@ module beq_eq_output (
   output wire [6:0]  sym_carrier,
   output wire        sym_mod,
   output wire        sym_last,
-  output wire [1:0]  count_next
+  output wire [1:0]  count_held
 );
 
   reg [32:0] head;
@@ -40,6 +40,10 @@ module beq_eq_output (
   end
 
   assign {sym_i, sym_q, sym_carrier, sym_mod, sym_last} = head;
-  assign count_next = {sym_valid_next && spare_valid_next, sym_valid_next ^ spare_valid_next};
+  // entries after this cycle if the head is not taken
+  wire valid_held = sym_valid || spare_valid || push;
+  wire spare_held = spare_valid ? (sym_valid || push) : (push && sym_valid);
+
+  assign count_held = {valid_held && spare_held, valid_held ^ spare_held};
 
 endmodule

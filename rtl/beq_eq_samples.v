@@ -1,8 +1,9 @@
 module beq_eq_samples (
   input  wire        clk,
-  input  wire        enable,
+  input  wire [2:0]  enable,
   input  wire [7:0]  at_slot,
   input  wire        capture,
+  input  wire        zero,
   input  wire        clear,
   input  wire [63:0] rd_data,
   output wire        filter_load,
@@ -11,15 +12,19 @@ module beq_eq_samples (
 );
 
   // filter input register, later sample in the upper half
-  reg [63:0] word;
+  // A word that arrives as zero is cleared here and in the operand selects below, which
+  // keeps the zero mask out of the path from rd_data to the Booth encoders.
+  reg  [63:0] word;
+  wire        take_word = capture && !zero;
 
   always @(posedge clk) begin
     if (capture || clear) begin
-      word <= capture ? rd_data : 64'd0;
+      word <= take_word ? rd_data : 64'd0;
     end
   end
 
   // six older samples rotate through ring[0] in slots 2 to 7
+  // enable copies: ring, history, operand picks
   reg  [31:0] ring [0:5];
   reg  [31:0] history_1;
   reg  [31:0] history_2;
@@ -30,7 +35,7 @@ module beq_eq_samples (
   integer     drop_index;
 
   always @(posedge clk) begin
-    if (enable && !early) begin
+    if (enable[0] && !early) begin
       for (ring_index = 0; ring_index < 5; ring_index = ring_index + 1) begin
         ring[ring_index] <= ring[ring_index+1];
       end
@@ -39,7 +44,7 @@ module beq_eq_samples (
   end
 
   always @(posedge clk) begin
-    if (enable) begin
+    if (enable[1]) begin
       history_1 <= ring[0];
       history_2 <= history_1;
     end
@@ -49,7 +54,7 @@ module beq_eq_samples (
   reg [31:0] dropped [0:3];
 
   always @(posedge clk) begin
-    if (enable && early) begin
+    if (enable[1] && early) begin
       dropped[0] <= history_2;
       for (drop_index = 1; drop_index < 4; drop_index = drop_index + 1) begin
         dropped[drop_index] <= dropped[drop_index-1];
@@ -60,13 +65,17 @@ module beq_eq_samples (
   // Operands are picked a cycle ahead and registered in the multipliers as Booth digits,
   // which keeps the mux and the encoder out of the multiplier stage. A word that arrives
   // while the steps wait goes straight into the filter operand.
-  wire [31:0] next_word = capture ? rd_data[63:32] : word[63:32];
   wire        ring_next = !at_slot[7] && !at_slot[0] && !at_slot[1];
+  wire        pick_data = take_word && (!enable[2] || at_slot[7]);
+  wire        pick_high = enable[2] && at_slot[7] && !capture;
+  wire        pick_low = enable[2] && at_slot[0];
+  wire        pick_ring_0 = enable[2] && at_slot[1];
+  wire        pick_ring_1 = enable[2] && ring_next;
 
-  assign filter_load = enable || capture;
-  assign filter_sample = enable ? (({32{at_slot[7]}} & next_word) | ({32{at_slot[0]}} & word[31:0]) |
-                                   ({32{at_slot[1]}} & ring[0]) | ({32{ring_next}} & ring[1])) :
-                                  rd_data[63:32];
+  assign filter_load = enable[2] || capture;
+  assign filter_sample = ({32{pick_data}} & rd_data[63:32]) | ({32{pick_high}} & word[63:32]) |
+                         ({32{pick_low}} & word[31:0]) | ({32{pick_ring_0}} & ring[0]) |
+                         ({32{pick_ring_1}} & ring[1]);
   assign lms_sample = (at_slot[1] || at_slot[2]) ? dropped[2] : history_1;
 
 endmodule

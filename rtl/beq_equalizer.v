@@ -52,13 +52,15 @@ module beq_equalizer (
   // buffer reads, one word a frame in the phase 2 slot
   // A word past the cut of a truncated burst is not read. It takes the slot of a read
   // and arrives as zero, so the next burst's words never reach the delay line.
+  // The arrival is flagged from the frame phase a cycle ahead instead of from rd_valid,
+  // because the read data always returns in phase 6 and the flag selects 100 data bits.
   reg        read_active;
   reg [9:0]  read_word;
   reg        read_pending;
   reg        read_zero;
+  reg        capture;
   reg        word_full;
   wire       word_present = ({1'b0, read_word} < words_written);
-  wire       capture = read_pending && (rd_valid || read_zero) && (frame_phase == 3'd6);
   wire       issue = read_active && (frame_phase == 3'd1) && (word_present || burst_complete) && !word_full && !read_pending;
   wire       take_word;
 
@@ -68,10 +70,12 @@ module beq_equalizer (
       read_word <= 10'd0;
       read_pending <= 1'b0;
       read_zero <= 1'b0;
+      capture <= 1'b0;
       word_full <= 1'b0;
       rd_en <= 1'b0;
     end else begin
       rd_en <= issue && word_present;
+      capture <= read_pending && (frame_phase == 3'd5);
       if (issue) begin
         read_zero <= !word_present;
       end
@@ -123,39 +127,49 @@ module beq_equalizer (
   reg  [9:0] steps_left;
   reg  [1:0] warm_left;
   reg        drain_pending;
+  reg        launch;
   reg        next_word;
-  reg        next_symbol;
-  reg        next_final;
+  reg        next_warm;
+  reg        next_more;
   reg        go_step;
-  reg        accumulate;
-  wire [1:0] queue_count_next;
+  reg        restart;
+  wire [1:0] count_held;
+  wire       next_symbol = !next_warm;
+  wire       next_final = !next_more;
   wire       step_start = !mid_step && (go_step || drain_pending);
   wire       begin_step = !mid_step && go_step;
 
   // The step enable reaches about 1,500 flops, so it is registered from its next state
-  // in one copy per unit. Every copy decides the end of the step from its own output,
-  // which keeps synthesis from merging the copies into one flop.
+  // in one copy per group of loads. Every copy decides the end of the step from its own
+  // output, which keeps synthesis from merging the copies into one flop.
   reg        enable;
-  reg        samples_enable;
-  reg        filter_enable;
-  reg        lms_enable;
+  reg  [2:0] samples_enable;
+  reg  [3:0] filter_enable;
+  reg  [4:0] lms_enable;
   reg        rotate;
+  integer    copy;
 
   assign take_word = begin_step && next_word;
 
   // The start condition of a step goes to the taps and the whole datapath, so it is
   // computed from the next state and kept in a flop to take it off the counter compare.
-  wire [9:0] steps_left_next = accept ? start_length - 10'd30 :
-                               begin_step ? steps_left - 10'd1 : steps_left;
-  wire [1:0] warm_left_next = accept ? 2'd3 :
-                              (begin_step && !next_symbol) ? warm_left - 2'd1 : warm_left;
-  wire       steps_pending_next = accept || (begin_step ? !next_final : steps_pending);
+  // The step counters are loaded a cycle after the start, from the stored length, to keep
+  // the start strobe off this logic. No step can begin in that cycle, because the first
+  // word is still being read.
+  wire [9:0] steps_left_run = begin_step ? steps_left - 10'd1 : steps_left;
+  wire [1:0] warm_left_run = (begin_step && !next_symbol) ? warm_left - 2'd1 : warm_left;
+  wire       steps_pending_run = begin_step ? !next_final : steps_pending;
+  wire [9:0] steps_left_next = launch ? last_word - 10'd29 : steps_left_run;
+  wire [1:0] warm_left_next = launch ? 2'd3 : warm_left_run;
   wire       word_full_next = capture || (word_full && !take_word);
   wire       symbol_next = step_start ? (go_step && next_symbol) : current_symbol;
-  wire       word_next = (steps_left_next[9:1] != 9'd0);
-  wire       warm_next = (warm_left_next != 2'd0);
-  wire       credit_next = ({1'b0, queue_count_next} + {2'b00, symbol_next}) <= 3'd1;
-  wire       go_step_next = steps_pending_next && (!word_next || word_full_next) && (warm_next || credit_next);
+  wire       word_run = (steps_left_run[9:1] != 9'd0);
+  wire       warm_run = (warm_left_run != 2'd0);
+
+  // The output queue credit assumes that the head is not taken in this cycle, to keep the
+  // sym_ready port off the step enables. A step can then begin a cycle late after a stall.
+  wire       credit_next = ({1'b0, count_held} + {2'b00, symbol_next}) <= 3'd1;
+  wire       go_step_next = steps_pending_run && (!word_run || word_full_next) && (warm_run || credit_next);
   wire       mid_step_next = enable ? (slot != 3'd7) : mid_step;
   wire       drain_pending_next = step_start ? (go_step && next_final) : drain_pending;
   wire       burst_next = step_start ? go_step : current_burst;
@@ -165,15 +179,21 @@ module beq_equalizer (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
-      samples_enable <= 1'b0;
-      filter_enable <= 1'b0;
-      lms_enable <= 1'b0;
+      samples_enable <= 3'd0;
+      filter_enable <= 4'd0;
+      lms_enable <= 5'd0;
       rotate <= 1'b0;
     end else begin
       enable <= mid_step_next || stay_next;
-      samples_enable <= (samples_enable ? (slot != 3'd7) : mid_step) || stay_next;
-      filter_enable <= (filter_enable ? (slot != 3'd7) : mid_step) || stay_next;
-      lms_enable <= (lms_enable ? (slot != 3'd7) : mid_step) || stay_next;
+      for (copy = 0; copy < 3; copy = copy + 1) begin
+        samples_enable[copy] <= (samples_enable[copy] ? (slot != 3'd7) : mid_step) || stay_next;
+      end
+      for (copy = 0; copy < 4; copy = copy + 1) begin
+        filter_enable[copy] <= (filter_enable[copy] ? (slot != 3'd7) : mid_step) || stay_next;
+      end
+      for (copy = 0; copy < 5; copy = copy + 1) begin
+        lms_enable[copy] <= (lms_enable[copy] ? (slot != 3'd7) : mid_step) || stay_next;
+      end
       rotate <= rotate_next;
     end
   end
@@ -186,11 +206,12 @@ module beq_equalizer (
       steps_pending <= 1'b0;
       steps_left <= 10'd0;
       warm_left <= 2'd0;
+      launch <= 1'b0;
       next_word <= 1'b0;
-      next_symbol <= 1'b1;
-      next_final <= 1'b1;
+      next_warm <= 1'b0;
+      next_more <= 1'b0;
       go_step <= 1'b0;
-      accumulate <= 1'b1;
+      restart <= 1'b0;
       drain_pending <= 1'b0;
       current_word <= 1'b0;
       current_symbol <= 1'b0;
@@ -201,22 +222,23 @@ module beq_equalizer (
       previous_lms <= 1'b0;
       previous_last <= 1'b0;
     end else begin
-      // slot decodes are kept in flops to take them off the multiplier paths, and the
-      // accumulator gets its own inverted copy of slot 1 to keep that select off the
-      // sample muxes
+      // slot decodes are kept in flops to take them off the multiplier paths
+      // The accumulator gets its own copy of slot 1, taken from mid_step rather than from
+      // the slot count so that synthesis keeps it apart from the copy at the sample muxes.
       if (enable) begin
         slot <= slot + 3'd1;
         mid_step <= (slot != 3'd7);
         at_slot <= {slot == 3'd6, slot == 3'd5, slot == 3'd4, slot == 3'd3, slot == 3'd2, slot == 3'd1, slot == 3'd0};
-        accumulate <= (slot != 3'd0);
+        restart <= !mid_step;
       end
 
-      steps_pending <= steps_pending_next;
+      launch <= accept;
+      steps_pending <= launch || steps_pending_run;
       steps_left <= steps_left_next;
       warm_left <= warm_left_next;
-      next_word <= word_next;
-      next_symbol <= !warm_next;
-      next_final <= (steps_left_next == 10'd0);
+      next_word <= (steps_left_next[9:1] != 9'd0);
+      next_warm <= (warm_left_next != 2'd0);
+      next_more <= (steps_left_next != 10'd0);
       go_step <= go_step_next;
 
       if (step_start) begin
@@ -243,7 +265,6 @@ module beq_equalizer (
   end
 
   // sample delay line
-  wire [63:0] read_data = read_zero ? 64'd0 : rd_data;
   wire        filter_load;
   wire [31:0] filter_sample;
   wire [31:0] lms_sample;
@@ -253,8 +274,9 @@ module beq_equalizer (
     .enable        (samples_enable),
     .at_slot       ({at_slot, !mid_step}),
     .capture       (capture),
+    .zero          (read_zero),
     .clear         (enable && at_slot[3] && current_word),
-    .rd_data       (read_data),
+    .rd_data       (rd_data),
     .filter_load   (filter_load),
     .filter_sample (filter_sample),
     .lms_sample    (lms_sample)
@@ -265,6 +287,7 @@ module beq_equalizer (
   wire signed [18:0] step_i;
   wire signed [18:0] step_q;
   wire [27:0]        head_tap;
+  wire [27:0]        cross_tap;
   wire               finish = enable && at_slot[6] && current_last;
 
   beq_eq_taps u_taps (
@@ -276,6 +299,7 @@ module beq_equalizer (
     .step_i         (step_i),
     .step_q         (step_q),
     .head           (head_tap),
+    .head_copy      (cross_tap),
     .last_slot_taps (final_taps)
   );
 
@@ -287,8 +311,9 @@ module beq_equalizer (
     .clk         (clk),
     .enable      (filter_enable),
     .first       (at_slot[1]),
-    .accumulate  (accumulate),
+    .restart     (restart),
     .tap         (head_tap),
+    .cross_tap   (cross_tap),
     .sample_load (filter_load),
     .sample      (filter_sample),
     .y_i         (y_i),
@@ -347,7 +372,7 @@ module beq_equalizer (
     .sym_carrier (sym_carrier),
     .sym_mod     (sym_mod),
     .sym_last    (sym_last),
-    .count_next  (queue_count_next)
+    .count_held  (count_held)
   );
 
   // burst end

@@ -29,17 +29,27 @@ module beq_slicer (
   end
 
   // decision
+  // The error for each possible level is formed from y alone, so the comparison only
+  // picks one of them at the end.
   wire        axis_i = mod && ({size_q, 8'd0} < {2'b00, tangent_i});
   wire        axis_q = mod && ({size_i, 8'd0} < {2'b00, tangent_q});
-  wire [11:0] level_i = axis_q ? 12'd0 : axis_i ? 12'd1024 : 12'd724;
-  wire [11:0] level_q = axis_i ? 12'd0 : axis_q ? 12'd1024 : 12'd724;
-  wire [12:0] decision_i = sign_i ? -{1'b0, level_i} : {1'b0, level_i};
-  wire [12:0] decision_q = sign_q ? -{1'b0, level_q} : {1'b0, level_q};
+  wire [12:0] wide_i = {y_i[11], y_i};
+  wire [12:0] wide_q = {y_q[11], y_q};
+  wire [12:0] corner_i = sign_i ? -13'd724 : 13'd724;
+  wire [12:0] corner_q = sign_q ? -13'd724 : 13'd724;
+  wire [12:0] edge_i = sign_i ? -13'd1024 : 13'd1024;
+  wire [12:0] edge_q = sign_q ? -13'd1024 : 13'd1024;
+  wire [12:0] zero_error_i = 13'd0 - wide_i;
+  wire [12:0] zero_error_q = 13'd0 - wide_q;
+  wire [12:0] corner_error_i = corner_i - wide_i;
+  wire [12:0] corner_error_q = corner_q - wide_q;
+  wire [12:0] edge_error_i = edge_i - wide_i;
+  wire [12:0] edge_error_q = edge_q - wide_q;
 
   always @(posedge clk) begin
     if (load) begin
-      error_i <= decision_i - {y_i[11], y_i};
-      error_q <= decision_q - {y_q[11], y_q};
+      error_i <= axis_q ? zero_error_i : axis_i ? edge_error_i : corner_error_i;
+      error_q <= axis_i ? zero_error_q : axis_q ? edge_error_q : corner_error_q;
     end
   end
 
