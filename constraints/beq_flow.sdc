@@ -2,4 +2,4 @@
 # the functional constraints with test_mode and scan_en left free, so that placement,
 # clock tree and routing repair also see the shift paths
 set ::beq_test_free 1
-source [file join [file dirname [info script]] beq_func.sdc]
+source $::env(PROJECT_DIR)/constraints/beq_func.sdc
