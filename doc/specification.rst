@@ -1187,20 +1187,23 @@ the monitors over the register port. Its runs:
      - sustained back-to-back bursts at the full input rate, every symbol checked, the
        figures below, and the activity for power
    * - stall
-     - shortest bursts back to back with a demapper stall beyond the stall tolerance
+     - shortest bursts back to back with a demapper stall beyond the stall tolerance, and
+       short stalls that hold a burst's last symbol in the second place of the output queue
    * - backlog
      - truncated bursts during a long demapper stall, so that a fourth burst starts and
        ``burst_ready`` falls in mid-burst, every symbol checked
    * - fallback
      - flagged solves, for a carrier with and without stored taps, adjacent bursts of one
        carrier whose stored taps come from an older burst, bursts A, B, A with a stall, an
-       all-zero and a weak preamble
+       all-zero and a weak preamble, unit-tap bursts whose output and whose taps saturate
    * - errors
      - every descriptor error, truncation by ``burst_sob`` before and after the
        equalizer start, a flagged burst after a late truncation of its carrier, extra
-       samples
+       samples, truncations that meet a solver read in flight, a late truncation with no
+       burst after it
    * - csr
-     - every register, time-plan writes during a burst of that carrier, tap read-back
+     - every register, time-plan writes during a burst of that carrier, tap read-back, a
+       burst solved at a second ``COND_FRACTION`` setting
    * - reset_clk
      - ``rst_n`` alone in mid-traffic at each phase of a register access, an access in the
        first cycle after it ends, through-bus words across it

@@ -508,6 +508,13 @@ def run_stall(folder):
     # the backlog outlasts the stall, so a fourth burst must wait
     sc.op(OP_WAIT_READY_LOW, a=8000)
     sc.read(bm.ADDR_STATUS, 0x13, 0x13)
+
+    # Short stalls begin after the third to last symbol of a QPSK and an 8PSK burst is taken.
+    # The next to last one then waits at the port, so the last one enters the second place
+    # of the output queue.
+    for number in (6, 7):
+        sc.wait_symbols(sc.burst_expect_end[number] - 2)
+        sc.op(OP_SYM_STALL, a=100)
     return finish_run(sc, folder)
 
 
@@ -534,9 +541,12 @@ def run_backlog(folder):
 def run_fallback(folder):
     sc = Scenario('fallback', 303)
     a, b, c, d = 10, 20, 30, 40
+    loud, steep = 50, 51
     # carriers that start from the unit tap get a low level, so that LMS pulls them in
     sc.channels[b] = Channel(sc.rng, rms_log2=10.1)
     sc.channels[c] = Channel(sc.rng, rms_log2=10.3)
+    sc.plan(loud, 0, mu_shift=10)
+    sc.plan(steep, 1, mu_shift=0)
     start(sc, [(a, 0), (b, 1), (c, 0), (d, 1)])
     sc.op(OP_SYM_MODE, a=1)
     sc.burst(a, 560, 0, expect_flag=False)
@@ -577,11 +587,22 @@ def run_fallback(folder):
     sc.op(OP_SYM_STALL, a=3000)
     sc.repeat(sc.burst_expect_end[7], poll)
 
+    # unit taps on loud carriers, so that the filter output saturates at both signs, and
+    # with no LMS shift the taps saturate too
+    sc.channels[loud] = Channel(sc.rng, rms_log2=12.5)
+    sc.channels[steep] = Channel(sc.rng, rms_log2=13)
+    clipped = sc.burst(loud, 560, 0, preamble_kind='zero', expect_flag=True)
+    pinned = sc.burst(steep, 536, 1, preamble_kind='zero', expect_flag=True)
+    assert clipped.tap_source == 'unit' and pinned.tap_source == 'unit'
+    assert min(y for symbol in clipped.symbols for y in symbol) == -2048
+    assert max(y for symbol in clipped.symbols for y in symbol) == 2047
+    assert max(max(abs(w) for w in tap) for tap in pinned.final_taps) >= 8191
+
     sc.op(OP_WAIT_DONE)
     sc.wait_reg(20)
     sc.read(bm.ADDR_STATUS, 0)
     sc.read_counters()
-    for carrier in (a, b, c, d):
+    for carrier in (a, b, c, d, loud, steep):
         sc.read_taps(carrier, sc.model.stored_taps[carrier])
     return sc.finish(folder)
 
@@ -648,6 +669,18 @@ def run_errors(folder):
         add(good_8psk, 1000, 1, 'length', send=1)
     add(good_8psk, 536, 1, 'good')
     assert sum(1 for r in sc.results if r.flagged) == 1 and not sc.model.tap_valid[fresh]
+
+    # These cuts land while a row read of the solver is in flight. The aborted solve then
+    # drains past the cycle in which the next burst enters the queue.
+    for send in (6, 26, 60):
+        add(good_qpsk, 536, 0, 'truncated', send=send)
+        add(good_qpsk, 536, 0, 'good')
+
+    # the last burst is cut after its equalizer start by a failing descriptor, with nothing
+    # after it to close the burst
+    sc.burst(good_qpsk, 640, 0, send=1216, pauses=[(0, 2000)])
+    assert sc.results[-1].outcome == 'truncated' and sc.results[-1].started
+    add(good_qpsk, 20, 0, 'length', send=1)
     return finish_run(sc, folder)
 
 
@@ -749,6 +782,17 @@ def run_csr(folder):
     sc.write(bm.ADDR_COND_MIN, bm.COND_MIN_RESET)
     sc.gate()
     sc.burst(c9, 536, 0, expect_flag=False)
+
+    # a lower fraction with more of its bits set, for a solve that runs to its taps
+    sc.wait_samples(len(sc.stim))
+    sc.wait_reg(10)
+    sc.write(bm.ADDR_COND_FRACTION, 0x0355)
+    sc.read(bm.ADDR_COND_FRACTION)
+    sc.gate()
+    sc.burst(c12, 560, 1, expect_flag=False)
+    sc.wait_samples(len(sc.stim))
+    sc.wait_reg(10)
+    sc.write(bm.ADDR_COND_FRACTION, bm.COND_FRACTION_RESET)
 
     # monitors
     sc.op(OP_WAIT_DONE)
