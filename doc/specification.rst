@@ -1225,11 +1225,11 @@ the monitors over the register port. Its runs:
      - cycles with ``burst_ready`` low in the workload run, counted from its first cycle
        high after reset
      - 0
-     - to be measured
+     - 0
    * - ``read_latency_cycles``
      - largest buffer read latency, from ``LATENCY_MAX``
      - at most 5
-     - to be measured
+     - 5
    * - ``solve_cycles``
      - longest solve, from ``SOLVE_MAX``
      - at most 4,288
@@ -1237,4 +1237,27 @@ the monitors over the register port. Its runs:
    * - ``sample_rate_msps``
      - samples accepted from the first to the last acceptance, at the bench clock
      - at least 34.0
-     - to be measured
+     - 34.014
+
+Mutants that survive the bench are answered with a new test. Three survivors of the
+present draw change no output, as the RTL shows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Mutant
+     - Why no input reveals it
+   * - ``beq_eq_taps``, ``high_q[2]`` stuck at 0 in the saturation decode
+     - The slicer error is at most 1,324 per component, so with a 16-bit sample and an LMS
+       shift of 0 the step stays below 42,368 and its top bits take only the values 29
+       to 31 and 0 to 2. None of these changes its compare with zero when bit 2 is
+       cleared.
+   * - ``beq_backsub``, ``state == SCALE`` stuck at 1 in the store decode
+     - The extra store falls in the compare cycle of the next solve and writes the row
+       left by the previous one. Back substitution reads only higher rows' estimates, and
+       that row's own store overwrites the estimate and its tap before the hand-off.
+   * - ``beq_scheduler``, load enable of the prepared carrier stuck at 1
+     - The register then follows the candidate's carrier while idle. It is read only in
+       the lookup and fetch states, which the same load enters, and at the equalizer start,
+       where a finished preparation always belongs to the current candidate.
