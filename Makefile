@@ -38,8 +38,9 @@ endef
 $(eval $(call stage_key,synth,,$(SYNTH_INPUTS)))
 $(eval $(call stage_key,floorplan,synth,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage_key,place_gp,floorplan,$(PLACE_INPUTS)))
-$(eval $(call stage_key,place,place_gp,$(REPAIR_INPUTS)))
-$(eval $(call stage_key,cts,place,$(CTS_INPUTS)))
+$(eval $(call stage_key,place,place_gp,))
+$(eval $(call stage_key,repair,place,$(REPAIR_INPUTS)))
+$(eval $(call stage_key,cts,repair,$(CTS_INPUTS)))
 $(eval $(call stage_key,grt,cts,$(GRT_INPUTS)))
 $(eval $(call stage_key,route,grt,$(ROUTE_INPUTS)))
 $(eval $(call stage_key,finish,route,))
@@ -60,11 +61,14 @@ $(STAMP)/place_gp.done: $(STAMP)/place_gp.key $(STAMP)/floorplan.done
 
 $(STAMP)/place.done: $(STAMP)/place.key $(STAMP)/place_gp.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	cp $< $@
+
+$(STAMP)/repair.done: $(STAMP)/repair.key $(STAMP)/place.done
 	BEQ_RESULTS=$(RESULTS) BEQ_SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" openroad -no_init -threads $(NUM_CORES) -exit flow/place_repair.tcl \
 	  > $(LOGS)/3_6_place_repair.log 2>&1 || { tail -20 $(LOGS)/3_6_place_repair.log; exit 1; }
 	cp $< $@
 
-$(STAMP)/cts.done: $(STAMP)/cts.key $(STAMP)/place.done
+$(STAMP)/cts.done: $(STAMP)/cts.key $(STAMP)/repair.done
 	$(ORFS) do-4_1_cts do-4_cts
 	cp $< $@
 
@@ -84,7 +88,7 @@ $(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/route.done
 synth: $(STAMP)/synth.done
 floorplan: $(STAMP)/floorplan.done
 place-gp: $(STAMP)/place_gp.done
-place: $(STAMP)/place.done
+place: $(STAMP)/repair.done
 cts: $(STAMP)/cts.done
 grt: $(STAMP)/grt.done
 route: $(STAMP)/route.done

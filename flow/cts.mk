@@ -6,8 +6,6 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# repair works on the worst tenth of the failing endpoints, since a repair of all of them
-# does not finish at this size
-export TNS_END_PERCENT = 10
+export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -4,71 +4,73 @@ source $::env(BEQ_FLOW_SDC)
 estimate_parasitics -placement
 
 # sram clocks
-# The SRAM clock pins are driven from the tree net whose arrival lies the planned useful
-# skew, and the delay of two buffers and their wires, ahead of the registers' mean
-# arrival at the slow corner. One buffer serves each macro column.
+# The SRAM clock pins are driven through two buffers from the tree net whose arrival lies
+# the planned useful skew, and the delay of those buffers, ahead of the registers' mean
+# arrival at the slow corner. The buffers' delay is first estimated, then measured, and
+# the tap is chosen again with the measured figure.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set early_target 0.9
-set chain_estimate 0.55
 set register_mean [mean_clock_arrival clk slow]
-set wanted [expr {$register_mean - $early_target - $chain_estimate}]
-puts [format "sram clock: register mean arrival %.3f ns (slow), tap wanted at %.3f ns" $register_mean $wanted]
 
 proc ::beq_slow_arrival {pin_name} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $times clk slow]]
 }
 
-# walk the tree from the port, keeping nets that can take one more load
-set clock_net [[$block findBTerm clk] getNet]
-set tap_net $clock_net
-set tap_error [expr {abs($wanted)}]
-set frontier [list $clock_net]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set inst [$load getInst]
-      if {![string match {sg13g2_buf*} [[$inst getMaster] getName]] && ![string match {sg13g2_inv*} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [$inst findITerm X]
-      if {$output eq "NULL"} {
-        continue
-      }
-      set output_net [$output getNet]
-      if {$output_net eq "NULL"} {
-        continue
-      }
-      lappend next $output_net
-      set arrival [::beq_slow_arrival [$inst getName]/X]
-      if {[llength [$output_net getITerms]] < 9 && abs($arrival - $wanted) < $tap_error} {
-        set tap_net $output_net
-        set tap_error [expr {abs($arrival - $wanted)}]
+# the tree net nearest the wanted arrival that can take one more load, with its arrival
+proc ::beq_find_tap {block wanted} {
+  set clock_net [[$block findBTerm clk] getNet]
+  set tap [list $clock_net 0.0]
+  set tap_error [expr {abs($wanted)}]
+  set frontier [list $clock_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {![$load isInputSignal] || [string match sram_clock_* [$inst getName]] ||
+            (![string match {sg13g2_buf*} $master] && ![string match {sg13g2_inv*} $master])} {
+          continue
+        }
+        set output_net [[$inst findITerm X] getNet]
+        if {$output_net eq "NULL"} {
+          continue
+        }
+        lappend next $output_net
+        set arrival [::beq_slow_arrival [$inst getName]/X]
+        if {[llength [$output_net getITerms]] < 9 && abs($arrival - $wanted) < $tap_error} {
+          set tap [list $output_net $arrival]
+          set tap_error [expr {abs($arrival - $wanted)}]
+        }
       }
     }
+    set frontier $next
   }
-  set frontier $next
+  return $tap
 }
-puts "sram clock: tap net [$tap_net getName], [format %.3f $tap_error] ns from the wanted arrival"
+
+proc ::beq_driver_location {block net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [[$pin getInst] getLocation]
+    }
+  }
+  set box [[$block findBTerm clk] getBBox]
+  return [list [$box xMin] [[$block getCoreArea] yMin]]
+}
+
+set chain_estimate 1.0
+lassign [::beq_find_tap $block [expr {$register_mean - $early_target - $chain_estimate}]] tap_net tap_arrival
+puts [format "sram clock: register mean arrival %.3f ns (slow), first tap [$tap_net getName] at %.3f ns" $register_mean $tap_arrival]
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set root_buffer [odb::dbInst_create $block $buffer_master sram_clock_root]
 set root_net [odb::dbNet_create $block sram_clock_root]
 [$root_buffer findITerm A] connect $tap_net
 [$root_buffer findITerm X] connect $root_net
-set box [[$block findBTerm clk] getBBox]
-set x [$box xMin]
-set y [[$block getCoreArea] yMin]
-foreach pin [$tap_net getITerms] {
-  if {[$pin isOutputSignal]} {
-    lassign [[$pin getInst] getLocation] x y
-  }
-}
+lassign [::beq_driver_location $block $tap_net] x y
 $root_buffer setLocation $x $y
 $root_buffer setPlacementStatus PLACED
 
@@ -101,6 +103,23 @@ foreach column {west east} {
   puts "sram clock: $column buffer drives [llength $pins] clock pins"
 }
 global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# second choice of the tap, with the buffers' measured delay
+set sram_arrivals {}
+foreach name $::beq_sram_clock_pins {
+  lappend sram_arrivals [::beq_slow_arrival $name/A_CLK]
+}
+set chain [expr {[tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals] - $tap_arrival}]
+lassign [::beq_find_tap $block [expr {$register_mean - $early_target - $chain}]] tap_net tap_arrival
+puts [format "sram clock: buffers take %.3f ns, tap [$tap_net getName] at %.3f ns" $chain $tap_arrival]
+set root_input [$root_buffer findITerm A]
+$root_input disconnect
+$root_input connect $tap_net
+lassign [::beq_driver_location $block $tap_net] x y
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
 detailed_placement
 estimate_parasitics -placement
 

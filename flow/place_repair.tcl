@@ -1,8 +1,6 @@
 # setup repair after detailed placement, slow corner
 # The stock step also repairs hold against ideal clocks, which would pad the SRAM inputs
-# that the clock tree later serves by useful skew, and its repair of the whole negative
-# slack does not finish at this size. This one sizes and buffers for setup only, over the
-# worst tenth of the failing endpoints.
+# that the clock tree later serves by useful skew. This one repairs setup only.
 set results $::env(BEQ_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -20,7 +18,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-repair_timing -setup -repair_tns 10 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -verbose
 
 detailed_placement
 check_placement -verbose
