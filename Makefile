@@ -111,11 +111,14 @@ check-floorplan: place-gp
 	BEQ_ODB=$(PLACED_ODB) BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# the same check on a copy with one macro turned must fail
+# the same check on a copy with one macro turned, and on one with a scan link cut, must fail
 check-floorplan-fails: place-gp
 	openroad -no_init -exit tests/faults/turn_macro.tcl
 	if BEQ_ODB=$(BUILD)/faults/turned.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl; then echo "check passed a turned macro"; exit 1; fi
+	openroad -no_init -exit tests/faults/cut_chain.tcl
+	if BEQ_ODB=$(BUILD)/faults/cut_chain.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl; then echo "check passed a cut scan chain"; exit 1; fi
 
 # the same targets on the legalized placement, halos included
 check-placed: place

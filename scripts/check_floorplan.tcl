@@ -228,6 +228,56 @@ if {$plain} {
 }
 incr checked
 
+# scan chains: eight, each from scan_in to scan_out, with every scan flop on one of them
+set on_chain 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended 0
+  while {!$ended} {
+    set next ""
+    set buffer ""
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getName] eq "SCD"} {
+        set next $pin
+      } elseif {[$pin isInputSignal] && [string match sg13g2_buf* [[[$pin getInst] getMaster] getName]]} {
+        set buffer $pin
+      }
+    }
+    # port and repair buffers lie along the links
+    if {$next ne ""} {
+      incr length
+      set net [[[$next getInst] findITerm Q] getNet]
+    } elseif {$buffer ne "" && [lsearch -exact [lmap port [$net getBTerms] {$port getName}] "scan_out\[$chain\]"] < 0} {
+      set net [[[$buffer getInst] findITerm X] getNet]
+    } else {
+      set ended 1
+    }
+  }
+  set reaches_port 0
+  foreach port [$net getBTerms] {
+    if {[$port getName] eq "scan_out\[$chain\]"} {
+      set reaches_port 1
+    }
+  }
+  if {!$reaches_port || $length == 0} {
+    fail "scan chain $chain does not run from scan_in to scan_out ($length flops)"
+  }
+  puts "scan chain $chain: $length flops"
+  incr on_chain $length
+  incr checked
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+if {$on_chain != $scan_flops} {
+  fail "$on_chain flops on the chains, $scan_flops scan flops in the design"
+}
+incr checked
+
 foreach failure $failures {
   puts "FLOORPLAN FAIL: $failure"
 }
