@@ -4,14 +4,18 @@ source $::env(BEQ_FLOW_SDC)
 estimate_parasitics -placement
 
 # sram clocks
-# The SRAM clock pins are driven through two buffers from the tree net whose arrival lies
-# the planned useful skew, and the delay of those buffers, ahead of the registers' mean
-# arrival at the slow corner. The buffers' delay is first estimated, then measured, and
-# the tap is chosen again with the measured figure.
+# The SRAM clock pins are driven through a root buffer and a buffer for each macro column
+# from the tree net whose arrival lies the planned useful skew, and the delay of those
+# buffers, ahead of the registers' mean arrival at the slow corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set early_target 0.9
 set register_mean [mean_clock_arrival clk slow]
+
+# arrivals are read from the timer's paths, so timing is brought up to date first
+proc ::beq_update_timing {} {
+  sta::worst_slack_cmd max
+}
 
 proc ::beq_slow_arrival {pin_name} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
@@ -20,6 +24,7 @@ proc ::beq_slow_arrival {pin_name} {
 
 # the tree net nearest the wanted arrival that can take one more load, with its arrival
 proc ::beq_find_tap {block wanted} {
+  ::beq_update_timing
   set clock_net [[$block findBTerm clk] getNet]
   set tap [list $clock_net 0.0]
   set tap_error [expr {abs($wanted)}]
@@ -34,12 +39,18 @@ proc ::beq_find_tap {block wanted} {
             (![string match {sg13g2_buf*} $master] && ![string match {sg13g2_inv*} $master])} {
           continue
         }
-        set output_net [[$inst findITerm X] getNet]
+        set output_net "NULL"
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal]} {
+            set output_net [$pin getNet]
+            set output_name [[$pin getMTerm] getName]
+          }
+        }
         if {$output_net eq "NULL"} {
           continue
         }
         lappend next $output_net
-        set arrival [::beq_slow_arrival [$inst getName]/X]
+        set arrival [::beq_slow_arrival [$inst getName]/$output_name]
         if {[llength [$output_net getITerms]] < 9 && abs($arrival - $wanted) < $tap_error} {
           set tap [list $output_net $arrival]
           set tap_error [expr {abs($arrival - $wanted)}]
@@ -51,16 +62,6 @@ proc ::beq_find_tap {block wanted} {
   return $tap
 }
 
-proc ::beq_driver_location {block net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [[$pin getInst] getLocation]
-    }
-  }
-  set box [[$block findBTerm clk] getBBox]
-  return [list [$box xMin] [[$block getCoreArea] yMin]]
-}
-
 set chain_estimate 1.0
 lassign [::beq_find_tap $block [expr {$register_mean - $early_target - $chain_estimate}]] tap_net tap_arrival
 puts [format "sram clock: register mean arrival %.3f ns (slow), first tap [$tap_net getName] at %.3f ns" $register_mean $tap_arrival]
@@ -70,10 +71,10 @@ set root_buffer [odb::dbInst_create $block $buffer_master sram_clock_root]
 set root_net [odb::dbNet_create $block sram_clock_root]
 [$root_buffer findITerm A] connect $tap_net
 [$root_buffer findITerm X] connect $root_net
-lassign [::beq_driver_location $block $tap_net] x y
-$root_buffer setLocation $x $y
-$root_buffer setPlacementStatus PLACED
 
+# one buffer at the middle of each column's clock pins, the root buffer between them
+set column_xs {}
+set column_ys {}
 foreach column {west east} {
   set xs {}
   set ys {}
@@ -98,30 +99,40 @@ foreach column {west east} {
   foreach pin $pins {
     $pin connect $net
   }
-  $buffer setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+  set x [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+  set y [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  lappend column_xs $x
+  lappend column_ys $y
   puts "sram clock: $column buffer drives [llength $pins] clock pins"
 }
+$root_buffer setLocation [expr {([tcl::mathop::+ {*}$column_xs]) / 2}] [expr {([tcl::mathop::+ {*}$column_ys]) / 2}]
+$root_buffer setPlacementStatus PLACED
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# second choice of the tap, with the buffers' measured delay
-set sram_arrivals {}
-foreach name $::beq_sram_clock_pins {
-  lappend sram_arrivals [::beq_slow_arrival $name/A_CLK]
+# the tap is chosen again with the buffers' measured delay, which moves with the tap's wire
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set sram_arrivals {}
+  ::beq_update_timing
+  foreach name $::beq_sram_clock_pins {
+    lappend sram_arrivals [::beq_slow_arrival $name/A_CLK]
+  }
+  set sram_mean [expr {[tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals]}]
+  set chain [expr {$sram_mean - $tap_arrival}]
+  set early [expr {$register_mean - $sram_mean}]
+  puts [format "sram clock: pass %d, tap [$tap_net getName] at %.3f ns, buffers %.3f ns, %.3f ns early" $pass $tap_arrival $chain $early]
+  if {abs($early - $early_target) < 0.1} {
+    break
+  }
+  lassign [::beq_find_tap $block [expr {$register_mean - $early_target - $chain}]] tap_net tap_arrival
+  set root_input [$root_buffer findITerm A]
+  $root_input disconnect
+  $root_input connect $tap_net
+  estimate_parasitics -placement
 }
-set chain [expr {[tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals] - $tap_arrival}]
-lassign [::beq_find_tap $block [expr {$register_mean - $early_target - $chain}]] tap_net tap_arrival
-puts [format "sram clock: buffers take %.3f ns, tap [$tap_net getName] at %.3f ns" $chain $tap_arrival]
-set root_input [$root_buffer findITerm A]
-$root_input disconnect
-$root_input connect $tap_net
-lassign [::beq_driver_location $block $tap_net] x y
-$root_buffer setLocation $x $y
-$root_buffer setPlacementStatus PLACED
-detailed_placement
-estimate_parasitics -placement
 
 # early arrival of each SRAM against the register mean, both corners
 foreach corner {slow fast} {
