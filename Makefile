@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/halos.tcl flow/tracks.t
 PLACE_INPUTS := flow/config.mk flow/guides.tcl flow/scan_stitch.tcl flow/place_report.tcl
 REPAIR_INPUTS := flow/place_repair.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-GRT_INPUTS := flow/groute.tcl
+GRT_INPUTS := flow/route.mk flow/grt_layers.tcl
 ROUTE_INPUTS := flow/route.mk
 
 define stage_key

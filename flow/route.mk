@@ -1,3 +1,5 @@
 # routing
-# the kit's decap cells break Metal1 rules next to some cells, so fill is plain filler
+# fill after detailed routing is plain filler, since decap cells added there can break
+# spacing to the wires
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
