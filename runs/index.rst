@@ -53,3 +53,12 @@ it uses ideal clocks and wire estimates from placement.
      - not run
      - not run
      - 2.50 (ABC buffers left out)
+   * - r05
+     - 0ac4055, repair from b63784f
+     - placement with timing repair
+     - -0.06
+     - -0.23
+     - not judged (no tree)
+     - 0 (before the tree)
+     - not run
+     - 2.93
