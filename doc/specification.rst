@@ -1027,8 +1027,10 @@ Metal5 tracks that 90 um leaves beside the straps.
 Unit regions
 ~~~~~~~~~~~~
 
-The read returns run along the channels to the select register in the centre column,
-between the heights of channel A and channel B. The ingest is placed in the south-west,
+The read returns run along the channels to the select register in the centre column.
+Its 64 flops are set in sixteen rows at the height of the lower channels and held there
+through global placement, because left free they were pulled into an east channel and
+their outputs then ran south beside the east macros, where only Metal5 is open (run r04). The ingest is placed in the south-west,
 near the burst input pins. The solver fills the south centre, and the equalizer the
 south-east, near the symbol output pins. The control unit and the store access sit in the
 south centre below row 5, between the store banks' pins and the register-port pins. The
@@ -1138,9 +1140,12 @@ the sign-off run.
 Clock tree
 ----------
 
-``clk`` enters at the centre of the south edge and is built as one tree over the registers
-and the ten ``A_CLK`` pins. The SRAM clock pins are not balanced with their bank registers.
-They are clocked about 0.8 ns (slow corner) ahead of them.
+``clk`` enters at the centre of the south edge and is built as one tree over the
+registers. The ten ``A_CLK`` pins are taken off the clock net before the tree is built and
+are driven afterwards through a root buffer in the centre column and one buffer for each
+macro column, from the tree net whose arrival puts them about 0.9 ns (slow corner) ahead
+of the registers' mean arrival. The tap is chosen again with the measured delay of those
+buffers.
 
 The slow Liberty of the macro asks up to 1.4 ns of hold on ``A_ADDR`` and 1.2 ns on
 ``A_DIN`` and ``A_BM`` (largest table entries). A bank input register beside the pins
@@ -1148,9 +1153,10 @@ delivers its output about 0.42 ns after a balanced edge, so about 880 macro inpu
 would miss hold by up to about 0.7 ns at the slew they see, and the repair would take some
 880 delay cells. The early ``A_CLK`` moves the hold window back by the same 0.8 ns. Setup
 at the macro inputs keeps over 5 ns of margin, and the read path, whose clock-to-output is
-5.15 to 5.35 ns at the slow corner, gains the 0.8 ns. The skew is sized at clock tree
-synthesis from the Liberty of both corners. The hold cells left on macro inputs are
-reported in the run record.
+5.15 to 5.35 ns at the slow corner, gains the 0.8 ns. The fast corner keeps about 0.5 ns
+of the lead, against 0.42 ns of hold asked there, while the read data leaves the macro
+after at least 1.88 ns. The hold cells left on macro inputs are reported in the run
+record.
 
 ``reg_clk`` has a small tree at the south edge. Clock gates (``beq_clock_gate``) switch off
 the solver between solves, the bank input registers between accesses and the bank output
@@ -1164,8 +1170,11 @@ Every flop is a muxed scan flop. There are eight chains. Chains 0 to 6 hold the 
 domain and chain 7 the reg_clk domain, so no chain crosses domains. No chain ends on a
 synchronizer's first stage, so that stage drives only its second stage and the next scan
 input and keeps its settling time. The SRAMs are not in the chains. Shift runs both clocks
-at 25 MHz with ``test_mode`` and ``scan_en`` high. The chain lengths are to be measured
-at scan insertion.
+at 25 MHz with ``test_mode`` and ``scan_en`` high. The chains are stitched by location
+after the first global placement, the clk flops in seven strips from west to east. In run
+r05 the 13,818 scan flops gave chains 0 to 6 of 1,961 or 1,962 flops and chain 7 of 86.
+The flow times the functional mode with ``test_mode`` and ``scan_en`` free, so that its
+repair also sees the shift paths.
 
 
 .. _verification:
