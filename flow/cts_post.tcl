@@ -6,11 +6,7 @@ estimate_parasitics -placement
 # sram clocks
 # The SRAM clock pins are driven through a root buffer and a buffer for each macro column
 # from the tree net whose arrival lies the planned useful skew, and the delay of those
-# buffers, ahead of the registers' mean arrival at the slow corner.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set early_target 0.9
-set register_mean [mean_clock_arrival clk slow]
+# buffers, ahead of the earliest flop that drives an SRAM input, at the slow corner.
 
 # arrivals are read from the timer's paths, so timing is brought up to date first
 proc ::beq_update_timing {} {
@@ -21,6 +17,33 @@ proc ::beq_slow_arrival {pin_name} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $times clk slow]]
 }
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The lead counts from the earliest of the flops that drive the SRAM inputs. Their
+# clock-to-output (0.31 ns) against the slow Liberty's hold of up to 1.06 ns with
+# uncertainty, and 5% derate on the clock branches below the tap, ask for about 0.9 ns at
+# the slow corner. At 0.93 ns the fast corner still left 116 input pins within the 0.05 ns
+# hold margin, so the target is 1.0 ns.
+set early_target 1.0
+::beq_update_timing
+set input_arrivals {}
+foreach name $::beq_sram_clock_pins {
+  foreach pin [[[ord::get_db_block] findInst $name] getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$pin getNet] getITerms] {
+      set clock_pin [[$driver getInst] findITerm CLK]
+      if {[$driver isOutputSignal] && $clock_pin ne "NULL"} {
+        lappend input_arrivals [::beq_slow_arrival [[$driver getInst] getName]/CLK]
+      }
+    }
+  }
+}
+set input_earliest [tcl::mathfunc::min {*}$input_arrivals]
+puts [format "sram clock: %d SRAM input flops, earliest arrival %.3f ns (slow)" [llength $input_arrivals] $input_earliest]
 
 # the tree net nearest the wanted arrival that can take one more load, with its arrival
 proc ::beq_find_tap {block wanted} {
@@ -63,8 +86,8 @@ proc ::beq_find_tap {block wanted} {
 }
 
 set chain_estimate 1.0
-lassign [::beq_find_tap $block [expr {$register_mean - $early_target - $chain_estimate}]] tap_net tap_arrival
-puts [format "sram clock: register mean arrival %.3f ns (slow), first tap [$tap_net getName] at %.3f ns" $register_mean $tap_arrival]
+lassign [::beq_find_tap $block [expr {$input_earliest - $early_target - $chain_estimate}]] tap_net tap_arrival
+puts [format "sram clock: first tap [$tap_net getName] at %.3f ns" $tap_arrival]
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set root_buffer [odb::dbInst_create $block $buffer_master sram_clock_root]
@@ -122,28 +145,25 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   set sram_mean [expr {[tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals]}]
   set chain [expr {$sram_mean - $tap_arrival}]
-  set early [expr {$register_mean - $sram_mean}]
+  set early [expr {$input_earliest - $sram_mean}]
   puts [format "sram clock: pass %d, tap [$tap_net getName] at %.3f ns, buffers %.3f ns, %.3f ns early" $pass $tap_arrival $chain $early]
   if {abs($early - $early_target) < 0.1} {
     break
   }
-  lassign [::beq_find_tap $block [expr {$register_mean - $early_target - $chain}]] tap_net tap_arrival
+  lassign [::beq_find_tap $block [expr {$input_earliest - $early_target - $chain}]] tap_net tap_arrival
   set root_input [$root_buffer findITerm A]
   $root_input disconnect
   $root_input connect $tap_net
   estimate_parasitics -placement
 }
 
-# early arrival of each SRAM against the register mean, both corners
-foreach corner {slow fast} {
-  set mean [mean_clock_arrival clk $corner]
-  foreach name $::beq_sram_clock_pins {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $name/A_CLK] vertices] 0] rise 1]
-    set early [expr {$mean - [sta::time_sta_ui [dict get $times clk $corner]]}]
-    puts [format "sram clock: %-44s %s early %.3f ns" $name $corner $early]
-    if {$corner eq "slow" && ($early < 0.6 || $early > 1.4)} {
-      utl::error FLW 923 "[format %.3f $early] ns of useful skew at $name, outside 0.6 to 1.4 ns"
-    }
+# lead of each SRAM against the earliest input flop, slow corner
+::beq_update_timing
+foreach name $::beq_sram_clock_pins {
+  set early [expr {$input_earliest - [::beq_slow_arrival $name/A_CLK]}]
+  puts [format "sram clock: %-44s %.3f ns ahead" $name $early]
+  if {$early < 0.75 || $early > 1.4} {
+    utl::error FLW 923 "[format %.3f $early] ns of useful skew at $name, outside 0.75 to 1.4 ns"
   }
 }
 
