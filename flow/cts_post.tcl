@@ -4,7 +4,7 @@ source $::env(BEQ_FLOW_SDC)
 estimate_parasitics -placement
 
 # sram clocks
-# The SRAM clock pins are driven through a root buffer and a buffer for each macro column
+# The SRAM clock pins are driven through a root buffer and a buffer for each group of pins
 # from the tree net whose arrival lies the planned useful skew, and the delay of those
 # buffers, ahead of the earliest flop that drives an SRAM input, at the slow corner.
 
@@ -95,42 +95,52 @@ set root_net [odb::dbNet_create $block sram_clock_root]
 [$root_buffer findITerm A] connect $tap_net
 [$root_buffer findITerm X] connect $root_net
 
-# one buffer at the middle of each column's clock pins, the root buffer between them
-set column_xs {}
-set column_ys {}
-foreach column {west east} {
+# one buffer beside each group of clock pins that face one channel or the south band, so
+# that no leaf wire has to pass a macro, and the root buffer in the centre column
+set groups {}
+foreach name $::beq_sram_clock_pins {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm A_CLK]
+  lassign [$pin getAvgXY] found px py
+  set side [expr {$px < ([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2 ? "west" : "east"}]
+  set key ""
+  dict for {group entry} $groups {
+    lassign $entry group_side group_y
+    if {$group_side eq $side && abs($group_y - $py) < round(120.0 * $dbu)} {
+      set key $group
+    }
+  }
+  if {$key eq ""} {
+    set key "${side}_[dict size $groups]"
+    dict set groups $key [list $side $py {}]
+  }
+  set entry [dict get $groups $key]
+  dict set groups $key [list $side [lindex $entry 1] [concat [lindex $entry 2] [list [list $pin $px $py]]]]
+}
+if {[dict size $groups] != 6} {
+  utl::error FLW 924 "SRAM clock pins fall in [dict size $groups] groups, expected 6"
+}
+foreach group [lsort [dict keys $groups]] {
+  lassign [dict get $groups $group] side group_y members
   set xs {}
   set ys {}
-  set pins {}
-  foreach name $::beq_sram_clock_pins {
-    set inst [$block findInst $name]
-    set macro_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
-    set side [expr {$macro_x < [[$block getCoreArea] xMax] / 2.0 / $dbu ? "west" : "east"}]
-    if {$side ne $column} {
-      continue
-    }
-    set pin [$inst findITerm A_CLK]
-    lassign [$pin getAvgXY] found px py
-    lappend xs $px
-    lappend ys $py
-    lappend pins $pin
-  }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$column]
-  set net [odb::dbNet_create $block sram_clock_$column]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$group]
+  set net [odb::dbNet_create $block sram_clock_$group]
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm X] connect $net
-  foreach pin $pins {
+  foreach member $members {
+    lassign $member pin px py
     $pin connect $net
+    lappend xs $px
+    lappend ys $py
   }
-  set x [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
-  set y [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
   $buffer setPlacementStatus PLACED
-  lappend column_xs $x
-  lappend column_ys $y
-  puts "sram clock: $column buffer drives [llength $pins] clock pins"
+  puts "sram clock: buffer sram_clock_$group drives [llength $members] clock pins"
 }
-$root_buffer setLocation [expr {([tcl::mathop::+ {*}$column_xs]) / 2}] [expr {([tcl::mathop::+ {*}$column_ys]) / 2}]
+set core [$block getCoreArea]
+set root_y [expr {round([tcl::mathfunc::max {*}[lmap group [dict keys $groups] {lindex [dict get $groups $group] 1}]] / 2 + [tcl::mathfunc::min {*}[lmap group [dict keys $groups] {lindex [dict get $groups $group] 1}]] / 2)}]
+$root_buffer setLocation [expr {([$core xMin] + [$core xMax]) / 2}] $root_y
 $root_buffer setPlacementStatus PLACED
 global_connect
 detailed_placement
