@@ -1142,10 +1142,11 @@ Clock tree
 
 ``clk`` enters at the centre of the south edge and is built as one tree over the
 registers. The ten ``A_CLK`` pins are taken off the clock net before the tree is built and
-are driven afterwards through a root buffer in the centre column and one buffer for each
-macro column, from the tree net whose arrival puts them about 0.9 ns (slow corner) ahead
-of the registers' mean arrival. The tap is chosen again with the measured delay of those
-buffers.
+are driven afterwards through a root buffer in the centre column and one buffer beside
+the clock pins that face each channel and each store bank's pin, so that no leaf wire
+passes a macro. The root buffer hangs on the tree net whose arrival puts the SRAM clocks
+1.0 ns (slow corner) ahead of the earliest flop that drives an SRAM input. The tap is
+chosen again with the measured delay of the buffers.
 
 The slow Liberty of the macro asks up to 1.4 ns of hold on ``A_ADDR`` and 1.2 ns on
 ``A_DIN`` and ``A_BM`` (largest table entries). A bank input register beside the pins
