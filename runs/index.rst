@@ -62,3 +62,12 @@ it uses ideal clocks and wire estimates from placement.
      - 0 (before the tree)
      - not run
      - 2.93
+   * - r06
+     - cece4e8 (RTL of d51b860)
+     - global route
+     - -0.04
+     - -0.05
+     - met with 0.05 margin (flow timing)
+     - 0
+     - not run
+     - 3.15

@@ -1,0 +1,69 @@
+r06: clock tree with the SRAM clock lead, and global route
+=========================================================
+
+This run continues the database of r05 (RTL of d51b860) through the clock tree and global
+routing, from cece4e8 with 14 threads. Three attempts at the SRAM clock came first, each
+stopped at the stage that showed its fault.
+
+The clock pins of the ten SRAMs are taken off ``clk`` before the tree is built. After it,
+``flow/cts_post.tcl`` reads the SDC again against the tree, picks the tree net whose
+arrival puts the SRAM clocks the planned lead ahead, and drives the pins from it through a
+root buffer and leaf buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - lead counted from
+     - leaf buffers
+     - result
+   * - 1 (88e7918)
+     - registers' mean, 0.9 ns
+     - one per macro column
+     - 0.83 to 0.86 ns ahead of the mean, but the earliest bank input flops only 0.48 ns
+       behind the SRAM clock: 1,596 hold cells, 455 of them on SRAM inputs
+   * - 2 (1b6b59a)
+     - earliest SRAM input flop, 1.0 ns
+     - one per macro column
+     - 643 hold cells, 70 on SRAM inputs after the tree; at global route the column net,
+       which reaches five macros in three bands and has to pass them, left A_ADDR of the
+       west lower channel 2.2 ns short of hold. Stopped
+   * - 3 (cece4e8)
+     - earliest SRAM input flop, 1.0 ns
+     - one per channel and one per store bank (six), root in the centre column
+     - this run
+
+.. code-block:: text
+
+   sram clock: 599 SRAM input flops, earliest arrival 3.658 ns (slow)
+   sram clock: pass 2, tap delaynet_87_clk at 1.515 ns, buffers 1.187 ns, 0.956 ns early
+
+   scripts/clock_report.tcl on 4_cts.odb (placement parasitics)
+   INSERTION slow registers 13732 min 3.460 mean 3.742 max 4.282 ns
+   PORT_SKEW slow registers 469 worst -0.216 ns at u_throughbus/stage_east_q[103]
+   INSERTION fast registers 13732 min 1.634 mean 1.937 max 2.216 ns
+   PORT_SKEW fast registers 469 worst -0.291 ns at u_throughbus/stage_east_q[103]
+   SRAM_LEAD slow 1.026 to 1.055 ns, fast 0.468 to 0.494 ns (against the registers' mean)
+
+   repair after the tree, both corners
+   setup: 115 endpoints repaired, final worst slack +0.001 ns
+   hold:  [INFO RSZ-0032] Inserted 758 hold buffers.  (219 delay cells drive SRAM inputs)
+
+   global route (Metal2 0.65, Metal3 0.45, Metal4 and Metal5 0.15)
+   Metal2 55.16%  Metal3 53.57%  Metal4 17.67%  Metal5 28.99%   total overflow 0
+   after repair at global route: worst setup slack -0.04 ns, TNS -0.05 ns,
+   456 more hold cells, antenna violations 0, design area 3.15 mm2 (66%)
+
+The register tree is deep: the tree builder balances the ungated registers against the
+gated branches of the solver and the buffer banks with a chain of 13 delay buffers near
+the root, which gives a mean insertion of 3.74 ns at the slow corner. Its spread over the
+port registers stays within 0.22 ns of the mean.
+
+At 0.5 on Metal3 the first global route of attempt 2 ended with two gcells one track over
+at the mouth of the west lower channel (wr_data and channel 1 returns); Metal3 is now left
+at 0.45.
+
+Left open by this run: twenty nets over the fanout limit of 8 after the repairs at global
+route (the worst ``u_buffer/fanout24207`` with 17 loads), which the repair's buffering
+and pin swaps leave behind; the repair after routing has to take them. The hold cells on
+SRAM inputs were not brought to zero. Detailed routing follows in the same run.

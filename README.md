@@ -10,39 +10,47 @@ per-carrier store of 128 carriers.
 
 ![placement by unit](runs/layout.png)
 
-Placement of run r04 by unit: solver red, equalizer blue, scheduler orange, ingest
+Placement of run r05 by unit: solver red, equalizer blue, scheduler orange, ingest
 purple, store brown, register port pink, burst buffer green, through-bus cyan, macros grey.
 
-The design is placed but not signed off, and the placed timing misses the period. The
-figures below come from the runs named in the last column; runs/ holds their records.
+The design is placed, its clock tree is built and it is globally routed. It is not
+signed off: detailed routing of run r06 had not finished when these figures were taken, and
+no GDS or whole sign-off run exists yet. The figures below come
+from the runs named in the last column; runs/ holds their records.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk period, slow corner, with OCV | 7.35 ns, WNS within 5% (-0.37 ns) at placement | WNS -5.75 ns, TNS -1,607 ns, 1,744 failing endpoints (detailed placement, no timing repair) | r04, 6cd76a5 |
-| reg_clk period | 20 ns | no failing reg_clk endpoint at placement | r04, 6cd76a5 |
-| port budgets, exceptions, crossings bounds | burst 3.3, symbol 2.9, through-bus 4.0 / 3.7, register port 10 ns | `signoff --early` on the global placement: sdc, constrained and exceptions pass | CI from a clean clone, 6cd76a5 |
-| through-bus latency | exactly 2 cycles, no reset | every word checked in all nine bench runs, across both resets | bench, cef5ee1 |
-| burst-buffer read latency | at most 5 cycles | `bench_read_latency_cycles` 5 | bench, cef5ee1 |
-| `burst_ready` in the sustained workload | never low | `bench_ready_low_cycles` 0 | bench, cef5ee1 |
-| solve time | at most 4,288 cycles | `bench_solve_cycles` 2,342 | bench, cef5ee1 |
-| sample rate | at least 34.0 Msample/s | `bench_sample_rate_msps` 34.014 | bench, cef5ee1 |
-| mutants | 85% of 30, 70% of 20 in control | pass | CI from a clean clone, 6cd76a5 |
-| outline | 1.6:1, long side west to east, 52% starting utilization | 2,824.48 x 1,767.46 um die (1.598:1), 52.06% | r04, 6cd76a5 |
-| edges, macro orientation, halos, layers | as the floorplan states | floorplan check passes (464 items) on the legal placement | r04, 6cd76a5 |
-| size | about 32,000 cells | 123,344 cells in the synthesized netlist, about 97,900 without buffers and ties | r04, 6cd76a5 |
+| clk period at placement, slow corner, with OCV | 7.35 ns, WNS within 5% (-0.37 ns) | WNS -0.06 ns, TNS -0.23 ns, 10 failing endpoints, after timing repair | r05, 0ac4055 (repair b63784f) |
+| clk period after the clock tree and global route | 7.35 ns | setup +0.001 ns after the tree; at global route WNS -0.04 ns, TNS -0.05 ns; hold met with the flow's 0.05 ns margin (the flow's own timing, no extraction) | r06, cece4e8 |
+| SRAM clock lead (DR2) | about 0.8 ns at the slow corner | 0.94 to 0.97 ns ahead of the earliest SRAM input flop, 1.03 to 1.06 ns ahead of the register mean (0.47 to 0.49 ns at the fast corner); 219 hold cells on SRAM inputs, 1,214 in all | r06, cece4e8 |
+| clock tree | fanout 8, port registers near the mean | insertion 3.46 to 4.28 ns at the slow corner (mean 3.74), port registers within 0.22 ns of the mean (0.29 ns fast) | r06, cece4e8 |
+| reg_clk period | 20 ns | no failing reg_clk endpoint | r05, r06 |
+| port budgets, exceptions, crossings bounds | burst 3.3, symbol 2.9, through-bus 4.0 / 3.7, register port 10 ns | `signoff --early` on the global placement: sdc, constrained and exceptions pass | r05 database, c954129 |
+| through-bus latency | exactly 2 cycles, no reset | every word checked in all nine bench runs, across both resets | bench, 6f97e10 |
+| burst-buffer read latency | at most 5 cycles | `bench_read_latency_cycles` 5 | bench, 6f97e10 |
+| `burst_ready` in the sustained workload | never low | `bench_ready_low_cycles` 0 | bench, 6f97e10 |
+| solve time | at most 4,288 cycles | `bench_solve_cycles` 2,342 | bench, 6f97e10 |
+| sample rate | at least 34.0 Msample/s | `bench_sample_rate_msps` 34.014 | bench, 6f97e10 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (2 more proved equivalent), 18 of 20 | bench, 6f97e10 |
+| coverage | as the limits state | passes (3 of 3 items), not yet in CI | bench, 6f97e10 |
+| outline | 1.6:1, long side west to east, 52% starting utilization | 2,824.96 x 1,767.46 um die (1.598:1), 51.94% | r05, 0ac4055 |
+| edges, macro orientation, halos, layers, scan chains | as the floorplan states, eight chains | floorplan check passes (472 items); chains 0 to 6 of 1,961 or 1,962 flops, chain 7 of 86 | r05 database, 98306b4 |
+| channels and mouths (DR9) | no overflow at the mouths | channel densities 35.7 to 55.3%; global-route overflow 0 before the tree (r05) and after it (r06) | r05, r06 |
+| size | about 32,000 cells | 119,786 cells synthesized, 96,318 without the ABC buffers | r05, 0ac4055 |
+| fanout, slew, capacitance | Liberty limits, fanout 8 | 20 nets over the fanout limit after the repairs at global route, worst 17 loads | r06, cece4e8 |
 | static IR drop | 3% per rail | not run | |
-| sign-off | SIGNOFF PASS in both modes | not run beyond lock, design, bench, mutants and the early checks | |
+| sign-off | SIGNOFF PASS in both modes | not run beyond lock, design, bench, coverage, mutants and the early checks | |
 
 ## Contents
 
 | folder | contents |
 |---|---|
 | rtl/ | Verilog RTL, top module `beq`, one module per file |
-| tb/, tests/ | top-level testbench, generated cases, unit benches, fault inputs |
+| tb/, tests/ | top-level testbench, generated cases, unit benches, scan shift and four-state netlist tests, fault inputs |
 | model/ | bit-accurate Python model and case generator |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| scripts/ | floorplan check, channel report, timing by unit, layout picture |
+| scripts/ | floorplan check, channel report, clock report, timing by unit, static-drop feed points, layout picture |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs, run records, layout picture |
@@ -73,8 +81,10 @@ turned, which must fail.
 | `make floorplan` | outline, macros, pins, power grid, scan flops |
 | `make place-gp`, `make place` | global placement, then repair, detailed placement and timing repair |
 | `make check-placed`, `make picture` | floorplan targets on the legal placement, layout picture |
-| `make cts`, `make grt`, `make route`, `make finish` | clock tree, global and detailed routing, final database and GDS (not yet run) |
+| `make cts`, `make clock-report` | clock tree with the SRAM clock lead, then its figures |
+| `make grt`, `make route`, `make finish` | global and detailed routing, final database and GDS (detailed routing not yet run to the end) |
+| `make signoff` | the whole build, the netlist scan and four-state tests with their fault runs, then `signoff run signoff/beq.toml` |
 
 Each stage saves its database under build/flow and is redone only when the content of
 its inputs or of the stage before it changes. `NUM_CORES` sets the thread count
-(default 8).
+(default 8). The scan shift and four-state tests need Icarus Verilog 13 or later.
