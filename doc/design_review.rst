@@ -41,9 +41,12 @@ whose result covers the case. Results are kept with the runs.
      - serious
      - The ten ``A_CLK`` pins are clocked about 0.8 ns ahead of their bank registers,
        sized at clock tree synthesis from both corners. Input setup keeps over 5 ns and
-       the read path gains the 0.8 ns.
-     - sign-off timing at the slow and fast corners, with the hold cells on macro inputs
-       counted in the run record
+       the read path gains the 0.8 ns. As built, the lead is 1.0 ns from the earliest
+       flop that drives an SRAM input, since counted from the registers' mean the earliest
+       input flops were only 0.48 ns behind.
+     - run record r06: 219 delay cells on macro inputs after the tree and global route
+       (455 with the first lead). Sign-off timing at the slow and fast corners is still
+       to be run
    * - DR3
      - A read of bank 2 followed by a read of bank 3. The gated output register of bank 2
        kept its word, and the channel OR passed both words to the select register.
@@ -97,9 +100,10 @@ whose result covers the case. Results are kept with the runs.
      - Channels of 90 um, an explicit 6 um halo and one tie cell per constant bus in the
        SRAM wrapper.
      - run records r03 and r04: channel densities of 34 to 54%, so the height holds; but
-       global routing overflows (724 in r04, 25 gcells at the mouth of the east lower
-       channel), gathered in the strip beside the east macros where the east read returns
-       and the select register's output run south. Still open.
+       global routing overflowed (724 in r04) in the strip beside the east macros where
+       the east read returns and the select register's output ran south. With the select
+       register held in the centre column, run r05 and r06 route globally without
+       overflow (densities 35.7 to 55.3%)
    * - DR10
      - A modulo schedule of the 44 cell operations at a latency of 20 and one row every 22
        cycles kept about 41 complex values in flight, some 4,000 cells outside the
