@@ -64,7 +64,7 @@ it uses ideal clocks and wire estimates from placement.
      - 2.93
    * - r06
      - cece4e8 (RTL of d51b860)
-     - global route
+     - detailed route, no router or antenna violations; no final stage
      - -0.04
      - -0.05
      - met with 0.05 margin (flow timing)

@@ -1,5 +1,5 @@
-r06: clock tree with the SRAM clock lead, and global route
-=========================================================
+r06: clock tree with the SRAM clock lead, global and detailed route
+===================================================================
 
 This run continues the database of r05 (RTL of d51b860) through the clock tree and global
 routing, from cece4e8 with 14 threads. Three attempts at the SRAM clock came first, each
@@ -66,4 +66,32 @@ at 0.45.
 Left open by this run: twenty nets over the fanout limit of 8 after the repairs at global
 route (the worst ``u_buffer/fanout24207`` with 17 loads), which the repair's buffering
 and pin swaps leave behind; the repair after routing has to take them. The hold cells on
-SRAM inputs were not brought to zero. Detailed routing follows in the same run.
+SRAM inputs were not brought to zero.
+
+Detailed routing of the same database, 14 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 15463 violations.
+       Completing 100% with 6595 violations.      (1st)
+       Completing 100% with 5489 violations.      (2nd)
+       Completing 100% with 57 violations.        (3rd)
+       ...
+       Completing 100% with 0 violations.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 7331127 um.  Metal2 1576419, Metal3 2629560, Metal4 1116261, Metal5 2008885
+   Total number of vias = 912577.
+   [INFO DRT-0267] cpu time = 08:36:22, elapsed time = 00:43:36, memory = 6931.77 (MB)
+   [INFO GRT-0012] Found 22 antenna violations.
+   (antenna repair, second detailed route: 0 violations)
+   [INFO ANT-0002] Found 2 net violations.
+   (antenna repair, third detailed route: 0 violations)
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 7331551 um.  Metal2 1577908, Metal3 2631702, Metal4 1115152, Metal5 2006788
+   Total number of vias = 912688.
+   5_2_route elapsed 1:33:20, peak memory 9.6 GB
+
+Routing ends with no router violation and no antenna violation, and nothing on TopMetal1
+or TopMetal2. The final stage (fill, final report, GDS) was not started in this session,
+so there is no final database, extracted timing or whole sign-off run yet.

@@ -13,9 +13,9 @@ per-carrier store of 128 carriers.
 Placement of run r05 by unit: solver red, equalizer blue, scheduler orange, ingest
 purple, store brown, register port pink, burst buffer green, through-bus cyan, macros grey.
 
-The design is placed, its clock tree is built and it is globally routed. It is not
-signed off: detailed routing of run r06 had not finished when these figures were taken, and
-no GDS or whole sign-off run exists yet. The figures below come
+The design is placed, its clock tree is built, and it is routed without router or
+antenna violations; the final database and the GDS are still to be built. It is not signed
+off: no whole sign-off run exists yet. The figures below come
 from the runs named in the last column; runs/ holds their records.
 
 | target | specification | measured | run, commit |
@@ -37,6 +37,7 @@ from the runs named in the last column; runs/ holds their records.
 | edges, macro orientation, halos, layers, scan chains | as the floorplan states, eight chains | floorplan check passes (472 items); chains 0 to 6 of 1,961 or 1,962 flops, chain 7 of 86 | r05 database, 98306b4 |
 | channels and mouths (DR9) | no overflow at the mouths | channel densities 35.7 to 55.3%; global-route overflow 0 before the tree (r05) and after it (r06) | r05, r06 |
 | size | about 32,000 cells | 119,786 cells synthesized, 96,318 without the ABC buffers | r05, 0ac4055 |
+| detailed routing | no violations, signals on Metal2 to Metal5 | 0 router violations and 0 antenna violations after three rounds (1 h 33 min on 14 threads); 7.33 m of wire, 912,688 vias, nothing on TopMetal1 or TopMetal2 | r06, cece4e8 |
 | fanout, slew, capacitance | Liberty limits, fanout 8 | 20 nets over the fanout limit after the repairs at global route, worst 17 loads | r06, cece4e8 |
 | static IR drop | 3% per rail | not run | |
 | sign-off | SIGNOFF PASS in both modes | not run beyond lock, design, bench, coverage, mutants and the early checks | |
@@ -82,7 +83,7 @@ turned, which must fail.
 | `make place-gp`, `make place` | global placement, then repair, detailed placement and timing repair |
 | `make check-placed`, `make picture` | floorplan targets on the legal placement, layout picture |
 | `make cts`, `make clock-report` | clock tree with the SRAM clock lead, then its figures |
-| `make grt`, `make route`, `make finish` | global and detailed routing, final database and GDS (detailed routing not yet run to the end) |
+| `make grt`, `make route`, `make finish` | global and detailed routing, final database and GDS (the final database and GDS not yet built) |
 | `make signoff` | the whole build, the netlist scan and four-state tests with their fault runs, then `signoff run signoff/beq.toml` |
 
 Each stage saves its database under build/flow and is redone only when the content of
