@@ -90,7 +90,7 @@ lassign [::beq_find_tap $block [expr {$input_earliest - $early_target - $chain_e
 puts [format "sram clock: first tap [$tap_net getName] at %.3f ns" $tap_arrival]
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set root_buffer [odb::dbInst_create $block $buffer_master sram_clock_root]
+set root_buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_root]
 set root_net [odb::dbNet_create $block sram_clock_root]
 [$root_buffer findITerm A] connect $tap_net
 [$root_buffer findITerm X] connect $root_net
@@ -124,7 +124,7 @@ foreach group [lsort [dict keys $groups]] {
   lassign [dict get $groups $group] side group_y members
   set xs {}
   set ys {}
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$group]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$group]
   set net [odb::dbNet_create $block sram_clock_$group]
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm X] connect $net
@@ -136,7 +136,7 @@ foreach group [lsort [dict keys $groups]] {
   }
   $buffer setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}] [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
   $buffer setPlacementStatus PLACED
-  puts "sram clock: buffer sram_clock_$group drives [llength $members] clock pins"
+  puts "sram clock: buffer sram_clock_buffer_$group drives [llength $members] clock pins"
 }
 set core [$block getCoreArea]
 set root_y [expr {round([tcl::mathfunc::max {*}[lmap group [dict keys $groups] {lindex [dict get $groups $group] 1}]] / 2 + [tcl::mathfunc::min {*}[lmap group [dict keys $groups] {lindex [dict get $groups $group] 1}]] / 2)}]
