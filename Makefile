@@ -21,7 +21,7 @@ all: finish
 # stage inputs
 # a stage is redone when the content of its inputs or of the stage before it changes
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc constraints/beq_flow.sdc flow/synth.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/halos.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/halos.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS := flow/config.mk flow/guides.tcl flow/scan_stitch.tcl flow/place_report.tcl
 REPAIR_INPUTS := flow/place_repair.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
@@ -50,8 +50,7 @@ $(STAMP)/synth.done: $(STAMP)/synth.key
 	cp $< $@
 
 $(STAMP)/floorplan.done: $(STAMP)/floorplan.key $(STAMP)/synth.done
-	tclsh flow/outline.tcl $(SYNTH_STAT) $(STDCELL_SLOW_LIB) > $(STAMP)/outline.mk
-	$(ORFS) OUTLINE_MK=$(abspath $(STAMP)/outline.mk) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
 	cp $< $@
 
@@ -97,12 +96,17 @@ finish: $(STAMP)/finish.done
 clean-flow:
 	rm -rf $(FLOW_WORK) $(STAMP)
 
+# the 52% outline of the current netlist, to set against the frozen one in flow/config.mk
+.PHONY: outline
+outline: synth
+	tclsh scripts/outline.tcl $(SYNTH_STAT) $(STDCELL_SLOW_LIB)
+
 # checks
 PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: bench early check-floorplan check-floorplan-fails check-placed ci
 bench:
-	signoff run signoff/beq.toml --only lock,design,bench,mutants
+	signoff run signoff/beq.toml --only lock,design,bench,mutants,coverage
 
 early: place-gp
 	signoff run signoff/beq.toml --early $(PLACED_ODB)

@@ -9,8 +9,10 @@ export PROJECT_DIR
 include $(PROJECT_DIR)/flow/synth.mk
 
 # floorplan
-# die and core come from flow/outline.tcl until the RTL freezes
--include $(OUTLINE_MK)
+# outline fixed at RTL freeze, from scripts/outline.tcl on the frozen netlist: 1.6:1 at 52%
+# starting utilization of the standard cells and the ten macros
+export DIE_AREA = 0 0 2824.96 1767.46
+export CORE_AREA = 20.00 20.00 2804.96 1747.46
 export CORE_MARGIN = 20
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACE_HALO = 6 6
