@@ -10,12 +10,16 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/beq/base
 LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/beq/base
 STAMP := $(BUILD)/stamp
 SRAM_SLOW_LIBS := $(filter-out %512x64_c2_bm_bist_slow_1p08V_125C.lib,$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_*x64_c2_bm_bist_slow_1p08V_125C.lib))
+SRAM_FAST_LIBS := $(filter-out %512x64_c2_bm_bist_fast_1p32V_m55C.lib,$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_*x64_c2_bm_bist_fast_1p32V_m55C.lib))
+SRAM_TYP_LIBS := $(filter-out %512x64_c2_bm_bist_typ_1p20V_25C.lib,$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_*x64_c2_bm_bist_typ_1p20V_25C.lib))
 SYNTH_STAT = $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/synth_stat.txt
 STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_TYP_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place place-gp cts grt route finish clean-flow FORCE
+.PHONY: all synth floorplan place place-gp cts grt route eco finish clean-flow FORCE
 all: finish
 
 # stage inputs
@@ -27,6 +31,7 @@ REPAIR_INPUTS := flow/place_repair.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS := flow/route.mk flow/grt_layers.tcl
 ROUTE_INPUTS := flow/route.mk
+ECO_INPUTS := flow/eco_parasitics.tcl flow/eco.tcl
 
 define stage_key
 $(STAMP)/$(1).key: FORCE $(if $(2),$(STAMP)/$(2).done)
@@ -43,7 +48,8 @@ $(eval $(call stage_key,repair,place,$(REPAIR_INPUTS)))
 $(eval $(call stage_key,cts,repair,$(CTS_INPUTS)))
 $(eval $(call stage_key,grt,cts,$(GRT_INPUTS)))
 $(eval $(call stage_key,route,grt,$(ROUTE_INPUTS)))
-$(eval $(call stage_key,finish,route,))
+$(eval $(call stage_key,eco,route,$(ECO_INPUTS)))
+$(eval $(call stage_key,finish,eco,))
 
 $(STAMP)/synth.done: $(STAMP)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -79,7 +85,13 @@ $(STAMP)/route.done: $(STAMP)/route.key $(STAMP)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/route.done
+$(STAMP)/eco.done: $(STAMP)/eco.key $(STAMP)/route.done
+	BEQ_RC_CORNER=slow $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics_slow run
+	BEQ_RC_CORNER=fast $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics_fast run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	cp $< $@
+
+$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/eco.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) finish
 	cp $< $@
@@ -91,6 +103,7 @@ place: $(STAMP)/repair.done
 cts: $(STAMP)/cts.done
 grt: $(STAMP)/grt.done
 route: $(STAMP)/route.done
+eco: $(STAMP)/eco.done
 finish: $(STAMP)/finish.done
 
 clean-flow:
@@ -137,9 +150,10 @@ clock-report: cts
 	BEQ_ODB=$(RESULTS)/4_cts.odb BEQ_SDC=constraints/beq_func.sdc openroad -no_init -exit scripts/clock_report.tcl \
 	  | tee $(BUILD)/clock_report.txt | grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD)'
 
-# feed points of the static drop, from the routed grid
+# feed points of the static drop, from the routed grid; sign-off compares them with the
+# committed signoff/power_sources.toml
 power-sources: finish
-	BEQ_ODB=$(RESULTS)/6_final.odb BEQ_SOURCES=signoff/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
+	BEQ_ODB=$(RESULTS)/6_final.odb BEQ_SOURCES=$(BUILD)/power_sources.toml openroad -no_init -exit scripts/power_sources.tcl
 
 # scan shift through every chain, and reset with four-state values, on the final netlist
 FINAL_V := $(RESULTS)/6_final.v
@@ -163,8 +177,25 @@ xprop-fails: finish
 	if tests/xprop/run.sh $(BUILD)/faults/no_clk_reset.v; then echo "four-state run passed a bypassed reset"; exit 1; fi
 
 # the whole sign-off from this checkout: layout to GDS, the project's own checks, then the command
-signoff: finish clock-report scan-shift scan-shift-fails xprop xprop-fails
+signoff: finish power-sources views clock-report scan-shift scan-shift-fails xprop xprop-fails
 	signoff run signoff/beq.toml
+
+# hand-off views for chip integration
+# each corner's timing model is written in a session of its own
+VIEWS := $(BUILD)/views
+HANDOFF_VIEW = BEQ_ODB=$(RESULTS)/6_final.odb BEQ_SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/handoff_view.tcl
+.PHONY: views
+views: finish
+	mkdir -p $(VIEWS)
+	BEQ_VIEW=lef BEQ_OUT=$(VIEWS)/beq.lef $(HANDOFF_VIEW)
+	BEQ_VIEW=lib BEQ_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)" BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$(VIEWS)/beq_fast.lib $(HANDOFF_VIEW)
+	BEQ_VIEW=lib BEQ_LIBS="$(STDCELL_TYP_LIB) $(SRAM_TYP_LIBS)" BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$(VIEWS)/beq_typ.lib $(HANDOFF_VIEW)
+	BEQ_VIEW=lib BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$(VIEWS)/beq_slow.lib $(HANDOFF_VIEW)
+	BEQ_VIEW=sdc BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$(VIEWS)/beq_func.sdc $(HANDOFF_VIEW)
+	BEQ_VIEW=sdc BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SDC=constraints/beq_shift.sdc BEQ_OUT=$(VIEWS)/beq_shift.sdc $(HANDOFF_VIEW)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/beq.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/beq.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/beq.spef
 
 # layout picture of the latest placement, by unit
 .PHONY: picture

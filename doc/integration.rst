@@ -166,29 +166,33 @@ holds its share of the supply budget apart from these 3%.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout and the installed tools, from the
-routed database of the block.
+``make views`` builds the views into ``build/views`` from the routed database of the
+block, after ``make finish``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
    * - View
      - Content
-   * - GDS
+   * - ``beq.gds``
      - the full layout, with the SRAM macros' own layout merged in
-   * - LEF
-     - the abstract: outline, pins with their layers, and obstructions on Metal1 to
-       TopMetal1
-   * - Liberty
-     - the timing model, one file for each of the slow, typical and fast corners
-   * - Netlist
+   * - ``beq.lef``
+     - the abstract: outline, pins with their layers, and obstructions on the layers
+       that the block uses
+   * - ``beq_slow.lib``, ``beq_typ.lib``, ``beq_fast.lib``
+     - the timing model of the functional mode at each corner
+   * - ``beq.v``
      - the final Verilog netlist with scan stitched in
-   * - SPEF
-     - the extracted parasitics, one file for each corner
-   * - SDC
-     - the constraints of the block by mode, functional and shift
+   * - ``beq.spef``
+     - the parasitics extracted by the flow with the kit's OpenRCX rules, which hold one
+       corner
+   * - ``beq_func.sdc``, ``beq_shift.sdc``
+     - the constraints of each mode, with the port budgets resolved against the block's
+       clock tree
 
-The timing models are written from constraints without a driving cell on the clock ports,
-one corner to a session, so that each Liberty file carries its own corner's delays.
-Figures from these views are to be measured.
+Each timing model is written in a session of its own with only its corner's Liberty loaded,
+because a session with several corners gives the fast model the slow clock-to-output. The
+models are written from the functional constraints without the driving cells on the inputs,
+since a driving cell would be counted into every arc. Figures from these views are to be
+measured.

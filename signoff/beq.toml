@@ -1,4 +1,4 @@
-include = "signoff/beq.limits.toml"
+include = ["signoff/beq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -6,6 +6,10 @@ patience = 4
 synth = "build/flow/results/ihp-sg13g2/beq/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/beq/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/beq/base/6_final.gds"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/power_sources.toml"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
