@@ -80,7 +80,8 @@ set long_buffers 0
 set done {}
 foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.05] {
   foreach point [get_property $path points] {
-    set driver [sta::sta_to_db_pin [get_property $point pin]]
+    set pin [get_property $point pin]
+    set driver [sta::sta_to_db_pin $pin]
     if {$driver eq "NULL" || ![$driver isOutputSignal] || [$driver getNet] eq "NULL"} {
       continue
     }
@@ -95,13 +96,14 @@ foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint
     lassign [$driver getAvgXY] found x0 y0
     set far 0
     set loads {}
-    foreach iterm [[$driver getNet] getITerms] {
-      if {$iterm eq $driver} {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $load]
+      if {$iterm eq "NULL"} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
       set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
-      lappend loads [sta::db_pin_to_sta $iterm]
+      lappend loads $load
     }
     if {$far < 200 * $dbu || [llength $loads] == 0} {
       continue
