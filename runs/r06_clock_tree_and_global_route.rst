@@ -95,3 +95,87 @@ Detailed routing of the same database, 14 threads:
 Routing ends with no router violation and no antenna violation, and nothing on TopMetal1
 or TopMetal2. The final stage (fill, final report, GDS) was not started in this session,
 so there is no final database, extracted timing or whole sign-off run yet.
+
+Final stage and sign-off
+------------------------
+
+The final stage (fill, final report, GDS) ran on the routed database with 6 threads, and
+``signoff run signoff/beq.toml`` with 6 cores on its result, with the static-drop feed
+points of ``make power-sources`` included.
+
+.. code-block:: text
+
+   ERROR rtl          yosys exited with 1: final.v:144925: ERROR: Cannot add cell
+                      `\sram_clock_east_2' because a signal with the same name was already created
+   FAIL  parasitics   0 of 3 items passed
+   FAIL  electrical   slew/func/slow_1p08V_125C: 237 pins over; worst u_buffer/u_channel_0/_175_/A
+                      3.747 ns (at most 2.507)
+                      capacitance/func/slow_1p08V_125C: 138 pins over; worst fanout25692/X
+                      971.2 fF (at most 600)
+   FAIL  slack        setup/func/slow_1p08V_125C: -1.2936 ns, u_equalizer/u_taps/tap[0][20]$_DFFE_PP_/Q
+                      to u_equalizer/u_filter/u_mult/carry_i[18]$_DFFE_PP_/D; 132 of 28548
+                      endpoints miss, by 39.11 ns in all
+                      hold/func/slow_1p08V_125C: -0.26835 ns, u_solver/staging[58]$_DFFE_PP_/Q to
+                      u_buffer/rd_data_q[11]$_DFF_P_/SCD; 110 of 28541 endpoints miss
+                      hold/func/fast_1p32V_m40C: -0.12794 ns; 185 of 28541 endpoints miss
+   FAIL  clocks       slew/func/typ_1p20V_25C: 167.29 ps (at most 150),
+                      u_solver/u_factor_rf/read_select[26]$_DFF_P_/CLK; 1 of 13818 pins over
+   PASS  lvs          10 of 10 items passed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - result on r06
+   * - design, bench, coverage, mutants
+     - pass; mutants 29 of 30 and 18 of 20 as before
+   * - size
+     - open, as listed (96,236 cells)
+   * - rtl, structure, equiv, crossings, gatesim, power, ir
+     - not judged: the final netlist cannot be read (see below)
+   * - parasitics
+     - fail, SPEF nodes of the six SRAM clock nets unannotated (see below)
+   * - placement, antenna, grid, routing, corners, macros, exceptions, sdc, lvs
+     - pass
+   * - electrical
+     - fail: 237 slew and 138 capacitance pins over at the slow corner
+   * - slack
+     - fail: setup -1.29 ns (132 endpoints), hold -0.27 ns at the slow corner and
+       -0.13 ns at the fast corner on scan data inputs
+   * - clocks
+     - fail: one register clock pin at 167 ps at the typical corner
+   * - drc
+     - not finished: stopped after 100 minutes, in the front-end rules, to give its cores to
+       run r07; the well deck and two of the extra decks had finished with no marker
+
+Causes, and what followed:
+
+- ``flow/cts_post.tcl`` gave each SRAM clock buffer the name of the net that it drives.
+  Yosys refuses the final netlist, and the SPEF reader takes a node such as
+  ``sram_clock_root:226`` for a pin of the instance, which left 869 nodes of the six nets
+  unannotated in the flow's own final report. The buffers are named
+  ``sram_clock_buffer_*`` from e3b7ec0 on.
+- Setup moved from -0.04 ns at global route to -1.29 ns once extracted. The worst path
+  runs through a net of 436 um between two cells of the equalizer's multiplier, driven by
+  an ``o21ai_1`` (130 fF, 1.55 ns), behind a chain of three fanout buffers on a tap
+  register. The placement is not timing-driven, and the multiplier is spread across the
+  upper centre column.
+- Hold on the scan data inputs and the slew and capacitance misses come from the same
+  extraction: nets that the repairs at global route estimated shorter than they were
+  routed.
+
+The repair after routing (``flow/eco.tcl``, from 93b4c15) extracts the routed database
+with the kit's rules, scales the capacitance by 1.12 and 0.88 for the slow and fast
+corners as sign-off does, and reads both. Its first report on this database equals the
+sign-off figures:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -1.29
+   worst slack min -0.37
+   tns max -39.11
+
+The hold figure there also counts the shift paths, which the flow's constraints leave
+free.

@@ -69,10 +69,10 @@ sign-off.
 make -j2 ci
 ```
 
-This runs `signoff run signoff/beq.toml --only lock,design,bench,mutants` beside the
-flow through global placement with its checks, then `signoff run --early` on the placed
-database, and the floorplan target check on that database and on a copy with one macro
-turned, which must fail.
+This runs `signoff run signoff/beq.toml --only lock,design,bench,mutants,coverage` beside
+the flow through global placement with its checks, then `signoff run --early` on the placed
+database, and the floorplan target check on that database and on two damaged copies (one
+macro turned, one scan link cut), each of which must fail.
 
 ## Build
 
@@ -83,8 +83,13 @@ turned, which must fail.
 | `make place-gp`, `make place` | global placement, then repair, detailed placement and timing repair |
 | `make check-placed`, `make picture` | floorplan targets on the legal placement, layout picture |
 | `make cts`, `make clock-report` | clock tree with the SRAM clock lead, then its figures |
-| `make grt`, `make route`, `make finish` | global and detailed routing, final database and GDS (the final database and GDS not yet built) |
-| `make signoff` | the whole build, the netlist scan and four-state tests with their fault runs, then `signoff run signoff/beq.toml` |
+| `make grt`, `make route` | global and detailed routing |
+| `make eco` | repair on the routed database against extracted parasitics, changed nets routed again |
+| `make finish` | fill, final report, final database and GDS |
+| `make views` | hand-off views in build/views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
+| `make power-sources` | static-drop feed points from the routed grid, compared at sign-off with signoff/power_sources.toml |
+| `make outline` | the 52% outline of the current netlist, to set against the frozen one |
+| `make signoff` | the whole build, views, feed points, clock report, the netlist scan and four-state tests with their fault runs, then `signoff run signoff/beq.toml` |
 
 Each stage saves its database under build/flow and is redone only when the content of
 its inputs or of the stage before it changes. `NUM_CORES` sets the thread count
