@@ -27,3 +27,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_front.request_flag", "u_csr_regs.acknowledge_flag", "u_csr_regs.idle_flag"]
+reason = "register-port handshake flags, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_clk.stage1_q", "u_reset_sync_clk.stage2_q"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the clk domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_sync_reg.stage1_q", "u_reset_sync_reg.stage2_q"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the reg_clk domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_front.hold_addr", "u_csr_front.hold_we", "u_csr_front.hold_wdata"]
+reason = "held by the register side from the request until the acknowledge, and taken in the clk domain only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_regs.read_data"]
+reason = "held by the clk side while the acknowledge is high, and taken in the reg_clk domain only behind the synchronized acknowledge"
