@@ -172,7 +172,8 @@ scan-shift-fails: finish
 
 xprop-fails: finish
 	mkdir -p $(BUILD)/faults
-	sed 's/\.A0(\\u_reset_sync_clk\/stage2_q ),/.A0(1'\''b1),/' $(FINAL_V) > $(BUILD)/faults/no_clk_reset.v
+	# the mux is found by its instance, since a repair may have buffered its synchronizer input
+	sed -E 's/(u_reset_sync_clk\/_1_ +\(\.A0\()[^)]*\)/\11'\''b1)/' $(FINAL_V) > $(BUILD)/faults/no_clk_reset.v
 	if cmp -s $(FINAL_V) $(BUILD)/faults/no_clk_reset.v; then echo "no reset synchronizer mux to bypass"; exit 1; fi
 	if tests/xprop/run.sh $(BUILD)/faults/no_clk_reset.v; then echo "four-state run passed a bypassed reset"; exit 1; fi
 
