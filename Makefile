@@ -198,6 +198,11 @@ views: finish
 	cp $(RESULTS)/6_final.v $(VIEWS)/beq.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/beq.spef
 
+# picture of the routed layout, from the final report's image
+.PHONY: routed-picture
+routed-picture: finish
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/final_routing.webp.png -resize 900x -strip -colors 64 runs/routed.png
+
 # layout picture of the latest placement, by unit
 .PHONY: picture
 picture: place

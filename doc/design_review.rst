@@ -45,8 +45,8 @@ whose result covers the case. Results are kept with the runs.
        flop that drives an SRAM input, since counted from the registers' mean the earliest
        input flops were only 0.48 ns behind.
      - run record r06: 219 delay cells on macro inputs after the tree and global route
-       (455 with the first lead). Sign-off timing at the slow and fast corners is still
-       to be run
+       (455 with the first lead). Run record r07: sign-off hold met at the slow, typical
+       and fast corners in both modes, every macro pin included
    * - DR3
      - A read of bank 2 followed by a read of bank 3. The gated output register of bank 2
        kept its word, and the channel OR passed both words to the select register.

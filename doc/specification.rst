@@ -918,14 +918,16 @@ Outline and core
 
 The die is a rectangle of 1.6:1 with its long side west to east. The core is inset by a
 margin of 20 um on every side for the ring, so the core itself is slightly longer than
-1.6:1. ``flow/outline.tcl`` sizes the die from the synthesized netlist so that the standard
+1.6:1. ``scripts/outline.tcl`` sizes the die from the synthesized netlist so that the standard
 cells and macros fill 52% of the core, and rounds the core to the site width (0.48 um) and
 the row height (3.78 um). Synthesis maps for delay against 6.0 ns, which leaves 1.35 ns of
 the 7.35 ns period for wires. ABC's timing buffers are removed at the floorplan, so their
 area is left out of the cell area that sizes the outline.
 
-The measured values come from the synthesis and floorplan of run record r04 (commit
-6cd76a5). They are not yet fixed: the outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze (see RTL freeze) and is set as constants in
+``flow/config.mk``. The figures come from the netlist of the frozen RTL, synthesized in run
+records r05 and r07, which give the same netlist. ``make outline`` prints the outline of the
+current netlist for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -938,16 +940,16 @@ The measured values come from the synthesis and floorplan of run record r04 (com
      - 0.932 mm\ :sup:`2`
      - 10 x 784.48 x 118.78 um
    * - Standard-cell area
-     - 1.566 mm\ :sup:`2`
-     - synthesized netlist without ABC's buffers
+     - 1.567 mm\ :sup:`2`
+     - synthesized netlist without ABC's buffers (0.231 mm\ :sup:`2` of them left out)
    * - Core area
-     - (cell area + 0.932 mm\ :sup:`2`) / 0.52
-     - 52% starting utilization
+     - 4.811 mm\ :sup:`2`
+     - (cell area + macro area) / 0.52, rounded up to sites and rows (51.94%)
    * - Core
-     - 2,784.48 x 1,727.46 um (4.810 mm\ :sup:`2`)
-     - die less 20 um on each side, rounded to sites and rows
+     - 2,784.96 x 1,727.46 um
+     - die less 20 um on each side
    * - Die
-     - 2,824.48 x 1,767.46 um (1.598:1)
+     - 2,824.96 x 1,767.46 um (4.993 mm\ :sup:`2`, 1.598:1)
      - 1.6:1, core plus 20 um on each side
    * - Ring
      - 16.5 um from the core edge
@@ -959,7 +961,7 @@ The measured values come from the synthesis and floorplan of run record r04 (com
      - about 923 um
      - core height less the macro field and its 6 um halo
    * - Centre column
-     - 1,215.5 um
+     - 1,216.0 um
      - core width less two macro columns of 784.48 um
    * - Density outside the macros
      - 40.4%
@@ -1271,3 +1273,19 @@ present draw change no output, as the RTL shows:
      - The register then follows the candidate's carrier while idle. It is read only in
        the lookup and fetch states, which the same load enters, and at the equalizer start,
        where a finished preparation always belongs to the current candidate.
+
+
+RTL freeze
+----------
+
+The RTL of commit d51b860, the last commit that changed ``rtl/``, is frozen. Placement,
+the clock tree, routing and the first whole sign-off run (run records r05 to r07) have
+called for no change to it so far. One finding of that sign-off run is still open and may:
+the comparison of the final netlist with the RTL differs on registers of back
+substitution's control, while the final netlist equals the synthesized one and passes
+every bench run. The outline is fixed with the RTL (see Outline and core).
+
+A later change to ``rtl/`` needs a reason from a report, a review or a failing test. A
+change to the routed design is made as an ECO, a script on the routed database, with any
+RTL or test change kept as a patch that the build applies to a copy, so that ``make``
+still rebuilds the frozen database.

@@ -71,3 +71,12 @@ it uses ideal clocks and wire estimates from placement.
      - 0
      - not run
      - 3.15
+   * - r07
+     - 696e988 from a clean checkout (RTL of d51b860)
+     - GDS and the whole sign-off in both modes, after the repair on the routed database
+     - -1.288 (extracted, 15 endpoints)
+     - -7.6
+     - met at all corners
+     - 0
+     - not finished
+     - 3.17

@@ -8,39 +8,50 @@ equalized 12-bit symbols to the demapper. It runs at 136 MHz on IHP SG13G2, flat
 ten 256x64 single-port SRAMs: eight for the 2,048-word burst buffer and two for the
 per-carrier store of 128 carriers.
 
-![placement by unit](runs/layout.png)
+![routed layout of run r07](runs/routed.png)
 
-Placement of run r05 by unit: solver red, equalizer blue, scheduler orange, ingest
-purple, store brown, register port pink, burst buffer green, through-bus cyan, macros grey.
+Routed layout of run r07 (`make routed-picture`): the ten SRAMs in two columns in the
+north, the read returns in the two channels, the logic in the centre column and the south
+band.
 
-The design is placed, its clock tree is built, and it is routed without router or
-antenna violations; the final database and the GDS are still to be built. It is not signed
-off: no whole sign-off run exists yet. The figures below come
-from the runs named in the last column; runs/ holds their records.
+The RTL is frozen at d51b860, and the outline with it. One `make signoff` from a clean
+checkout has built the design through routing, the repair after routing and GDS (run r07,
+696e988), and the whole sign-off run in both modes has reported every check except those
+named in the sign-off row below. The design is not signed off. Hold is met at every corner
+in both modes. Setup misses at the slow corner on 15 clock-gate enables in the buffer
+channels and on one through-bus output. About a hundred pins exceed the slew and
+capacitance limits. The comparison of the final netlist with the RTL differs on registers
+of back substitution's control. signoff/pending lists each miss with its figure and cause.
+The figures below come from the runs named in the last column, and runs/ holds their
+records.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk period at placement, slow corner, with OCV | 7.35 ns, WNS within 5% (-0.37 ns) | WNS -0.06 ns, TNS -0.23 ns, 10 failing endpoints, after timing repair | r05, 0ac4055 (repair b63784f) |
-| clk period after the clock tree and global route | 7.35 ns | setup +0.001 ns after the tree; at global route WNS -0.04 ns, TNS -0.05 ns; hold met with the flow's 0.05 ns margin (the flow's own timing, no extraction) | r06, cece4e8 |
-| SRAM clock lead (DR2) | about 0.8 ns at the slow corner | 0.94 to 0.97 ns ahead of the earliest SRAM input flop, 1.03 to 1.06 ns ahead of the register mean (0.47 to 0.49 ns at the fast corner); 219 hold cells on SRAM inputs, 1,214 in all | r06, cece4e8 |
-| clock tree | fanout 8, port registers near the mean | insertion 3.46 to 4.28 ns at the slow corner (mean 3.74), port registers within 0.22 ns of the mean (0.29 ns fast) | r06, cece4e8 |
-| reg_clk period | 20 ns | no failing reg_clk endpoint | r05, r06 |
-| port budgets, exceptions, crossings bounds | burst 3.3, symbol 2.9, through-bus 4.0 / 3.7, register port 10 ns | `signoff --early` on the global placement: sdc, constrained and exceptions pass | r05 database, c954129 |
+| clk period, setup at the slow corner with OCV, extracted | 7.35 ns | WNS -1.288 ns, TNS -7.6 ns, 15 of 28,548 endpoints (clock-gate enables of the bank input registers); through-bus output `cc_out_data[23]` -0.512 ns | r07, 696e988 |
+| hold, slow, typical and fast corners, both modes | met | met at every corner in `func` and `shift` | r07, 696e988 |
+| reg_clk period, shift mode at 25 MHz | 20 ns, 40 ns | met | r07, 696e988 |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | fanout met; 117 pins over the slew limit and 109 over the capacitance limit at the slow corner (worst 4.906 ns, 773.5 fF) | r07, 696e988 |
+| SRAM clock lead (DR2) | about 0.8 ns at the slow corner | 0.94 to 0.97 ns ahead of the earliest SRAM input flop; 1.026 to 1.055 ns ahead of the register mean (0.47 to 0.49 ns at the fast corner); hold met on every SRAM pin | r07, 696e988 |
+| clock tree | fanout 8, port registers near the mean | insertion 3.46 to 4.28 ns at the slow corner (mean 3.74), port registers within 0.216 ns of the mean (0.291 ns fast) | r07, 696e988 |
+| clock slew at the typical corner, port skew | 150 ps at register clock pins | clocks check passes (16 of 16 items); the one register clock pin at 167 ps in r06 has its own buffer since the repair after routing | r07, 696e988 |
+| port budgets, exceptions, crossings | burst 3.3, symbol 2.9, through-bus 4.0 / 3.7, register port 10 ns | sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3) pass; crossings pass (7 of 7) with the entries of e06bb9b, checked on the r07 netlist by an `--only crossings` run, after the whole run at 696e988, which had none, failed on 1,538 unlisted crossings | r07, 696e988 |
 | through-bus latency | exactly 2 cycles, no reset | every word checked in all nine bench runs, across both resets | bench, 6f97e10 |
 | burst-buffer read latency | at most 5 cycles | `bench_read_latency_cycles` 5 | bench, 6f97e10 |
 | `burst_ready` in the sustained workload | never low | `bench_ready_low_cycles` 0 | bench, 6f97e10 |
 | solve time | at most 4,288 cycles | `bench_solve_cycles` 2,342 | bench, 6f97e10 |
 | sample rate | at least 34.0 Msample/s | `bench_sample_rate_msps` 34.014 | bench, 6f97e10 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (2 more proved equivalent), 18 of 20 | bench, 6f97e10 |
-| coverage | as the limits state | passes (3 of 3 items), not yet in CI | bench, 6f97e10 |
-| outline | 1.6:1, long side west to east, 52% starting utilization | 2,824.96 x 1,767.46 um die (1.598:1), 51.94% | r05, 0ac4055 |
-| edges, macro orientation, halos, layers, scan chains | as the floorplan states, eight chains | floorplan check passes (472 items); chains 0 to 6 of 1,961 or 1,962 flops, chain 7 of 86 | r05 database, 98306b4 |
-| channels and mouths (DR9) | no overflow at the mouths | channel densities 35.7 to 55.3%; global-route overflow 0 before the tree (r05) and after it (r06) | r05, r06 |
-| size | about 32,000 cells | 119,786 cells synthesized, 96,318 without the ABC buffers | r05, 0ac4055 |
-| detailed routing | no violations, signals on Metal2 to Metal5 | 0 router violations and 0 antenna violations after three rounds (1 h 33 min on 14 threads); 7.33 m of wire, 912,688 vias, nothing on TopMetal1 or TopMetal2 | r06, cece4e8 |
-| fanout, slew, capacitance | Liberty limits, fanout 8 | 20 nets over the fanout limit after the repairs at global route, worst 17 loads | r06, cece4e8 |
-| static IR drop | 3% per rail | not run | |
-| sign-off | SIGNOFF PASS in both modes | not run beyond lock, design, bench, coverage, mutants and the early checks | |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 29 of 30 (2 more proved equivalent), 18 of 20; coverage passes (3 of 3 items), in CI | r07, 696e988 |
+| gate-level simulation, equivalence | every bench run on both netlists; final netlist equal to the synthesized one | gatesim 18 of 18 runs pass; equiv 6 of 6 items pass | r07, 696e988 |
+| final netlist against the RTL | equal | rtl check fails: 102 of 13,914 registers' next states differ, all of those listed in back substitution's control, not yet analysed (the final netlist equals the synthesized one) | r07, 696e988 |
+| scan | eight chains, shift through every chain | 13,818 scan flops shifted through all eight chains of the final netlist (1,961 or 1,962 flops in chains 0 to 6, 86 in chain 7); the same run on a netlist with one link cut fails | r07, 696e988 |
+| four-state reset | no control output unknown after reset | `burst_ready` 1, `sym_valid` 0, `csr_ack` 0, no unknown in 631 samples of the final netlist; with the clk reset synchronizer bypassed, 461 of 631 samples are unknown and the run fails | r07, 696e988 |
+| outline | 1.6:1, long side west to east, 52% starting utilization, fixed at RTL freeze | 2,824.96 x 1,767.46 um die (1.598:1, 4.993 mm2), core 2,784.96 x 1,727.46 um, 51.94% | r05, r07 |
+| edges, macro orientation, halos, layers | as the floorplan states | floorplan check passes (472 items); sign-off placement, macros and grid pass | r07, 696e988 |
+| routing | no violations, signals on Metal2 to Metal5 | routing and antenna checks pass; 7.40 m of wire, 918,052 vias after the repair, nothing on TopMetal1 or TopMetal2 | r07, 696e988 |
+| static IR drop | 3% per rail | 0.20% on `VDD` and 0.19% on `VSS`, fed at 468 and 429 points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps at 150 um pitch (signoff/power_sources.toml) | r07, 696e988 |
+| DRC, LVS | clean, no waiver | DRC did not finish within this session's run; LVS still running when this page was written | r07, 696e988 |
+| size | about 32,000 cells | 119,786 cells synthesized, 96,236 at the size check (limit 96,000, open) | r05, r07 |
+| sign-off | SIGNOFF PASS in both modes | the whole run did not finish within the session: every check but DRC and LVS had reported, with the misses above | r07, 696e988 |
 
 ## Contents
 
@@ -60,7 +71,7 @@ from the runs named in the last column; runs/ holds their records.
 
 The build needs OpenROAD-flow-scripts (`FLOW_HOME`, default /opt/orfs/flow) with
 OpenROAD and Yosys, the IHP SG13G2 PDK (`PDK_ROOT`, default /opt/pdk), Verilator,
-KLayout, Python 3 with NumPy, and the `signoff` command, which is the project's
+KLayout, ImageMagick for the layout picture, Python 3 with NumPy, and the `signoff` command, which is the project's
 sign-off.
 
 ## Test
@@ -81,7 +92,8 @@ macro turned, one scan link cut), each of which must fail.
 | `make synth` | synthesized netlist |
 | `make floorplan` | outline, macros, pins, power grid, scan flops |
 | `make place-gp`, `make place` | global placement, then repair, detailed placement and timing repair |
-| `make check-placed`, `make picture` | floorplan targets on the legal placement, layout picture |
+| `make check-placed`, `make picture` | floorplan targets on the legal placement, placement picture by unit |
+| `make routed-picture` | picture of the routed layout for this page |
 | `make cts`, `make clock-report` | clock tree with the SRAM clock lead, then its figures |
 | `make grt`, `make route` | global and detailed routing |
 | `make eco` | repair on the routed database against extracted parasitics, changed nets routed again |
