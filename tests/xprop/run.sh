@@ -8,7 +8,8 @@ cd "$root"
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 sram=$kit/sg13g2_sram/verilog
-work=build/tests/xprop
+# a folder for each netlist, so that the clean and the damaged run can go side by side
+work=build/tests/xprop/$(basename "$netlist" .v)
 
 fail() {
   echo "FAIL: $*"
