@@ -64,8 +64,11 @@ The final stage ran the flow's own report on the repaired database and wrote the
 ``make -j4 signoff`` was started once the final database was built, to run the feed
 points, the views, the clock report and the netlist tests side by side. The scan shift
 run and its fault run then shared one work folder and the first failed on a half-written
-simulation file, so both netlist test pairs were run again one after the other, and
-``signoff run signoff/beq.toml -j 12`` was started by hand.
+simulation file, so both netlist test pairs were run again one after the other (the tests
+use a folder for each netlist from cc36a92), and ``signoff run signoff/beq.toml -j 12``
+was started by hand. The four-state fault run found no reset mux to bypass on this
+netlist, because the repair had buffered the synchronizer output, and stopped as it must;
+it finds the mux by its instance from c4ea62a, and then fails on the bypassed reset.
 
 .. code-block:: text
 
@@ -127,7 +130,7 @@ simulation file, so both netlist test pairs were run again one after the other, 
      - 0.20% on VDD, 0.19% on VSS, at the feed points of signoff/power_sources.toml
    * - routing, DRC, LVS
      - routing and LVS pass, DRC stopped
-     - routing passes; LVS still running when this page was written; DRC not finished within the session
+     - routing passes; LVS passes (10 of 10 items, the SRAMs as the kit's black boxes); DRC not finished within the session
 
 Causes of what is left:
 
@@ -152,3 +155,17 @@ A second pass of the same stage on its own result, with fresh extraction, is the
 step for all three. The placement is not timing-driven, which spreads the equalizer's
 multiplier over the upper centre column; that is the cause upstream of the long nets.
 
+
+Not run, or not finished
+------------------------
+
+- DRC was still running when this record was written, about 40 minutes after it started,
+  and with it the checks that follow (levels, goals, faults, record) and the run's
+  verdict. The r06 database's DRC had not finished its front-end
+  rules in 100 minutes either.
+- The crossings entries were added after this run and checked on its netlist by
+  ``signoff run --only crossings`` (7 of 7 items pass); the whole run was not repeated.
+- A second pass of the repair after routing was not tried.
+- The hand-off views were built (``build/views``: GDS, LEF, Liberty at the slow, typical
+  and fast corners, netlist, SPEF, SDC of both modes); none of them was read back or
+  checked against the block.
