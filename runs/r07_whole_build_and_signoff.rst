@@ -159,7 +159,7 @@ multiplier over the upper centre column; that is the cause upstream of the long 
 Not run, or not finished
 ------------------------
 
-- DRC was still running when this record was written, about 40 minutes after it started,
+- DRC was still running when this record was written, 50 minutes after it started,
   and with it the checks that follow (levels, goals, faults, record) and the run's
   verdict. The r06 database's DRC had not finished its front-end
   rules in 100 minutes either.
