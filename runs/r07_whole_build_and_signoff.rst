@@ -123,7 +123,7 @@ it finds the mux by its instance from c4ea62a, and then fails on the bypassed re
      - fail, not run
      - pass
    * - placement, antenna, grid, macros, corners, sdc, constrained, exceptions, clocks
-     - pass, except clocks
+     - pass, except clocks; constrained had not reported when the run was stopped
      - pass
    * - static IR drop
      - not run (unreadable netlist)
@@ -152,7 +152,7 @@ Causes of what is left:
   path was not analysed in this run.
 
 A second pass of the same stage on its own result, with fresh extraction, is the next
-step for all three. The placement is not timing-driven, which spreads the equalizer's
+step for the setup, slew and capacitance misses. The placement is not timing-driven, which spreads the equalizer's
 multiplier over the upper centre column; that is the cause upstream of the long nets.
 
 
@@ -161,8 +161,8 @@ Not run, or not finished
 
 - DRC was still running when this record was written, 50 minutes after it started,
   and with it the checks that follow (levels, goals, faults, record) and the run's
-  verdict. The r06 database's DRC had not finished its front-end
-  rules in 100 minutes either.
+  verdict. The r06 database's DRC had not finished its front-end rules in 100 minutes
+  either.
 - The crossings entries were added after this run and checked on its netlist by
   ``signoff run --only crossings`` (7 of 7 items pass); the whole run was not repeated.
 - A second pass of the repair after routing was not tried.
