@@ -1,15 +1,18 @@
-# repair on the routed database: fanout, slew and capacitance, then setup and hold against
-# the extracted wires, with only the changed nets routed again
-utl::set_metrics_stage "eco__{}"
+# one round of repair on the routed database: fanout, slew and capacitance, then setup and
+# hold against the extracted wires, with only the changed nets routed again
+# BEQ_ECO_IN names the database that the round starts from, BEQ_ECO_OUT the one it writes and
+# BEQ_ECO_TAG its parasitics and reports. A round times the nets that it changes with their
+# old parasitics, so a second round starts from a fresh extraction of the first one's result.
+utl::set_metrics_stage "$::env(BEQ_ECO_TAG)__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(BEQ_ECO_IN) 5_route.sdc
 set block [ord::get_db_block]
 
 # parasitics extracted by flow/eco_parasitics.tcl
 # The port budgets are measured again once the wires are annotated.
 proc ::beq_read_parasitics {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(BEQ_ECO_TAG)_$corner.spef
   }
 }
 ::beq_read_parasitics
@@ -26,6 +29,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_fanout -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -to [all_outputs] -fields {slew cap fanout} -digits 3
 
 # pins and places of every signal net, to find the nets that the repair touches
 proc ::beq_net_shapes {block} {
@@ -152,14 +157,14 @@ dict for {name pins} [::beq_net_shapes $block] {
 puts "eco: $changed nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(BEQ_ECO_TAG)_drc.rpt -output_maze $::env(RESULTS_DIR)/$::env(BEQ_ECO_TAG)_maze.log -verbose 1
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(BEQ_ECO_TAG)_drc.rpt -output_maze $::env(RESULTS_DIR)/$::env(BEQ_ECO_TAG)_maze.log -verbose 1
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(BEQ_ECO_TAG)_antennas.log
 if {![design_is_routed]} {
   error "eco: unrouted nets after detailed routing"
 }
@@ -168,4 +173,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(BEQ_ECO_OUT)
