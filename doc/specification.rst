@@ -1278,12 +1278,21 @@ present draw change no output, as the RTL shows:
 RTL freeze
 ----------
 
-The RTL of commit d51b860, the last commit that changed ``rtl/``, is frozen. Placement,
-the clock tree, routing and the first whole sign-off run (run records r05 to r07) have
-called for no change to it so far. One finding of that sign-off run is still open and may:
-the comparison of the final netlist with the RTL differs on registers of back
-substitution's control, while the final netlist equals the synthesized one and passes
-every bench run. The outline is fixed with the RTL (see Outline and core).
+The RTL of commit d51b860 is frozen, with one later change that a report called for.
+Placement, the clock tree, routing and the first whole sign-off run (run records r05 to
+r07) called for no other.
+
+The comparison of the final netlist with the RTL in the sign-off run of r07 found 102
+registers of back substitution's control whose next states differ from the RTL. Synthesis
+had recoded the 4-bit state register as 13 one-hot flops, and the comparison did not pair
+them, so every register that decodes the state differed. The state register therefore
+keeps its encoding (``fsm_encoding`` set to ``none``). With that change, the same
+comparison on the synthesized netlist leaves six registers, bits 8 to 10 of the top block
+of the filter's accumulator (``top_i`` and ``top_q``). Their inputs include bits 31 to 33
+of the filter multiplier's carry-save sum, whose next state is constant and which synthesis
+replaces with tie cells, so the comparison sees those RTL registers as free. The routed
+database of run r08 predates the change. The outline is fixed with the RTL (see Outline
+and core).
 
 A later change to ``rtl/`` needs a reason from a report, a review or a failing test. A
 change to the routed design is made as an ECO, a script on the routed database, with any

@@ -30,6 +30,9 @@ module beq_backsub (
   localparam SCALE   = 4'd11;
   localparam STORE   = 4'd12;
 
+  // synthesis keeps this encoding, so that the netlist can be compared with the RTL
+  // register by register
+  (* fsm_encoding = "none" *)
   reg [3:0]  state;
   reg [4:0]  count;
   reg [2:0]  row;
