@@ -152,7 +152,16 @@ check-placed: place
 	BEQ_ODB=$(RESULTS)/3_place.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
 	  BEQ_LEGAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
 
-ci: bench place-gp early check-floorplan check-floorplan-fails
+# the multiplier sum bits that synthesis ties high, proved constant from the RTL; the
+# rtl check leaves them free, and the same proof one bit lower must fail
+.PHONY: sum-constant sum-constant-fails
+sum-constant:
+	yosys -q -c scripts/sum_constant.tcl
+
+sum-constant-fails:
+	if BEQ_SUM_BITS=33:30 yosys -q -c scripts/sum_constant.tcl; then echo "proof passed a bit that is not constant"; exit 1; fi
+
+ci: bench place-gp early check-floorplan check-floorplan-fails sum-constant sum-constant-fails
 
 # clock figures that sign-off does not give: insertion delay, skew at the port registers, SRAM lead
 .PHONY: clock-report power-sources signoff
@@ -188,7 +197,7 @@ xprop-fails: finish
 	if tests/xprop/run.sh $(BUILD)/faults/no_clk_reset.v; then echo "four-state run passed a bypassed reset"; exit 1; fi
 
 # the whole sign-off from this checkout: layout to GDS, the project's own checks, then the command
-signoff: finish power-sources views clock-report scan-shift scan-shift-fails xprop xprop-fails
+signoff: finish power-sources views clock-report scan-shift scan-shift-fails xprop xprop-fails sum-constant sum-constant-fails
 	signoff run signoff/beq.toml
 
 # hand-off views for chip integration

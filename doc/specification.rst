@@ -1290,8 +1290,9 @@ keeps its encoding (``fsm_encoding`` set to ``none``). With that change, the sam
 comparison on the synthesized netlist leaves six registers, bits 8 to 10 of the top block
 of the filter's accumulator (``top_i`` and ``top_q``). Their inputs include bits 31 to 33
 of the filter multiplier's carry-save sum, whose next state is constant and which synthesis
-replaces with tie cells, so the comparison sees those RTL registers as free. The routed
-database of run r08 predates the change. The outline is fixed with the RTL (see Outline
+replaces with tie cells, so the comparison sees those RTL registers as free. ``make
+sum-constant`` proves from the RTL that those sum bits are 1 in the cycle after any load.
+The routed database of run r08 predates the change. The outline is fixed with the RTL (see Outline
 and core).
 
 A later change to ``rtl/`` needs a reason from a report, a review or a failing test. A

@@ -80,3 +80,12 @@ it uses ideal clocks and wire estimates from placement.
      - 0
      - not finished
      - 3.17
+   * - r08
+     - 3c8e827 on the routed database of r07
+     - second repair round and its detailed route; stopped in antenna repair by a machine shutdown
+     - +0.053 (the round's own view, not extracted)
+     - 
+     - 
+     - 
+     - not run
+     - 

@@ -42,7 +42,7 @@ records.
 | sample rate | at least 34.0 Msample/s | `bench_sample_rate_msps` 34.014 | bench, 6f97e10 |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 29 of 30 (2 more proved equivalent), 18 of 20; coverage passes (3 of 3 items), in CI | r07, 696e988 |
 | gate-level simulation, equivalence | every bench run on both netlists; final netlist equal to the synthesized one | gatesim 18 of 18 runs pass; equiv 6 of 6 items pass | r07, 696e988 |
-| final netlist against the RTL | equal | rtl check fails: 102 of 13,914 registers' next states differ, all of those listed in back substitution's control, not yet analysed (the final netlist equals the synthesized one) | r07, 696e988 |
+| final netlist against the RTL | equal | rtl check fails: 102 of 13,914 registers differ on r07's netlist (back substitution's state register recoded to one-hot by synthesis, kept in its encoding since 2fd093f); 6 differ on a synthesis of 2fd093f's RTL alone (filter accumulator bits fed by multiplier sum bits that synthesis ties to their constant next state, proved constant by `make sum-constant`); listed as a fault of the check | r07, 696e988; `--only rtl` at 2fd093f |
 | scan | eight chains, shift through every chain | 13,818 scan flops shifted through all eight chains of the final netlist (1,961 or 1,962 flops in chains 0 to 6, 86 in chain 7); the same run on a netlist with one link cut fails | r07, 696e988 |
 | four-state reset | no control output unknown after reset | `burst_ready` 1, `sym_valid` 0, `csr_ack` 0, no unknown in 631 samples of the final netlist; with the clk reset synchronizer bypassed, 461 of 631 samples are unknown and the run fails | r07, 696e988 |
 | outline | 1.6:1, long side west to east, 52% starting utilization, fixed at RTL freeze | 2,824.96 x 1,767.46 um die (1.598:1, 4.993 mm2), core 2,784.96 x 1,727.46 um, 51.94% | r05, r07 |
@@ -83,7 +83,8 @@ make -j2 ci
 This runs `signoff run signoff/beq.toml --only lock,design,bench,mutants,coverage` beside
 the flow through global placement with its checks, then `signoff run --early` on the placed
 database, and the floorplan target check on that database and on two damaged copies (one
-macro turned, one scan link cut), each of which must fail.
+macro turned, one scan link cut), each of which must fail. It also proves from the RTL that
+the filter multiplier's sum bits 31 to 33 are constant, and that the same proof fails on bit 30.
 
 ## Build
 
@@ -96,12 +97,13 @@ macro turned, one scan link cut), each of which must fail.
 | `make routed-picture` | picture of the routed layout for this page |
 | `make cts`, `make clock-report` | clock tree with the SRAM clock lead, then its figures |
 | `make grt`, `make route` | global and detailed routing |
-| `make eco` | repair on the routed database against extracted parasitics, changed nets routed again |
+| `make eco`, `make eco2` | two rounds of repair on the routed database, each against a fresh extraction, changed nets routed again |
 | `make finish` | fill, final report, final database and GDS |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
 | `make power-sources` | static-drop feed points from the routed grid, compared at sign-off with signoff/power_sources.toml |
 | `make outline` | the 52% outline of the current netlist, to set against the frozen one |
-| `make signoff` | the whole build, views, feed points, clock report, the netlist scan and four-state tests with their fault runs, then `signoff run signoff/beq.toml` |
+| `make sum-constant` | proof that the multiplier sum bits which synthesis ties high are constant in the RTL |
+| `make signoff` | the whole build, views, feed points, clock report, the netlist scan and four-state tests and the sum proof with their fault runs, then `signoff run signoff/beq.toml` |
 
 Each stage saves its database under build/flow and is redone only when the content of
 its inputs or of the stage before it changes. `NUM_CORES` sets the thread count
