@@ -93,11 +93,11 @@ ECO_ROUND = BEQ_RC_CORNER=slow $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.
   $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2) run
 
 $(STAMP)/eco.done: $(STAMP)/eco.key $(STAMP)/route.done
-	export BEQ_ECO_IN=5_3_fillcell.odb BEQ_ECO_OUT=5_4_eco1.odb BEQ_ECO_TAG=5_4_eco; $(call ECO_ROUND,5_4_eco,5_5_eco)
+	export BEQ_ECO_IN=5_3_fillcell.odb BEQ_ECO_OUT=5_4_eco1.odb BEQ_ECO_TAG=5_4_eco BEQ_ECO_ANTENNA_ROUNDS=0; $(call ECO_ROUND,5_4_eco,5_5_eco)
 	cp $< $@
 
 $(STAMP)/eco2.done: $(STAMP)/eco2.key $(STAMP)/eco.done
-	export BEQ_ECO_IN=5_4_eco1.odb BEQ_ECO_OUT=5_route.odb BEQ_ECO_TAG=5_6_eco2; $(call ECO_ROUND,5_6_eco2,5_7_eco2)
+	export BEQ_ECO_IN=5_4_eco1.odb BEQ_ECO_OUT=5_route.odb BEQ_ECO_TAG=5_6_eco2 BEQ_ECO_ANTENNA_ROUNDS=3; $(call ECO_ROUND,5_6_eco2,5_7_eco2)
 	cp $< $@
 
 $(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/eco2.done
