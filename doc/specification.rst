@@ -1292,8 +1292,8 @@ of the filter's accumulator (``top_i`` and ``top_q``). Their inputs include bits
 of the filter multiplier's carry-save sum, whose next state is constant and which synthesis
 replaces with tie cells, so the comparison sees those RTL registers as free. ``make
 sum-constant`` proves from the RTL that those sum bits are 1 in the cycle after any load.
-The routed database of run r08 predates the change. The outline is fixed with the RTL (see Outline
-and core).
+The routed database of run r08 predates the change, and run r09 is the first clean build
+that includes it. The outline is fixed with the RTL (see Outline and core).
 
 A later change to ``rtl/`` needs a reason from a report, a review or a failing test. A
 change to the routed design is made as an ECO, a script on the routed database, with any

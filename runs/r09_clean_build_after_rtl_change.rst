@@ -1,0 +1,147 @@
+r09: a clean build after the state-encoding change
+===================================================
+
+Commit 2fd093f changed the RTL (back substitution keeps its 4-bit state encoding), so every
+stage has to run again. This run is ``make signoff NUM_CORES=12`` in a clean clone of
+2fd093f. It stopped in global routing with overflow, and was started again at 98c24ed,
+which carries the new routing capacity of ``flow/grt_layers.tcl`` and the antenna change of
+457233e. The stages before global routing have the same input content at 98c24ed, so the
+build is the one that a clean checkout of 98c24ed gives.
+
+Synthesis and placement
+-----------------------
+
+.. code-block:: text
+
+   1_2_yosys        119,705 cells, 6 min 17 s
+   3_3_place_gp     17 min 23 s on 12 threads
+   3_6_place_repair worst slack max -0.14, tns max -0.37
+                    Design area 2923719 um^2 61% utilization.
+   4_1_cts          sram clock: 1.026 to 1.054 ns ahead of the earliest SRAM input flop
+                    setup final +0.002 ns, 1003 hold buffers, 10 min 14 s
+
+The comparison with the RTL was run on this synthesized netlist alone, with a copy of the
+sign-off configuration whose database is ``1_synth.odb``:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 844 s
+         fail registers: 6 of 13914 registers' next states differ from the RTL:
+         u_equalizer.u_filter.top_i[10], u_equalizer.u_filter.top_i[8],
+         u_equalizer.u_filter.top_i[9], u_equalizer.u_filter.top_q[10],
+         u_equalizer.u_filter.top_q[8] and 1 more
+         note: 6 registers of the RTL have no partner: u_equalizer.u_filter.sum_q[32],
+         u_equalizer.u_filter.sum_q[31], u_equalizer.u_filter.sum_i[32],
+         u_equalizer.u_filter.sum_i[31], u_equalizer.u_filter.sum_q[33] and 1 more
+
+The 102 registers of back substitution's control in r07 are gone. The six that are left
+are those that r08 explains; ``make sum-constant`` proves that their sum bits are constant.
+
+Global routing
+--------------
+
+The first global route ended with overflow:
+
+.. code-block:: text
+
+   Metal2          360372        184584           51.22%             0 /  1 /  1
+   Metal3          687562        363120           52.81%             1 /  0 /  5
+   Metal5          961618        272861           28.38%             1 /  0 /  5
+   Total          2887052        981259           33.99%             2 /  1 / 11
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All eleven gcells lie at x = 784.8 to 799.2 um, y = 1,195 to 1,296 um: the mouth of the
+channel between the two banks of buffer channel 1 in the west column, where the write
+data, the bank input registers and the read returns of that channel enter from the centre
+column. Each is one track over, and ten of them are horizontal. Three, with no capacity at
+all, belong to one write-data net (``net25613``, to six bank input registers in both
+columns), in the gcell row that the lower edge of the upper bank (y = 1,285.2 um) cuts. The hold
+buffers of this netlist (1003 at the clock tree against 758 in r07) sit in the same
+channels.
+
+Two settings were routed side by side from the clock-tree database, in copies of the build
+on 7 threads each. Metal3 at 0.40 alone still had 8 gcells over after 10 of the 30 extra
+iterations and was stopped. Metal2 at 0.60, Metal3 at 0.40 and Metal4 and Metal5 at 0.10
+had 2 over after 10 iterations and none after 15, with the same wire length:
+
+.. code-block:: text
+
+   Total          3101700        977637           31.52%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 9478915 um
+   repair_timing setup final +0.001 ns; 232 hold buffers, hold final +0.050 ns
+   antenna repair in global routing: 297, 180, 15, 10, 3, 2, then 0 violations (354 diodes)
+   Elapsed time: 35:11.28 on 7 threads
+
+That setting is committed (98c24ed). The global route of this copy was taken into the
+build. Its ``flow/grt_layers.tcl`` had the committed adjustments and an older comment, so
+the stage stamp was set by hand to the committed file's key.
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   5_2_route      elapsed 2:01:48 on 12 threads, peak 9.1 GB
+                  Total wire length = 7162828 um, Total number of vias = 900370
+                  antenna repair: 22, then 2, then 1, then 0 net violations
+
+Repair after routing
+--------------------
+
+The first round no longer repairs antennas (457233e); the second does it for both rounds'
+nets. The first round's own report, from its extraction of the routed database:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -1.17
+   worst slack min -0.19
+   tns max -52.70
+
+The worst paths are long nets behind small drivers in the centre column. An
+``xnor2_1`` in the filter multiplier drives 114 fF (1.47 ns) into another gate that drives
+82 fF (1.33 ns), ending at ``sum_i[5]`` (-1.174 ns), and in burst ingest an ``inv_1`` and
+a chain of ``buf_1`` fanout buffers carry the head-of-queue decode across 0.2 to 0.3 pF nets
+(-1.099 ns). The clock-gate enables of r07 are not among the worst three paths.
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 162 buffers in 198 nets.
+   eco: 137 long nets on failing paths buffered at their drivers
+   [INFO RSZ-0094] Found 395 endpoints with setup violations.
+       final | ... | 0.052 | 0.0 | ... | u_equalizer/u_filter/u_mult/sum_i\[11\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 254 instances: 254 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 427 hold buffers.
+   eco: 1974 nets routed again
+
+Timing-driven placement, tried and withdrawn
+--------------------------------------------
+
+The long nets above come from a placement that is only routability-driven. A copy of the
+build from the floorplan, with ``GPL_TIMING_DRIVEN = 1`` and everything else as in 98c24ed,
+ran beside this run on 3 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - routability-driven (this run)
+     - timing-driven (copy)
+   * - worst slack after detailed placement
+     - -5.02 ns (TNS -450.43 ns)
+     - -0.26 ns (TNS -0.81 ns)
+   * - worst slack after placement repair
+     - -0.14 ns (TNS -0.37 ns)
+     - +0.01 ns (TNS 0.00 ns)
+   * - cell area after placement repair
+     - 2,923,719 um\ :sup:`2`
+     - 2,910,158 um\ :sup:`2`
+   * - global route overflow
+     - 0
+     - 3 gcells (Metal3 1, Metal5 2)
+
+The setting was committed (5e73e44) and withdrawn (b38b61c) within this run. CI's
+floorplan check on the timing-driven global placement found every scan chain broken:
+1,613 of 13,809 scan flops on a chain from ``scan_in`` to ``scan_out``. The cause was not
+analysed, and neither was the overflow.

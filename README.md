@@ -14,16 +14,18 @@ Routed layout of run r07 (`make routed-picture`): the ten SRAMs in two columns i
 north, the read returns in the two channels, the logic in the centre column and the south
 band.
 
-The RTL is frozen at d51b860, and the outline with it. One `make signoff` from a clean
-checkout has built the design through routing, the repair after routing and GDS (run r07,
-696e988), and the whole sign-off run in both modes has reported every check except those
-named in the sign-off row below. The design is not signed off. Hold is met at every corner
-in both modes. Setup misses at the slow corner on 15 clock-gate enables in the buffer
-channels and on one through-bus output. About a hundred pins exceed the slew and
-capacitance limits. The comparison of the final netlist with the RTL differs on registers
-of back substitution's control. signoff/pending lists each miss with its figure and cause.
-The figures below come from the runs named in the last column, and runs/ holds their
-records.
+The RTL is frozen at d51b860, and the outline with it, with one later change (2fd093f) that
+the comparison with the RTL called for. One `make signoff` from a clean checkout has built
+the design through routing, the repair after routing and GDS (run r07, 696e988), and the
+whole sign-off run in both modes has reported every check except those named in the
+sign-off row below. The design is not signed off. Hold is met at every corner in both
+modes. Setup misses at the slow corner on 15 clock-gate enables in the buffer channels and
+on one through-bus output. About a hundred pins exceed the slew and capacitance limits.
+signoff/pending lists each miss with its figure and cause. Since r07 the repair after
+routing runs in two rounds, the second against a fresh extraction (run r08 on r07's
+database), and a clean build of the changed RTL (run r09, 98c24ed) has reached the second
+round; neither has reached GDS or sign-off. The figures below come from the runs named in
+the last column, and runs/ holds their records.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -42,7 +44,7 @@ records.
 | sample rate | at least 34.0 Msample/s | `bench_sample_rate_msps` 34.014 | bench, 6f97e10 |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 29 of 30 (2 more proved equivalent), 18 of 20; coverage passes (3 of 3 items), in CI | r07, 696e988 |
 | gate-level simulation, equivalence | every bench run on both netlists; final netlist equal to the synthesized one | gatesim 18 of 18 runs pass; equiv 6 of 6 items pass | r07, 696e988 |
-| final netlist against the RTL | equal | rtl check fails: 102 of 13,914 registers differ on r07's netlist (back substitution's state register recoded to one-hot by synthesis, kept in its encoding since 2fd093f); 6 differ on a synthesis of 2fd093f's RTL alone (filter accumulator bits fed by multiplier sum bits that synthesis ties to their constant next state, proved constant by `make sum-constant`); listed as a fault of the check | r07, 696e988; `--only rtl` at 2fd093f |
+| final netlist against the RTL | equal | rtl check fails: 102 of 13,914 registers differ on r07's netlist (back substitution's state register recoded to one-hot by synthesis, kept in its encoding since 2fd093f); 6 differ on r09's synthesized netlist (filter accumulator bits fed by multiplier sum bits that synthesis ties to their constant next state, proved constant by `make sum-constant`); listed as a fault of the check | r07, 696e988; r09 (`--only rtl` on its synthesized netlist), 98c24ed |
 | scan | eight chains, shift through every chain | 13,818 scan flops shifted through all eight chains of the final netlist (1,961 or 1,962 flops in chains 0 to 6, 86 in chain 7); the same run on a netlist with one link cut fails | r07, 696e988 |
 | four-state reset | no control output unknown after reset | `burst_ready` 1, `sym_valid` 0, `csr_ack` 0, no unknown in 631 samples of the final netlist; with the clk reset synchronizer bypassed, 461 of 631 samples are unknown and the run fails | r07, 696e988 |
 | outline | 1.6:1, long side west to east, 52% starting utilization, fixed at RTL freeze | 2,824.96 x 1,767.46 um die (1.598:1, 4.993 mm2), core 2,784.96 x 1,727.46 um, 51.94% | r05, r07 |
