@@ -145,3 +145,38 @@ The setting was committed (5e73e44) and withdrawn (b38b61c) within this run. CI'
 floorplan check on the timing-driven global placement found every scan chain broken:
 1,613 of 13,809 scan flops on a chain from ``scan_in`` to ``scan_out``. The cause was not
 analysed, and neither was the overflow.
+   detailed route: 11041, 1580, 1456, 20, 0 violations
+   Total wire length = 7217399 um, Total number of vias = 906146
+   [INFO ANT-0002] Found 121 net violations.    (left to the second round)
+
+The first round took 33 minutes, against 1 h 52 min for r07's single round with its three
+antenna rounds. Its own view ended at +0.052 ns, but the second round's fresh extraction
+of its result gives:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -0.73
+   worst slack min -0.05
+   tns max -10.27
+
+The worst path now ends on back substitution's tap register (``taps[129]``, -0.725 ns): an
+``a21oi_2`` drives 220 fF (1.43 ns) into two ``buf_1`` fanout buffers that the first round
+added. The through-bus outputs meet their budget (+0.359 ns at ``cc_out_data[77]``). 116
+pins are over the slew limit and 108 over the capacitance limit, the worst on the write-data
+broadcast to the eight bank input registers, where ``buf_1`` fanout buffers from the first
+round drive both columns (4.94 ns at ``din_q[17]``). The first round sized those buffers
+against the parasitics of the net that they split, which is the reason for the second
+round.
+
+The second round:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 42 buffers in 112 nets.
+   eco: 9 long nets on failing paths buffered at their drivers
+   [INFO RSZ-0094] Found 38 endpoints with setup violations.
+       final | ... | 0.054 | 0.0 | ... | u_ingest/port_count_q\[10\]$_DFFE_PN0P_/D
+   [INFO RSZ-0051] Resized 17 instances: 17 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 162 hold buffers.
+   eco: 473 nets routed again
