@@ -89,3 +89,12 @@ it uses ideal clocks and wire estimates from placement.
      - 
      - not run
      - 
+   * - r09
+     - 98c24ed from a clean checkout (RTL of 2fd093f)
+     - second repair round after routing, in its antenna repair; no GDS
+     - -0.73 after the first round (extracted), +0.054 in the second round's own view
+     - -10.27 after the first round
+     - -0.05 after the first round, repaired in the second
+     - 0 (11 before 98c24ed)
+     - not run
+     - 2.92 (after placement repair)

@@ -180,3 +180,20 @@ The second round:
    [INFO RSZ-0051] Resized 17 instances: 17 up, 0 up match, 0 down, 0 VT
    [INFO RSZ-0032] Inserted 162 hold buffers.
    eco: 473 nets routed again
+   detailed route: 2930, 473, 474, 2, 0 violations
+   [INFO ANT-0002] Found 119 net violations.    (both rounds' nets)
+   antenna repair, first round: detailed route started, 5292 violations after its first pass
+
+The repair's own view closed again (+0.054 ns). The run was still in the second round's
+first antenna repair when this record was written, so it has no routed database, no
+extraction after the second round, no GDS and no sign-off figures yet.
+
+
+Not run, or not finished
+------------------------
+
+- The end of the second round's antenna repair, the final stage, the hand-off views, the
+  netlist tests and sign-off, DRC included.
+- Global routing of this build ran in a copy on 7 threads, and the other stages on 12.
+- The timing-driven placement was not carried past global routing, and its broken chains
+  were not traced.

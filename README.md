@@ -51,7 +51,7 @@ the last column, and runs/ holds their records.
 | edges, macro orientation, halos, layers | as the floorplan states | floorplan check passes (472 items); sign-off placement, macros and grid pass | r07, 696e988 |
 | routing | no violations, signals on Metal2 to Metal5 | routing and antenna checks pass; 7.40 m of wire, 918,052 vias after the repair, nothing on TopMetal1 or TopMetal2 | r07, 696e988 |
 | static IR drop | 3% per rail | 0.20% on `VDD` and 0.19% on `VSS`, fed at 468 and 429 points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps at 150 um pitch (signoff/power_sources.toml) | r07, 696e988 |
-| DRC, LVS | clean, no waiver | DRC did not finish within this session's run; LVS passes (10 of 10 items, the SRAMs as the kit's black boxes) | r07, 696e988 |
+| DRC, LVS | clean, no waiver | DRC of r07's GDS has no verdict: it was stopped twice before its main decks finished, the second time after the extra rules had passed with 0 errors (r08); LVS passes (10 of 10 items, the SRAMs as the kit's black boxes) | r07, 696e988 |
 | size | about 32,000 cells | 119,786 cells synthesized, 96,236 at the size check (limit 96,000, open) | r05, r07 |
 | sign-off | SIGNOFF PASS in both modes | no verdict yet: when this page was written every check had reported except DRC and the checks that follow it (levels, goals, faults, record), with the misses above | r07, 696e988 |
 
