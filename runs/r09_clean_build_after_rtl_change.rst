@@ -113,38 +113,6 @@ a chain of ``buf_1`` fanout buffers carry the head-of-queue decode across 0.2 to
    [INFO RSZ-0051] Resized 254 instances: 254 up, 0 up match, 0 down, 0 VT
    [INFO RSZ-0032] Inserted 427 hold buffers.
    eco: 1974 nets routed again
-
-Timing-driven placement, tried and withdrawn
---------------------------------------------
-
-The long nets above come from a placement that is only routability-driven. A copy of the
-build from the floorplan, with ``GPL_TIMING_DRIVEN = 1`` and everything else as in 98c24ed,
-ran beside this run on 3 threads:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure
-     - routability-driven (this run)
-     - timing-driven (copy)
-   * - worst slack after detailed placement
-     - -5.02 ns (TNS -450.43 ns)
-     - -0.26 ns (TNS -0.81 ns)
-   * - worst slack after placement repair
-     - -0.14 ns (TNS -0.37 ns)
-     - +0.01 ns (TNS 0.00 ns)
-   * - cell area after placement repair
-     - 2,923,719 um\ :sup:`2`
-     - 2,910,158 um\ :sup:`2`
-   * - global route overflow
-     - 0
-     - 3 gcells (Metal3 1, Metal5 2)
-
-The setting was committed (5e73e44) and withdrawn (b38b61c) within this run. CI's
-floorplan check on the timing-driven global placement found every scan chain broken:
-1,613 of 13,809 scan flops on a chain from ``scan_in`` to ``scan_out``. The cause was not
-analysed, and neither was the overflow.
    detailed route: 11041, 1580, 1456, 20, 0 violations
    Total wire length = 7217399 um, Total number of vias = 906146
    [INFO ANT-0002] Found 121 net violations.    (left to the second round)
@@ -187,6 +155,39 @@ The second round:
 The repair's own view closed again (+0.054 ns). The run was still in the second round's
 first antenna repair when this record was written, so it has no routed database, no
 extraction after the second round, no GDS and no sign-off figures yet.
+
+
+Timing-driven placement, tried and withdrawn
+--------------------------------------------
+
+The long nets above come from a placement that is only routability-driven. A copy of the
+build from the floorplan, with ``GPL_TIMING_DRIVEN = 1`` and everything else as in 98c24ed,
+ran beside this run on 3 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - routability-driven (this run)
+     - timing-driven (copy)
+   * - worst slack after detailed placement
+     - -5.02 ns (TNS -450.43 ns)
+     - -0.26 ns (TNS -0.81 ns)
+   * - worst slack after placement repair
+     - -0.14 ns (TNS -0.37 ns)
+     - +0.01 ns (TNS 0.00 ns)
+   * - cell area after placement repair
+     - 2,923,719 um\ :sup:`2`
+     - 2,910,158 um\ :sup:`2`
+   * - global route overflow
+     - 0
+     - 3 gcells (Metal3 1, Metal5 2)
+
+The setting was committed (5e73e44) and withdrawn (b38b61c) within this run. CI's
+floorplan check on the timing-driven global placement found every scan chain broken:
+1,613 of 13,809 scan flops on a chain from ``scan_in`` to ``scan_out``. The cause was not
+analysed, and neither was the overflow.
 
 
 Not run, or not finished
