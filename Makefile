@@ -197,8 +197,10 @@ xprop-fails: finish
 	if tests/xprop/run.sh $(BUILD)/faults/no_clk_reset.v; then echo "four-state run passed a bypassed reset"; exit 1; fi
 
 # the whole sign-off from this checkout: layout to GDS, the project's own checks, then the command
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the record check
+SIGNOFF_FLAGS ?=
 signoff: finish power-sources views clock-report scan-shift scan-shift-fails xprop xprop-fails sum-constant sum-constant-fails
-	signoff run signoff/beq.toml
+	signoff run signoff/beq.toml $(SIGNOFF_FLAGS)
 
 # hand-off views for chip integration
 # each corner's timing model is written in a session of its own

@@ -105,7 +105,7 @@ the filter multiplier's sum bits 31 to 33 are constant, and that the same proof 
 | `make power-sources` | static-drop feed points from the routed grid, compared at sign-off with signoff/power_sources.toml |
 | `make outline` | the 52% outline of the current netlist, to set against the frozen one |
 | `make sum-constant` | proof that the multiplier sum bits which synthesis ties high are constant in the RTL |
-| `make signoff` | the whole build, views, feed points, clock report, the netlist scan and four-state tests and the sum proof with their fault runs, then `signoff run signoff/beq.toml` |
+| `make signoff` | the whole build, views, feed points, clock report, the netlist scan and four-state tests and the sum proof with their fault runs, then `signoff run signoff/beq.toml`; with `SIGNOFF_FLAGS=--record` the run writes its figures to runs/signoff.csv, which the record check compares later runs with |
 
 Each stage saves its database under build/flow and is redone only when the content of
 its inputs or of the stage before it changes. `NUM_CORES` sets the thread count
