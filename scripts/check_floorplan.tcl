@@ -229,35 +229,46 @@ if {$plain} {
 incr checked
 
 # scan chains: eight, each from scan_in to scan_out, with every scan flop on one of them
+# A link may pass through port, repair and timing-driven placement buffers, and a flop's
+# output may feed several buffers (one towards the next scan input, others towards the
+# logic), so every buffer branch of a net is searched, to a depth of eight buffers.
+proc next_link {net port depth} {
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getName] eq "SCD"} {
+      return [list scd $pin]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return [list port $net]
+    }
+  }
+  if {$depth >= 8} {
+    return {}
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [string match sg13g2_buf* [[[$pin getInst] getMaster] getName]]} {
+      set found [next_link [[[$pin getInst] findITerm X] getNet] $port [expr {$depth + 1}]]
+      if {$found ne {}} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
 set on_chain 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
-  set ended 0
-  while {!$ended} {
-    set next ""
-    set buffer ""
-    foreach pin [$net getITerms] {
-      if {[[$pin getMTerm] getName] eq "SCD"} {
-        set next $pin
-      } elseif {[$pin isInputSignal] && [string match sg13g2_buf* [[[$pin getInst] getMaster] getName]]} {
-        set buffer $pin
-      }
-    }
-    # port and repair buffers lie along the links
-    if {$next ne ""} {
-      incr length
-      set net [[[$next getInst] findITerm Q] getNet]
-    } elseif {$buffer ne "" && [lsearch -exact [lmap port [$net getBTerms] {$port getName}] "scan_out\[$chain\]"] < 0} {
-      set net [[[$buffer getInst] findITerm X] getNet]
-    } else {
-      set ended 1
-    }
-  }
   set reaches_port 0
-  foreach port [$net getBTerms] {
-    if {[$port getName] eq "scan_out\[$chain\]"} {
-      set reaches_port 1
+  while {1} {
+    set found [next_link $net "scan_out\[$chain\]" 0]
+    if {[lindex $found 0] eq "scd"} {
+      incr length
+      set net [[[[lindex $found 1] getInst] findITerm Q] getNet]
+    } else {
+      set reaches_port [expr {[lindex $found 0] eq "port"}]
+      break
     }
   }
   if {!$reaches_port || $length == 0} {
