@@ -186,8 +186,21 @@ ran beside this run on 3 threads:
 
 The setting was committed (5e73e44) and withdrawn (b38b61c) within this run. CI's
 floorplan check on the timing-driven global placement found every scan chain broken:
-1,613 of 13,809 scan flops on a chain from ``scan_in`` to ``scan_out``. The cause was not
-analysed, and neither was the overflow.
+1,613 of 13,809 scan flops on a chain from ``scan_in`` to ``scan_out``.
+
+The chains were not broken; the check was. Timing-driven placement splits some flop outputs
+into several ``buf_1`` branches (``place*`` instances), one towards the next scan input and
+others towards the logic, and the check's walk followed only the last buffer that it found
+on a net. Chain 0, for one, stopped after 832 flops on a branch in back substitution's
+multiply-accumulate that feeds only ``mux2_1`` selects. Since 1ea32cb the walk searches every
+buffer branch; on the copy's global placement it then counts all 13,809 scan flops on the
+eight chains (1,961, 1,961, 1,961, 1,960, 1,960, 1,960, 1,960 and 86), as on this run's own,
+and the same database with one link cut fails it (chain 2 at 1,638 flops).
+
+The copy's three overflowing gcells are at the same channel mouth as this run's first
+global route: x = 784.8 to 792.0 um, y = 1,224 to 1,260 um, one track over each, horizontal,
+with the write data, channel 1's bank input and read-return nets and burst ingest's queue.
+Its wire length was 8.94 m against 9.48 m. Timing-driven placement was not tried again.
 
 
 Not run, or not finished
@@ -196,5 +209,4 @@ Not run, or not finished
 - The end of the second round's antenna repair, the final stage, the hand-off views, the
   netlist tests and sign-off, DRC included.
 - Global routing of this build ran in a copy on 7 threads, and the other stages on 12.
-- The timing-driven placement was not carried past global routing, and its broken chains
-  were not traced.
+- The timing-driven placement was not carried past global routing.
