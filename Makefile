@@ -102,7 +102,7 @@ $(STAMP)/eco2.done: $(STAMP)/eco2.key $(STAMP)/eco.done
 
 $(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/eco2.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ORFS) finish
+	$(ORFS) do-gds
 	cp $< $@
 
 synth: $(STAMP)/synth.done
