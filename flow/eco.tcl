@@ -77,7 +77,90 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $slew_buffers clock pins buffered for slew"
 
-repair_design -verbose
+# BEQ_ECO_MAX_WIRE_UM, when set, also buffers every net longer than that. Extracted wire on
+# Metal2 to Metal5 comes to about 0.28 fF/um (run r09), so a 1 mm net alone nearly reaches
+# the 300 fF limit of a size-1 driver, and the repair's own estimate reads it lower.
+if {[env_var_exists_and_non_empty BEQ_ECO_MAX_WIRE_UM]} {
+  repair_design -max_wire_length $::env(BEQ_ECO_MAX_WIRE_UM) -verbose
+} else {
+  repair_design -verbose
+}
+
+# drivers over their capacitance limit, or driving a pin over its slew limit, on the
+# extracted wires (BEQ_ECO_SIZE = 1)
+# repair_design finds these but judges its remedies on estimated wires, which read lower than
+# the extraction, and leaves them (run r09: output buffers 2.7 mm from their ports at 770 fF
+# against 600). Each driver gets the smallest size of its own cell whose limit covers 1.3
+# times the load; a macro output, or a cell with no larger size, gets a buffer beside it.
+proc ::beq_size_violators {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set need {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> name limit value slack]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco: no pin $name in the violator report"
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set driver_name [get_full_name $driver]
+    # capacitance: the ratio of load to limit; slew at a load: at least one size up
+    set factor [expr {$section eq "capacitance" && $driver_name eq $name ? 1.3 * $value / $limit : 2.0}]
+    if {![dict exists $need $driver_name] || [dict get $need $driver_name] < $factor} {
+      dict set need $driver_name $factor
+    }
+  }
+  set dont_use [expr {[env_var_exists_and_non_empty DONT_USE_CELLS] ? $::env(DONT_USE_CELLS) : {}}]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  set buffered 0
+  dict for {driver_name factor} $need {
+    set driver [get_pins $driver_name]
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if {![$inst isBlock] && [regexp {^(.*)_(\d+)$} $master -> base size]} {
+      foreach step {2 4 8 16} {
+        set candidate ${base}_[expr {$size * $step}]
+        if {$step >= $factor && [$db findMaster $candidate] ne "NULL" &&
+            [lsearch -glob $dont_use $candidate] < 0} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell [get_cells -of_objects $driver] $larger
+      incr resized
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name drive_buffer_$buffered -net_name drive_net_$buffered
+    incr buffered
+  }
+  puts "eco: [dict size $need] drivers over a slew or capacitance limit: $resized resized, $buffered buffered"
+}
+if {[env_var_equals BEQ_ECO_SIZE 1]} {
+  ::beq_size_violators $block
+}
 
 # long nets from small drivers on failing paths
 # Detailed routing left nets of up to 440 um behind an o21ai_1 (run r06), which the setup
