@@ -90,11 +90,20 @@ it uses ideal clocks and wire estimates from placement.
      - not run
      - 
    * - r09
-     - 98c24ed from a clean checkout (RTL of 2fd093f)
-     - second repair round after routing, in its antenna repair; no GDS
-     - -0.73 after the first round (extracted), +0.054 in the second round's own view
-     - -10.27 after the first round
-     - -0.05 after the first round, repaired in the second
+     - 98c24ed from a clean checkout (RTL of 2fd093f); sign-off at 93e16e6
+     - GDS and the whole sign-off in both modes, after two repair rounds on the routed database
+     - -0.024 (extracted, 1 endpoint)
+     - -0.024
+     - met at all corners
      - 0 (11 before 98c24ed)
+     - no verdict: extra rules 4 of 6 runs clean, main deck wells and front end clean, back end not finished
+     - 3.15
+   * - r10
+     - 3ce616e on the second-round database of r09
+     - third repair round after routing (nets over 1 mm buffered, drivers sized by extracted load)
+     - @@R10_WNS@@
+     - 
+     - 
+     - 
      - not run
-     - 2.92 (after placement repair)
+     - 

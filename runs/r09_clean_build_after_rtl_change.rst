@@ -152,10 +152,137 @@ The second round:
    [INFO ANT-0002] Found 119 net violations.    (both rounds' nets)
    antenna repair, first round: detailed route started, 5292 violations after its first pass
 
-The repair's own view closed again (+0.054 ns). The run was still in the second round's
-first antenna repair when this record was written, so it has no routed database, no
-extraction after the second round, no GDS and no sign-off figures yet.
+The repair's own view closed again (+0.054 ns). Its antenna repair then ran three rounds,
+each a detailed route of its own of 20 minutes on 12 threads, and left one net:
 
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 325 diodes.    then 7 net violations
+   [INFO GRT-0015] Inserted 12 diodes.     then 1 net violation
+   [INFO GRT-0015] Inserted 8 diodes.      then 1 net violation
+   Total wire length = 7218940 um, Total number of vias = 909000
+   [INFO DPL-0001] Placed 438737 filler instances.
+
+The second round took 1 h 40 min, 1 h of it in antenna repair.
+
+Final stage and GDS
+-------------------
+
+The flow's final report on the filled database, which reads one extraction:
+
+.. code-block:: text
+
+   6_report   tns max 0.00, wns max 0.00, worst slack max 0.23
+              clk period_min = 7.12, reg_clk period_min = 11.54
+              max slew: 2 pins (2.52 ns against 2.51)
+              max capacitance: 35 pins, worst output15554/X 0.69 pF against 0.60
+
+ORFS's own ``finish`` target then started global routing again: it decides by file dates,
+and ``flow/grt_layers.tcl`` had been checked out after this build's global route was copied
+in. The run was stopped before that step wrote anything, and since 93e16e6 the final stage
+streams the GDS with ``do-gds`` and decides by content like every other stage. The GDS of
+this run was streamed by that command, by hand, from the report's ``6_final.def``
+(186 MB, no orphan cells), and the stage stamp was set to its key.
+
+Project checks and sign-off
+---------------------------
+
+``make signoff`` then ran at 93e16e6, which differs from 98c24ed in the floorplan check,
+the Makefile's final stage and ``SIGNOFF_FLAGS``, and documents; no stage input changed.
+The sign-off command ran as ``signoff run signoff/beq.toml --record``, which writes
+runs/signoff.csv when it ends. The project's checks:
+
+.. code-block:: text
+
+   power-sources   VDD: 468 feed points, VSS: 429 feed points (equal to the committed list)
+   clock-report    INSERTION slow registers 13723 min 3.385 mean 3.644 max 4.053 ns
+                   PORT_SKEW slow registers 469 worst -0.205 ns at u_ingest/tail_q[60]
+                   SRAM_LEAD slow 1.182 to 1.210 ns; fast 0.482 to 0.507 ns
+                   INSERTION fast registers 13723 min 1.610 mean 1.852 max 2.049 ns
+                   PORT_SKEW fast registers 469 worst -0.235 ns
+   scan-shift      PASS: 13809 scan flops shifted through 8 chains
+                   (1961, 1961, 1961, 1960, 1960, 1960, 1960 and 86)
+   scan fault      FAIL: 3 scan faults (one link cut), as it must
+   xprop           PASS: burst_ready 1, sym_valid 0, csr_ack 0, no unknown in 631 samples
+   xprop fault     FAIL: 461 of 631 samples unknown (clk reset synchronizer bypassed), as it must
+   sum-constant    proved on bits 33 to 31; fails on bit 30, as it must
+
+The sign-off run, in the order that it reported:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  coverage     3 of 3 items passed
+   OPEN  size         1 of 2 items passed
+         fail cells: 96133 cells (at most 96000), buffers and ties aside; 64000 planned
+   PASS  structure    6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: net25694 on Metal3 at
+         u_buffer/u_channel_1/u_bank_even/din_q[20]$_DFF_P_/D (ratio 252.49, at most 200.00)
+   PASS  crossings    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   11 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 24 pins over; worst
+         u_buffer/u_channel_2/u_bank_even/din_q[34]$_DFF_P_/D 2.81 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 73 pins over; worst output15554/X 770.5 fF (at most 600)
+         fail capacitance/func/typ_1p20V_25C: 33 pins over; worst
+         u_buffer/u_channel_2/wire32031/X 394 fF (at most 300)
+         fail capacitance/func/fast_1p32V_m40C: 13 pins over; worst
+         u_buffer/u_channel_2/wire32031/X 347.8 fF (at most 300)
+         (the same four items in mode shift)
+   FAIL  slack        38 of 40 items passed
+         fail pending/output_setup/func/slow_1p08V_125C: nothing fails under the pending row
+         beq:slack:output_setup/func/slow_1p08V_125C: remove the row
+         fail setup/func/slow_1p08V_125C: -0.024169 ns (at least 0), u_buffer/phase_q[1]$_DFF_PN0_/Q
+         to u_buffer/u_channel_2/u_bank_even/u_din_gate/u_cell/GATE; 1 of 28530 endpoints miss
+   PASS  corners      12 of 12 items passed
+   PASS  power        4 of 4 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+
+That is every check but rtl, drc and the four that follow drc (levels, goals, faults,
+record). When this record was written the drc check had run for 2 h: four of the six runs
+of the extra rules had ended with no marker, and two were still running. A separate
+``signoff run signoff/drc_main.toml --only drc --out /var/cache/beq/drc_main -j 3`` on the
+same GDS, with a configuration (not committed) of three settings, ``include =
+["signoff/beq.toml"]``, ``name = "beq"`` and ``[decks] extra_rules = false``, had ended the main deck's well and front-end runs with no marker,
+and its back-end run was still going. The rtl check had written its points (the six
+registers of the pending list unmatched, and others undecided by the proof) and had not
+reported. The run has no verdict yet.
+
+The misses, against r07:
+
+- Setup: -0.024 ns at one endpoint, against -1.288 ns at 15 in r07. The path is the one
+  that r07 missed by most, the frame phase decode into a bank input clock gate's enable;
+  the second round read it as met with the nets that it had changed on estimated wires.
+- The through-bus output that missed in r07 (``cc_out_data[23]``, -0.512 ns) now meets
+  its budget, so its pending row failed the slack check as stale. It was removed after
+  this run.
+- Slew and capacitance: 24 and 73 pins at the slow corner, against 117 and 109. The worst
+  capacitance misses are the through-bus output buffers of ``cc_out_data``, placed near
+  the through-bus registers at x = 90 to 272 um and 2.7 mm from their ports on the east
+  edge (770 fF on a ``buf_2``), size-1 repair buffers on the write-data broadcast (440 fF
+  on ``wire32031``), and the outputs of the per-carrier store SRAMs (105 fF against 64).
+  Both repair rounds found them on the extraction; ``repair_design`` judges its remedies on
+  estimated wires, which read these nets lower, and left them.
+- Antenna: one write-data net to four bank input registers of channels 0 and 1, which the
+  three antenna rounds did not mend with diodes.
+- Size and the comparison with the RTL: as in the pending list.
 
 Timing-driven placement, tried and withdrawn
 --------------------------------------------
@@ -206,7 +333,7 @@ Its wire length was 8.94 m against 9.48 m. Timing-driven placement was not tried
 Not run, or not finished
 ------------------------
 
-- The end of the second round's antenna repair, the final stage, the hand-off views, the
-  netlist tests and sign-off, DRC included.
 - Global routing of this build ran in a copy on 7 threads, and the other stages on 12.
+- The GDS was streamed by hand with the final stage's committed command, after the flow's
+  own ``finish`` target had been stopped (see above).
 - The timing-driven placement was not carried past global routing.
