@@ -19,7 +19,7 @@ STDCELL_TYP_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place place-gp cts grt route eco eco2 eco3 finish clean-flow FORCE
+.PHONY: all synth floorplan place place-gp cts grt route eco eco2 finish clean-flow FORCE
 all: finish
 
 # stage inputs
@@ -50,8 +50,7 @@ $(eval $(call stage_key,grt,cts,$(GRT_INPUTS)))
 $(eval $(call stage_key,route,grt,$(ROUTE_INPUTS)))
 $(eval $(call stage_key,eco,route,$(ECO_INPUTS)))
 $(eval $(call stage_key,eco2,eco,$(ECO_INPUTS)))
-$(eval $(call stage_key,eco3,eco2,$(ECO_INPUTS)))
-$(eval $(call stage_key,finish,eco3,))
+$(eval $(call stage_key,finish,eco2,))
 
 $(STAMP)/synth.done: $(STAMP)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -87,10 +86,8 @@ $(STAMP)/route.done: $(STAMP)/route.key $(STAMP)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# three rounds of repair on the routed database, each against a fresh extraction of the one
-# before: a round times the nets that it changes with their old parasitics. The third also
-# buffers nets over 1 mm and sizes the drivers that the extraction finds over their slew or
-# capacitance limits, and repairs antennas for all three.
+# two rounds of repair on the routed database, the second against a fresh extraction of the
+# first one's result: a round times the nets that it changes with their old parasitics
 ECO_ROUND = BEQ_RC_CORNER=slow $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$(1)_parasitics_slow run && \
   BEQ_RC_CORNER=fast $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$(1)_parasitics_fast run && \
   $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2) run
@@ -100,15 +97,10 @@ $(STAMP)/eco.done: $(STAMP)/eco.key $(STAMP)/route.done
 	cp $< $@
 
 $(STAMP)/eco2.done: $(STAMP)/eco2.key $(STAMP)/eco.done
-	export BEQ_ECO_IN=5_4_eco1.odb BEQ_ECO_OUT=5_7_eco2.odb BEQ_ECO_TAG=5_6_eco2 BEQ_ECO_ANTENNA_ROUNDS=3; $(call ECO_ROUND,5_6_eco2,5_7_eco2)
+	export BEQ_ECO_IN=5_4_eco1.odb BEQ_ECO_OUT=5_route.odb BEQ_ECO_TAG=5_6_eco2 BEQ_ECO_ANTENNA_ROUNDS=3; $(call ECO_ROUND,5_6_eco2,5_7_eco2)
 	cp $< $@
 
-$(STAMP)/eco3.done: $(STAMP)/eco3.key $(STAMP)/eco2.done
-	export BEQ_ECO_IN=5_7_eco2.odb BEQ_ECO_OUT=5_route.odb BEQ_ECO_TAG=5_8_eco3 BEQ_ECO_ANTENNA_ROUNDS=3 \
-	  BEQ_ECO_MAX_WIRE_UM=1000 BEQ_ECO_SIZE=1; $(call ECO_ROUND,5_8_eco3,5_9_eco3)
-	cp $< $@
-
-$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/eco3.done
+$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/eco2.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	cp $< $@
@@ -122,7 +114,6 @@ grt: $(STAMP)/grt.done
 route: $(STAMP)/route.done
 eco: $(STAMP)/eco.done
 eco2: $(STAMP)/eco2.done
-eco3: $(STAMP)/eco3.done
 finish: $(STAMP)/finish.done
 
 clean-flow:

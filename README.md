@@ -100,7 +100,7 @@ the filter multiplier's sum bits 31 to 33 are constant, and that the same proof 
 | `make routed-picture` | picture of the routed layout for this page |
 | `make cts`, `make clock-report` | clock tree with the SRAM clock lead, then its figures |
 | `make grt`, `make route` | global and detailed routing |
-| `make eco`, `make eco2`, `make eco3` | three rounds of repair on the routed database, each against a fresh extraction, changed nets routed again; the third also buffers nets over 1 mm and sizes drivers by their extracted load; the second and third repair antennas |
+| `make eco`, `make eco2` | two rounds of repair on the routed database, each against a fresh extraction, changed nets routed again; the second repairs antennas for both |
 | `make finish` | fill, final report, final database and GDS |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
 | `make power-sources` | static-drop feed points from the routed grid, compared at sign-off with signoff/power_sources.toml |
