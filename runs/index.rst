@@ -100,9 +100,9 @@ it uses ideal clocks and wire estimates from placement.
      - 3.15
    * - r10
      - 3ce616e on the second-round database of r09
-     - third repair round after routing (nets over 1 mm buffered, drivers sized by extracted load)
-     - @@R10_WNS@@
-     - 
+     - third repair round after routing (nets over 1 mm buffered, drivers sized by extracted load) and GDS; withdrawn
+     - -4.15 (flow report, one extraction)
+     - -125.69
      - 
      - 
      - not run

@@ -50,5 +50,45 @@ The round
    Total wire length = 7318213 um, Total number of vias = 916731
    [INFO ANT-0002] Found 165 net violations.
    [INFO GRT-0015] Inserted 309 diodes.    then 5 net violations
-   [INFO GRT-0015] Inserted 6 diodes.
-@@R10_REST@@
+   [INFO GRT-0015] Inserted 6 diodes.      then 0 net violations
+
+The round ran from 21:03 to 22:51 on 8 threads, beside r09's sign-off, and the final stage
+took 16 minutes.
+
+Result: worse, and withdrawn
+----------------------------
+
+The flow's final report on the result, which reads one extraction:
+
+.. code-block:: text
+
+   6_report   tns max -125.69, wns max -4.15
+              clk period_min = 11.50
+              max slew: 31 pins, max capacitance: 20 pins, max fanout: 11 pins
+              Design area 3161792 um^2 66% utilization.
+
+The worst path is the clk reset from its synchronizer to a bank read-return register
+(recovery), through three of the round's repeaters: ``wire32247`` (``buf_1``) drives
+0.35 pF at a 2.23 ns slew (1.66 ns), and two ``buf_1`` fanout buffers behind it take
+1.67 ns each. Of the 698 cells that the round added, 658 are ``buf_1``, 582 of them
+``repair_design``'s long-wire repeaters; it sizes them on estimated wires, and the new
+nets have no extracted parasitics for the sizing step to see. That step did what it was
+meant to on the nets that it saw: 43 cells resized (``fanout25679`` and ``fanout25717``
+from ``buf_2`` to ``buf_4``, among them) and 21 ``buf_8`` beside SRAM outputs and cells
+with no larger size.
+
+The third round was withdrawn (b104c1e); the Makefile and ``flow/eco.tcl`` are again
+those of 93e16e6. What the run shows:
+
+- ``repair_design`` on a routed database reads its own wires lower than the extraction (it
+  left a net of 770 fF extracted on a ``buf_2``, whose limit is 600 fF), so it must not
+  choose buffer sizes for long nets; any new repeater needs sizing against its own routed
+  wire, which means another extraction and round.
+- The likely root is the wire RC that placement and repair use, against the extraction
+  rules. That comparison was not made.
+
+Not run
+-------
+
+- No sign-off check ran on this result; an ``--only`` run of the timing and antenna checks
+  was started and stopped once the flow report was read.
