@@ -14,20 +14,21 @@ Routed layout of run r09 (`make routed-picture`): the ten SRAMs in two columns i
 north, the read returns in the two channels, the logic in the centre column and the south
 band.
 
-The RTL is frozen at d51b860, and the outline with it, with one later change (2fd093f) that
-the comparison with the RTL called for. One `make signoff` from a clean checkout has built
-that RTL through routing, two rounds of repair after routing and GDS, and run the whole
-sign-off in both modes (run r09: the build at 98c24ed, the sign-off at 93e16e6, which
-changed no stage input). When this page was written the sign-off run had reported every check but rtl, drc and the four after drc, and had no verdict. The design is not signed off. Hold is met at
-every corner in both modes, and every through-bus output meets its budget. Setup misses by
-0.024 ns at one clock-gate enable. 24 pins exceed the slew limit and 73 the capacitance
-limit at the slow corner; one net breaks an antenna rule; the cell count is 133 over the
-locked size limit. signoff/pending lists each miss with its figure and cause. A third
-repair round after routing, which buffered nets over 1 mm and sized drivers by their
-extracted load (3ce616e, run r10 on r09's database), took the worst slack to -4.15 ns in
-the flow's report, through size-1 repeaters that the repair chose on estimated wires, and
-was withdrawn. The figures below come from the runs named in the last column, and runs/ holds their
-records.
+The RTL is frozen at d51b860, and the outline with it, with one later change (2fd093f)
+that the comparison with the RTL called for. One `make signoff` from a clean checkout has
+built that RTL through routing, two rounds of repair after routing and GDS, and started
+the whole sign-off in both modes (run r09: the build at 98c24ed, the sign-off at 93e16e6,
+which changed no stage input). When this page was written that run had reported every
+check but rtl, drc and the four after drc, and had no verdict. The design is not signed
+off. Hold is met at every corner in both modes, and every through-bus output meets its
+budget. Setup misses by 0.024 ns at one clock-gate enable. 24 pins exceed the slew limit
+and 73 the capacitance limit at the slow corner; one net breaks an antenna rule; the cell
+count is 133 over the locked size limit. signoff/pending lists each miss with its figure
+and cause. A third repair round after routing, which buffered nets over 1 mm and sized
+drivers by their extracted load (3ce616e, run r10 on r09's database), took the worst slack
+to -4.15 ns in the flow's report, through size-1 repeaters that the repair chose on
+estimated wires, and was withdrawn. The figures below come from the runs named in the last
+column, and runs/ holds their records.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
