@@ -213,7 +213,7 @@ The sign-off run, in the order that it reported:
 
    PASS  rebuilt      1 of 1 items passed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside this checkout, so nothing was compared)
    PASS  design       14 of 14 items passed
    PASS  bench        13 of 13 items passed
    PASS  coverage     3 of 3 items passed
@@ -258,7 +258,7 @@ The sign-off run, in the order that it reported:
 That is every check but rtl, drc and the four that follow drc (levels, goals, faults,
 record). When this record was written the drc check had run for 2 h: four of the six runs
 of the extra rules had ended with no marker, and two were still running. A separate
-``signoff run signoff/drc_main.toml --only drc --out /var/cache/beq/drc_main -j 3`` on the
+``signoff run signoff/drc_main.toml --only drc -j 3`` in its own output folder, on the
 same GDS, with a configuration (not committed) of three settings, ``include =
 ["signoff/beq.toml"]``, ``name = "beq"`` and ``[decks] extra_rules = false``, had ended the main deck's well and front-end runs with no marker,
 and its back-end run was still going. The rtl check had written its points (the six
