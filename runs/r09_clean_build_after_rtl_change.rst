@@ -175,7 +175,11 @@ The flow's final report on the filled database, which reads one extraction:
    6_report   tns max 0.00, wns max 0.00, worst slack max 0.23
               clk period_min = 7.12, reg_clk period_min = 11.54
               max slew: 2 pins (2.52 ns against 2.51)
-              max capacitance: 35 pins, worst output15554/X 0.69 pF against 0.60
+              max capacitance: 33 pins, worst output15554/X 0.69 pF against 0.60
+              max fanout: 28 pins
+
+This view is not the sign-off's: the sign-off run below reads -0.024 ns at the slow corner
+with its own extraction, 73 capacitance pins, and no fanout miss.
 
 ORFS's own ``finish`` target then started global routing again: it decides by file dates,
 and ``flow/grt_layers.tcl`` had been checked out after this build's global route was copied
