@@ -179,9 +179,9 @@ The flow's final report on the filled database, which reads one extraction:
               max fanout: 28 pins
 
 This view is not the sign-off's: the sign-off run below reads -0.024 ns at the slow corner
-with its own extraction, 73 capacitance pins, and no fanout miss (it counts antenna
-diodes as capacitance and not as fanout; the flow counts them as fanout, so that
-``fanout25679`` with 8 loads reads 32).
+with its own extraction, 73 capacitance pins, and no fanout miss: it counts antenna
+diodes as capacitance and not as fanout. The flow's fanout of 32 at ``fanout25679``, whose
+netlist shows 8 loads, most likely counts the diodes on that net; this was not checked.
 
 ORFS's own ``finish`` target then started global routing again: it decides by file dates,
 and ``flow/grt_layers.tcl`` had been checked out after this build's global route was copied
