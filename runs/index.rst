@@ -96,7 +96,7 @@ it uses ideal clocks and wire estimates from placement.
      - -0.024
      - met at all corners
      - 0 (11 before 98c24ed)
-     - no verdict: extra rules 4 of 6 runs clean, main deck wells and front end clean, back end not finished
+     - main deck clean (``--only drc``, extra rules off); extra rules 4 of 6 runs clean, 2 not finished
      - 3.15
    * - r10
      - 3ce616e on the second-round database of r09

@@ -266,8 +266,17 @@ record). When this record was written the drc check had run for 2 h: four of the
 of the extra rules had ended with no marker, and two were still running. A separate
 ``signoff run signoff/drc_main.toml --only drc -j 3`` in its own output folder, on the
 same GDS, with a configuration (not committed) of three settings, ``include =
-["signoff/beq.toml"]``, ``name = "beq"`` and ``[decks] extra_rules = false``, had ended the main deck's well and front-end runs with no marker,
-and its back-end run was still going. The rtl check had written its points (the six
+["signoff/beq.toml"]``, ``name = "beq"`` and ``[decks] extra_rules = false``, passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3415 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of
+         over 10,000 cells
+         note: density was not checked
+
+It is the first DRC verdict on any GDS of the design: the main deck finds nothing. The rtl check had written its points (the six
 registers of the pending list unmatched, and others undecided by the proof) and had not
 reported. The run has no verdict yet.
 

@@ -54,7 +54,7 @@ column, and runs/ holds their records.
 | edges, macro orientation, halos, layers | as the floorplan states | floorplan check passes (472 items); sign-off placement, macros and grid pass | r09, 93e16e6 |
 | routing | no violations, signals on Metal2 to Metal5 | routing check passes (6 of 6 items); antenna check fails on one net (ratio 252.49 against 200 on Metal3); 7.22 m of wire and 909,000 vias, nothing on TopMetal1 or TopMetal2 | r09, 93e16e6 |
 | static IR drop | 3% per rail | 0.19% on `VDD` and 0.21% on `VSS`, fed at 468 and 429 points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps at 150 um pitch (signoff/power_sources.toml) | r09, 93e16e6 |
-| DRC, LVS | clean, no waiver | DRC of r09's GDS has no verdict from the whole run when this page was written: four of the six runs of the extra rules had ended with no marker and two were still running after 2 h; in a separate `signoff run --only drc` with the extra rules off, the main deck's well and front-end runs had ended with no marker and its back-end run was still running; LVS passes (10 of 10 items, the SRAMs as the kit's black boxes) | r09, 93e16e6 |
+| DRC, LVS | clean, no waiver | main deck clean: `signoff run --only drc` with the extra rules off passes (3 of 3 items, 57 min) on r09's GDS; in the whole run, four of the six runs of the extra rules had ended with no marker and two were still running after 2 h when this page was written, so drc has no verdict there; LVS passes (10 of 10 items, the SRAMs as the kit's black boxes) | r09, 93e16e6 |
 | size | about 32,000 cells | 119,705 cells synthesized, 96,133 at the size check (limit 96,000, open) | r09, 93e16e6 |
 | sign-off | SIGNOFF PASS in both modes | no verdict yet: when this page was written every check had reported except rtl, drc and those after drc (levels, goals, faults, record); besides the misses above, slack failed on a pending row that had gone stale (the through-bus output of r07, now met), since removed | r09, 93e16e6 |
 
