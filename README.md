@@ -23,12 +23,13 @@ check but rtl, drc and the four after drc, and had no verdict. The design is not
 off. Hold is met at every corner in both modes, and every through-bus output meets its
 budget. Setup misses by 0.024 ns at one clock-gate enable. 24 pins exceed the slew limit
 and 73 the capacitance limit at the slow corner; one net breaks an antenna rule; the cell
-count is 133 over the locked size limit. signoff/pending lists each miss with its figure
-and cause. A third repair round after routing, which buffered nets over 1 mm and sized
-drivers by their extracted load (3ce616e, run r10 on r09's database), took the worst slack
-to -4.15 ns in the flow's report, through size-1 repeaters that the repair chose on
-estimated wires, and was withdrawn. The figures below come from the runs named in the last
-column, and runs/ holds their records.
+count is 133 over the locked size limit. LVS passes, and the kit's main DRC deck finds
+nothing in the GDS (a drc-only run with the extra rules off). signoff/pending lists each
+miss with its figure and cause. A third repair round after routing, which buffered nets
+over 1 mm and sized drivers by their extracted load (3ce616e, run r10 on r09's database),
+took the worst slack to -4.15 ns in the flow's report, through size-1 repeaters that the
+repair chose on estimated wires, and was withdrawn. The figures below come from the runs
+named in the last column, and runs/ holds their records.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
