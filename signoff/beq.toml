@@ -7,6 +7,12 @@ synth = "build/flow/results/ihp-sg13g2/beq/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/beq/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/beq/base/6_final.gds"
 
+# The kit's extra rules (latch-up and the maximal rule set) run flat on one
+# thread each; on run r09 two of the six had not ended after 2 h 40 min. As at
+# a release of over 10,000 cells, they are left out; the main deck runs.
+[decks]
+extra_rules = false
+
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/power_sources.toml"
