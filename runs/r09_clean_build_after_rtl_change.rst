@@ -280,6 +280,34 @@ It is the first DRC verdict on any GDS of the design: the main deck finds nothin
 registers of the pending list unmatched, and others undecided by the proof) and had not
 reported. The run has no verdict yet.
 
+The whole run
+-------------
+
+At f264acf the configuration leaves the extra rules out (``[decks] extra_rules = false``),
+as a release of over 10,000 cells does, and the pending list no longer holds the stale
+through-bus row but holds the antenna net. ``make signoff SIGNOFF_FLAGS="--record -j 8"``
+then ran on the same build, with every stage up to date, and ended with a verdict after
+44 minutes:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 49 s
+   OPEN  antenna      0 of 1 items passed, 311 s       net25694, ratio 252.49 on Metal3
+   OPEN  electrical   11 of 19 items passed, 755 s      (as above)
+   OPEN  slack        38 of 39 items passed, 763 s      setup -0.024169 ns, 1 of 28530 endpoints
+   OPEN  rtl          5 of 6 items passed, 2364 s       6 of 13914 registers differ
+   PASS  lvs          10 of 10 items passed, 2462 s
+   PASS  drc          3 of 3 items passed, 2646 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN beq (not signed off): 24 passed; open: size, rtl, antenna, slack,
+   electrical; not applicable: lock, frozen, levels, faults, record
+
+Every other check reported as in the run above. The figures that it wrote are committed as
+runs/signoff.csv.
+
 The misses, against r07:
 
 - Setup: -0.024 ns at one endpoint, against -1.288 ns at 15 in r07. The path is the one
