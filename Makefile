@@ -19,7 +19,7 @@ STDCELL_TYP_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place place-gp cts grt route eco eco2 finish clean-flow FORCE
+.PHONY: all synth floorplan place place-gp cts grt route eco eco2 close finish clean-flow FORCE
 all: finish
 
 # stage inputs
@@ -32,6 +32,7 @@ CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS := flow/route.mk flow/grt_layers.tcl
 ROUTE_INPUTS := flow/route.mk
 ECO_INPUTS := flow/eco_parasitics.tcl flow/eco.tcl
+CLOSE_INPUTS := flow/eco_parasitics.tcl flow/eco_close.tcl
 
 define stage_key
 $(STAMP)/$(1).key: FORCE $(if $(2),$(STAMP)/$(2).done)
@@ -50,7 +51,8 @@ $(eval $(call stage_key,grt,cts,$(GRT_INPUTS)))
 $(eval $(call stage_key,route,grt,$(ROUTE_INPUTS)))
 $(eval $(call stage_key,eco,route,$(ECO_INPUTS)))
 $(eval $(call stage_key,eco2,eco,$(ECO_INPUTS)))
-$(eval $(call stage_key,finish,eco2,))
+$(eval $(call stage_key,close,eco2,$(CLOSE_INPUTS)))
+$(eval $(call stage_key,finish,close,))
 
 $(STAMP)/synth.done: $(STAMP)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -90,17 +92,23 @@ $(STAMP)/route.done: $(STAMP)/route.key $(STAMP)/grt.done
 # first one's result: a round times the nets that it changes with their old parasitics
 ECO_ROUND = BEQ_RC_CORNER=slow $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$(1)_parasitics_slow run && \
   BEQ_RC_CORNER=fast $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$(1)_parasitics_fast run && \
-  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(2) run
+  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/$(3).tcl RUN_LOG_NAME_STEM=$(2) run
 
 $(STAMP)/eco.done: $(STAMP)/eco.key $(STAMP)/route.done
-	export BEQ_ECO_IN=5_3_fillcell.odb BEQ_ECO_OUT=5_4_eco1.odb BEQ_ECO_TAG=5_4_eco BEQ_ECO_ANTENNA_ROUNDS=0; $(call ECO_ROUND,5_4_eco,5_5_eco)
+	export BEQ_ECO_IN=5_3_fillcell.odb BEQ_ECO_OUT=5_4_eco1.odb BEQ_ECO_TAG=5_4_eco BEQ_ECO_ANTENNA_ROUNDS=0; $(call ECO_ROUND,5_4_eco,5_5_eco,eco)
 	cp $< $@
 
 $(STAMP)/eco2.done: $(STAMP)/eco2.key $(STAMP)/eco.done
-	export BEQ_ECO_IN=5_4_eco1.odb BEQ_ECO_OUT=5_route.odb BEQ_ECO_TAG=5_6_eco2 BEQ_ECO_ANTENNA_ROUNDS=3; $(call ECO_ROUND,5_6_eco2,5_7_eco2)
+	export BEQ_ECO_IN=5_4_eco1.odb BEQ_ECO_OUT=5_8_eco2.odb BEQ_ECO_TAG=5_6_eco2 BEQ_ECO_ANTENNA_ROUNDS=3; $(call ECO_ROUND,5_6_eco2,5_7_eco2,eco)
 	cp $< $@
 
-$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/eco2.done
+# a closing round that only sizes cells and places diodes, so that every net it times keeps
+# its extracted wire
+$(STAMP)/close.done: $(STAMP)/close.key $(STAMP)/eco2.done
+	export BEQ_ECO_IN=5_8_eco2.odb BEQ_ECO_OUT=5_route.odb BEQ_ECO_TAG=5_9_close; $(call ECO_ROUND,5_9_close,5_10_close,eco_close)
+	cp $< $@
+
+$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/close.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	cp $< $@
@@ -114,6 +122,7 @@ grt: $(STAMP)/grt.done
 route: $(STAMP)/route.done
 eco: $(STAMP)/eco.done
 eco2: $(STAMP)/eco2.done
+close: $(STAMP)/close.done
 finish: $(STAMP)/finish.done
 
 clean-flow:

@@ -1,0 +1,240 @@
+# closing round on the routed database: drivers sized against the extracted wires, and
+# diodes beside the gates that still break the antenna rule
+# BEQ_ECO_IN names the database that the round starts from, BEQ_ECO_OUT the one it writes and
+# BEQ_ECO_TAG its parasitics and reports. The round adds no repeaters, so every net that
+# it times keeps its extracted wire.
+utl::set_metrics_stage "$::env(BEQ_ECO_TAG)__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(BEQ_ECO_IN) 5_route.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# parasitics extracted by flow/eco_parasitics.tcl
+proc ::beq_read_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(BEQ_ECO_TAG)_$corner.spef
+  }
+}
+::beq_read_parasitics
+set ::clock_tree_built 1
+source $::env(BEQ_FLOW_SDC)
+::beq_read_parasitics
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc ::beq_report {stage} {
+  puts "eco close: $stage"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+::beq_report before
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+
+# gate pins over the antenna ratio
+# The router's own repair left a register input at a ratio of 252 on Metal3 after three
+# rounds (run r09). Each such pin gets a diode placed beside its cell.
+set antenna_report $::env(REPORTS_DIR)/$::env(BEQ_ECO_TAG)_antennas_before.log
+check_antennas -report_file $antenna_report
+set antenna_pins {}
+set pin_name ""
+set channel [open $antenna_report]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+    set pin_name $name
+  } elseif {[string match "*VIOLATED*" $line] && $pin_name ne "" && $pin_name ni $antenna_pins} {
+    lappend antenna_pins $pin_name
+  }
+}
+close $channel
+puts "eco close: [llength $antenna_pins] gate pins over the antenna ratio"
+
+# pins and places of every signal net, to find the nets that the round touches
+proc ::beq_net_shapes {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+remove_fillers
+set before [::beq_net_shapes $block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# drivers over their capacitance limit, or driving a pin over its slew limit
+# Each driver gets the smallest size of its own cell whose limit covers 1.3 times the
+# extracted load, and a slew miss one size up a pass. A macro output, or a cell with no
+# larger size, gets a buf_8 beside it, whose short new net is the only unextracted wire.
+# The driver's old net keeps its extracted wire in this session, so a buffered driver still
+# reads over its limit and is passed over in later passes.
+set ::beq_buffered_drivers {}
+proc ::beq_size_violators {block pass} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set need {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> name limit value slack]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco close: no pin $name in the violator report"
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set driver_name [get_full_name $driver]
+    set factor [expr {$section eq "capacitance" && $driver_name eq $name ? 1.3 * $value / $limit : 2.0}]
+    if {![dict exists $need $driver_name] || [dict get $need $driver_name] < $factor} {
+      dict set need $driver_name $factor
+    }
+  }
+  set dont_use [expr {[env_var_exists_and_non_empty DONT_USE_CELLS] ? $::env(DONT_USE_CELLS) : {}}]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  set buffered 0
+  dict for {driver_name factor} $need {
+    set driver [get_pins $driver_name]
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$driver_name in $::beq_buffered_drivers} {
+      continue
+    }
+    set larger ""
+    if {![$inst isBlock] && [regexp {^(.*)_(\d+)$} $master -> base size]} {
+      foreach step {2 4 8 16} {
+        set candidate ${base}_[expr {$size * $step}]
+        if {$step >= $factor && [$db findMaster $candidate] ne "NULL" &&
+            [lsearch -glob $dont_use $candidate] < 0} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell [get_cells -of_objects $driver] $larger
+      incr resized
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name drive_buffer_${pass}_$buffered -net_name drive_net_${pass}_$buffered
+    lappend ::beq_buffered_drivers $driver_name
+    incr buffered
+  }
+  puts "eco close: pass $pass, [dict size $need] drivers over a slew or capacitance limit: $resized resized, $buffered buffered"
+  return [expr {$resized + $buffered}]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {[::beq_size_violators $block $pass] == 0} {
+    break
+  }
+}
+::beq_report "after sizing for slew and capacitance"
+
+# setup by sizing alone, and hold
+# Buffering is left out because the new nets would be timed without wires. The setup margin
+# covers the difference between this extraction and the sign-off one.
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+::beq_report "after timing repair"
+
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+foreach pin_name $antenna_pins {
+  regexp {^(.*)/([^/]+)$} $pin_name -> gate_name terminal
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL" || [set iterm [$gate findITerm $terminal]] eq "NULL"} {
+    error "eco close: no pin $pin_name in the database"
+  }
+  set diode [odb::dbInst_create $block $diode_master antenna_diode_$diodes]
+  $diode setLocation {*}[$gate getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+  incr diodes
+}
+puts "eco close: $diodes diodes placed beside gates over the antenna ratio"
+global_connect
+
+# only new and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router keeps every wire that it finds, so the wires of a net whose pins changed or
+# moved are removed before it runs.
+set changed 0
+dict for {name pins} [::beq_net_shapes $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "eco close: $changed nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(BEQ_ECO_TAG)_drc.rpt -output_maze $::env(RESULTS_DIR)/$::env(BEQ_ECO_TAG)_maze.log -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(BEQ_ECO_TAG)_drc.rpt -output_maze $::env(RESULTS_DIR)/$::env(BEQ_ECO_TAG)_maze.log -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(BEQ_ECO_TAG)_antennas.log
+if {![design_is_routed]} {
+  error "eco close: unrouted nets after detailed routing"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(BEQ_ECO_OUT)

@@ -104,6 +104,7 @@ the filter multiplier's sum bits 31 to 33 are constant, and that the same proof 
 | `make cts`, `make clock-report` | clock tree with the SRAM clock lead, then its figures |
 | `make grt`, `make route` | global and detailed routing |
 | `make eco`, `make eco2` | two rounds of repair on the routed database, each against a fresh extraction, changed nets routed again; the second repairs antennas for both |
+| `make close` | a closing round on the routed database that sizes drivers against the extraction, puts a buffer beside each SRAM output over its limit and a diode beside each gate still over the antenna ratio; it inserts no repeaters, so the nets that it times keep their extracted wires |
 | `make finish` | fill, final report, final database and GDS |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
 | `make power-sources` | static-drop feed points from the routed grid, compared at sign-off with signoff/power_sources.toml |
