@@ -19,7 +19,7 @@ STDCELL_TYP_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place place-gp cts grt route eco eco2 close finish clean-flow FORCE
+.PHONY: all synth floorplan place place-gp cts grt route eco eco2 close close2 finish clean-flow FORCE
 all: finish
 
 # stage inputs
@@ -52,7 +52,8 @@ $(eval $(call stage_key,route,grt,$(ROUTE_INPUTS)))
 $(eval $(call stage_key,eco,route,$(ECO_INPUTS)))
 $(eval $(call stage_key,eco2,eco,$(ECO_INPUTS)))
 $(eval $(call stage_key,close,eco2,$(CLOSE_INPUTS)))
-$(eval $(call stage_key,finish,close,))
+$(eval $(call stage_key,close2,close,$(CLOSE_INPUTS)))
+$(eval $(call stage_key,finish,close2,))
 
 $(STAMP)/synth.done: $(STAMP)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -102,13 +103,17 @@ $(STAMP)/eco2.done: $(STAMP)/eco2.key $(STAMP)/eco.done
 	export BEQ_ECO_IN=5_4_eco1.odb BEQ_ECO_OUT=5_8_eco2.odb BEQ_ECO_TAG=5_6_eco2 BEQ_ECO_ANTENNA_ROUNDS=3; $(call ECO_ROUND,5_6_eco2,5_7_eco2,eco)
 	cp $< $@
 
-# a closing round that only sizes cells and places diodes, so that every net it times keeps
-# its extracted wire
+# two closing rounds that only size cells and place diodes, so that every net they time keeps
+# its extracted wire; the second sees the coupling of the first one's rerouted nets
 $(STAMP)/close.done: $(STAMP)/close.key $(STAMP)/eco2.done
-	export BEQ_ECO_IN=5_8_eco2.odb BEQ_ECO_OUT=5_route.odb BEQ_ECO_TAG=5_9_close; $(call ECO_ROUND,5_9_close,5_10_close,eco_close)
+	export BEQ_ECO_IN=5_8_eco2.odb BEQ_ECO_OUT=5_11_close1.odb BEQ_ECO_TAG=5_9_close; $(call ECO_ROUND,5_9_close,5_10_close,eco_close)
 	cp $< $@
 
-$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/close.done
+$(STAMP)/close2.done: $(STAMP)/close2.key $(STAMP)/close.done
+	export BEQ_ECO_IN=5_11_close1.odb BEQ_ECO_OUT=5_route.odb BEQ_ECO_TAG=5_12_close2; $(call ECO_ROUND,5_12_close2,5_13_close2,eco_close)
+	cp $< $@
+
+$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/close2.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	cp $< $@
@@ -123,6 +128,7 @@ route: $(STAMP)/route.done
 eco: $(STAMP)/eco.done
 eco2: $(STAMP)/eco2.done
 close: $(STAMP)/close.done
+close2: $(STAMP)/close2.done
 finish: $(STAMP)/finish.done
 
 clean-flow:
