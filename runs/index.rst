@@ -96,7 +96,7 @@ it uses ideal clocks and wire estimates from placement.
      - -0.024
      - met at all corners
      - 0 (11 before 98c24ed)
-     - main deck clean (``--only drc``, extra rules off); extra rules 4 of 6 runs clean, 2 not finished
+     - main deck clean (whole run at f264acf, extra rules left out); SIGNOFF OPEN
      - 3.15
    * - r10
      - 3ce616e on the second-round database of r09
@@ -107,3 +107,21 @@ it uses ideal clocks and wire estimates from placement.
      - 
      - not run
      - 
+   * - r11
+     - cc9fa13 on the second-round database of r09
+     - one closing round (sizing and diodes, no repeaters), GDS and the whole sign-off
+     - +0.083 (extracted)
+     - 0
+     - met at all corners
+     - 
+     - main deck clean; SIGNOFF FAIL on three stale pending rows and 2 capacitance pins
+     - 3.16
+   * - r12
+     - c465745 (second closing round) on r11's database; sign-off at 524dbfe
+     - second closing round, GDS and the whole sign-off in both modes
+     - +0.083 (extracted)
+     - 0
+     - met at all corners (+0.052)
+     - 
+     - main deck clean; SIGNOFF OPEN (size, rtl)
+     - 3.16

@@ -8,56 +8,54 @@ equalized 12-bit symbols to the demapper. It runs at 136 MHz on IHP SG13G2, flat
 ten 256x64 single-port SRAMs: eight for the 2,048-word burst buffer and two for the
 per-carrier store of 128 carriers.
 
-![routed layout of run r09](runs/routed.png)
+![routed layout of run r12](runs/routed.png)
 
-Routed layout of run r09 (`make routed-picture`): the ten SRAMs in two columns in the
+Routed layout of run r12 (`make routed-picture`): the ten SRAMs in two columns in the
 north, the read returns in the two channels, the logic in the centre column and the south
 band.
 
 The RTL is frozen at d51b860, and the outline with it, with one later change (2fd093f)
-that the comparison with the RTL called for. One `make signoff` from a clean checkout has
-built that RTL through routing, two rounds of repair after routing and GDS, and started
-the whole sign-off in both modes (run r09: the build at 98c24ed, the sign-off at 93e16e6,
-which changed no stage input). When this page was written that run had reported every
-check but rtl, drc and the four after drc, and had no verdict. The design is not signed
-off. Hold is met at every corner in both modes, and every through-bus output meets its
-budget. Setup misses by 0.024 ns at one clock-gate enable. 24 pins exceed the slew limit
-and 73 the capacitance limit at the slow corner; one net breaks an antenna rule; the cell
-count is 133 over the locked size limit. LVS passes, and the kit's main DRC deck finds
-nothing in the GDS (a drc-only run with the extra rules off). signoff/pending lists each
-miss with its figure and cause. A third repair round after routing, which buffered nets
-over 1 mm and sized drivers by their extracted load (3ce616e, run r10 on r09's database),
-took the worst slack to -4.15 ns in the flow's report, through size-1 repeaters that the
-repair chose on estimated wires, and was withdrawn. The figures below come from the runs
-named in the last column, and runs/ holds their records.
+that the comparison with the RTL called for. One `make signoff` from a clean checkout
+built that RTL through routing, two rounds of repair after routing and GDS (run r09, the
+build at 98c24ed), and its whole sign-off in both modes ended SIGNOFF OPEN with setup,
+slew, capacitance, one antenna net, the cell count and the comparison with the RTL open.
+Two closing rounds on that routed database, which size cells and place diodes but insert
+no repeaters (`make close`, `make close2`), then met setup, slew, capacitance and the
+antenna rule. The whole sign-off of that layout (run r12) ends SIGNOFF OPEN, so the design
+is not signed off. Two items stay open: the cell count is 133 over the locked size limit,
+and the comparison with the RTL leaves six filter registers unproved, a fault of the check
+for which `make sum-constant` stands in. signoff/pending gives both with their figures and
+causes. The kit's extra DRC rules are left out, as at a release of over 10,000 cells; the
+main deck passes. The figures below come from the runs named in the last column, and
+runs/ holds their records.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk period, setup at the slow corner with OCV, extracted | 7.35 ns | WNS -0.024 ns at 1 of 28,530 endpoints (the enable of a bank input clock gate in buffer channel 2); every through-bus output meets its budget | r09, 93e16e6 |
-| hold, slow, typical and fast corners, both modes | met | met at every corner in `func` and `shift` | r09, 93e16e6 |
-| reg_clk period, shift mode at 25 MHz | 20 ns, 40 ns | met | r09, 93e16e6 |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | fanout met; 24 pins over the slew limit and 73 over the capacitance limit at the slow corner (worst 2.81 ns against 2.507, 770.5 fF against 600), 33 and 13 over the capacitance limit at the typical and fast corners | r09, 93e16e6 |
-| SRAM clock lead (DR2) | about 0.8 ns at the slow corner | 1.182 to 1.210 ns ahead of the register mean at the slow corner, 0.482 to 0.507 ns at the fast one (`make clock-report`); hold met on every SRAM pin | r09, 93e16e6 |
-| clock tree | fanout 8, port registers near the mean | insertion 3.385 to 4.053 ns at the slow corner (mean 3.644), port registers within 0.205 ns of the mean (0.235 ns fast) | r09, 93e16e6 |
-| clock slew at the typical corner, port skew | 150 ps at register clock pins | clocks check passes (16 of 16 items) | r09, 93e16e6 |
-| port budgets, exceptions, crossings | burst 3.3, symbol 2.9, through-bus 4.0 / 3.7, register port 10 ns | sdc (23 of 23), constrained (19 of 19), exceptions (3 of 3) and crossings (7 of 7) pass | r09, 93e16e6 |
+| clk period, setup at the slow corner with OCV, extracted | 7.35 ns | met, worst slack +0.083 ns; every through-bus output meets its budget | r12, 524dbfe |
+| hold, slow, typical and fast corners, both modes | met | met at every corner in `func` and `shift`, worst slack +0.052 ns | r12, 524dbfe |
+| reg_clk period, shift mode at 25 MHz | 20 ns, 40 ns | met | r12, 524dbfe |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner in both modes (electrical, 19 of 19 items) | r12, 524dbfe |
+| SRAM clock lead (DR2) | about 0.8 ns at the slow corner | 1.182 to 1.210 ns ahead of the register mean at the slow corner, 0.482 to 0.507 ns at the fast one (`make clock-report`); hold met on every SRAM pin | r12, 524dbfe |
+| clock tree | fanout 8, port registers near the mean | insertion 3.385 to 4.053 ns at the slow corner (mean 3.644), port registers within 0.205 ns of the mean (0.235 ns fast) | r12, 524dbfe |
+| clock slew at the typical corner, port skew | 150 ps at register clock pins | clocks check passes (16 of 16 items) | r12, 524dbfe |
+| port budgets, exceptions, crossings | burst 3.3, symbol 2.9, through-bus 4.0 / 3.7, register port 10 ns | sdc (23 of 23), constrained (19 of 19), exceptions (3 of 3) and crossings (7 of 7) pass | r12, 524dbfe |
 | through-bus latency | exactly 2 cycles, no reset | every word checked in all nine bench runs, across both resets | bench, 6f97e10 |
 | burst-buffer read latency | at most 5 cycles | `bench_read_latency_cycles` 5 | bench, 6f97e10 |
 | `burst_ready` in the sustained workload | never low | `bench_ready_low_cycles` 0 | bench, 6f97e10 |
 | solve time | at most 4,288 cycles | `bench_solve_cycles` 2,342 | bench, 6f97e10 |
 | sample rate | at least 34.0 Msample/s | `bench_sample_rate_msps` 34.014 | bench, 6f97e10 |
-| mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 29 of 30 (2 more proved equivalent), 18 of 20; coverage passes (3 of 3 items), in CI | r09, 93e16e6 |
-| gate-level simulation, equivalence | every bench run on both netlists; final netlist equal to the synthesized one | gatesim 18 of 18 runs pass; equiv 6 of 6 items pass | r09, 93e16e6 |
-| final netlist against the RTL | equal | rtl check fails: 102 of 13,914 registers differ on r07's netlist (back substitution's state register recoded to one-hot by synthesis, kept in its encoding since 2fd093f); 6 differ on r09's synthesized netlist (filter accumulator bits fed by multiplier sum bits that synthesis ties to their constant next state, proved constant by `make sum-constant`); listed as a fault of the check | r07, 696e988; r09 (`--only rtl` on its synthesized netlist), 98c24ed |
-| scan | eight chains, shift through every chain | 13,809 scan flops shifted through all eight chains of the final netlist (1,960 or 1,961 flops in chains 0 to 6, 86 in chain 7); the same run on a netlist with one link cut fails | r09, 93e16e6 |
-| four-state reset | no control output unknown after reset | `burst_ready` 1, `sym_valid` 0, `csr_ack` 0, no unknown in 631 samples of the final netlist; with the clk reset synchronizer bypassed, 461 of 631 samples are unknown and the run fails | r09, 93e16e6 |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 29 of 30 (2 more proved equivalent), 18 of 20; coverage passes (3 of 3 items), in CI | r12, 524dbfe |
+| gate-level simulation, equivalence | every bench run on both netlists; final netlist equal to the synthesized one | gatesim 18 of 18 runs pass; equiv 6 of 6 items pass | r12, 524dbfe |
+| final netlist against the RTL | equal | rtl check open: 6 of 13,914 registers differ, the filter accumulator bits fed by multiplier sum bits that synthesis ties to their constant next state, proved constant by `make sum-constant`; a [[retimed]] entry for them is refused by the check; listed as a fault of the check. r07's netlist had 102 (back substitution's state register recoded to one-hot by synthesis, kept in its encoding since 2fd093f) | r12, 524dbfe; r07, 696e988 |
+| scan | eight chains, shift through every chain | 13,809 scan flops shifted through all eight chains of the final netlist (1,960 or 1,961 flops in chains 0 to 6, 86 in chain 7); the same run on a netlist with one link cut fails | r12, 524dbfe |
+| four-state reset | no control output unknown after reset | `burst_ready` 1, `sym_valid` 0, `csr_ack` 0, no unknown in 631 samples of the final netlist; with the clk reset synchronizer bypassed, 461 of 631 samples are unknown and the run fails | r12, 524dbfe |
 | outline | 1.6:1, long side west to east, 52% starting utilization, fixed at RTL freeze | 2,824.96 x 1,767.46 um die (1.598:1, 4.993 mm2), core 2,784.96 x 1,727.46 um, 51.94% | r05, r07 |
-| edges, macro orientation, halos, layers | as the floorplan states | floorplan check passes (472 items); sign-off placement, macros and grid pass | r09, 93e16e6 |
-| routing | no violations, signals on Metal2 to Metal5 | routing check passes (6 of 6 items); antenna check fails on one net (ratio 252.49 against 200 on Metal3); 7.22 m of wire and 909,000 vias, nothing on TopMetal1 or TopMetal2 | r09, 93e16e6 |
-| static IR drop | 3% per rail | 0.19% on `VDD` and 0.21% on `VSS`, fed at 468 and 429 points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps at 150 um pitch (signoff/power_sources.toml) | r09, 93e16e6 |
-| DRC, LVS | clean, no waiver | main deck clean: `signoff run --only drc` with the extra rules off passes (3 of 3 items, 57 min) on r09's GDS; in the whole run, four of the six runs of the extra rules had ended with no marker and two were still running after 2 h when this page was written, so drc has no verdict there; LVS passes (10 of 10 items, the SRAMs as the kit's black boxes) | r09, 93e16e6 |
-| size | about 32,000 cells | 119,705 cells synthesized, 96,133 at the size check (limit 96,000, open) | r09, 93e16e6 |
-| sign-off | SIGNOFF PASS in both modes | no verdict yet: when this page was written every check had reported except rtl, drc and those after drc (levels, goals, faults, record); besides the misses above, slack failed on a pending row that had gone stale (the through-bus output of r07, now met), since removed | r09, 93e16e6 |
+| edges, macro orientation, halos, layers | as the floorplan states | floorplan check passes (472 items); sign-off placement, macros and grid pass | r12, 524dbfe |
+| routing | no violations, signals on Metal2 to Metal5 | routing check passes (6 of 6 items) and the antenna check passes; 7.23 m of wire and 909,554 vias, nothing on TopMetal1 or TopMetal2 | r12, 524dbfe |
+| static IR drop | 3% per rail | 0.19% on `VDD` and 0.21% on `VSS`, fed at 468 and 429 points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps at 150 um pitch (signoff/power_sources.toml) | r12, 524dbfe |
+| DRC, LVS | clean, no waiver | the kit's main deck passes (3 of 3 items); the extra rules are left out, as at a release of over 10,000 cells, after two of their six runs had not ended in 2 h 40 min on r09 (the other four ended with no marker); LVS passes (10 of 10 items, the SRAMs as the kit's black boxes) | r12, 524dbfe |
+| size | about 32,000 cells | 119,695 cells synthesized, 96,133 at the size check (limit 96,000, open) | r12, 524dbfe |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF OPEN: 27 checks pass; size and rtl are open (signoff/pending); r09's own layout ended SIGNOFF OPEN with setup, slew, capacitance and one antenna net open as well | r12, 524dbfe; r09, f264acf |
 
 ## Contents
 
@@ -104,7 +102,7 @@ the filter multiplier's sum bits 31 to 33 are constant, and that the same proof 
 | `make cts`, `make clock-report` | clock tree with the SRAM clock lead, then its figures |
 | `make grt`, `make route` | global and detailed routing |
 | `make eco`, `make eco2` | two rounds of repair on the routed database, each against a fresh extraction, changed nets routed again; the second repairs antennas for both |
-| `make close` | a closing round on the routed database that sizes drivers against the extraction, puts a buffer beside each SRAM output over its limit and a diode beside each gate still over the antenna ratio; it inserts no repeaters, so the nets that it times keep their extracted wires |
+| `make close`, `make close2` | two closing rounds on the routed database, each against a fresh extraction, that size drivers against it, puts a buffer beside each SRAM output over its limit and a diode beside each gate still over the antenna ratio; it inserts no repeaters, so the nets that it times keep their extracted wires |
 | `make finish` | fill, final report, final database and GDS |
 | `make views` | hand-off views in build/views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
 | `make power-sources` | static-drop feed points from the routed grid, compared at sign-off with signoff/power_sources.toml |
