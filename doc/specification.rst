@@ -1279,8 +1279,9 @@ RTL freeze
 ----------
 
 The RTL of commit d51b860 is frozen, with one later change that a report called for.
-Placement, the clock tree, routing and the first whole sign-off run (run records r05 to
-r07) called for no other.
+Placement, the clock tree, routing and the whole sign-off runs of run records r05 to r12
+called for no other; the repair and closing rounds after routing change the database
+alone.
 
 The comparison of the final netlist with the RTL in the sign-off run of r07 found 102
 registers of back substitution's control whose next states differ from the RTL. Synthesis
