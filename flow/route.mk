@@ -3,3 +3,7 @@
 # spacing to the wires
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
+
+# the closing stage places diodes beside gates still over the antenna ratio, so the
+# router's own repair rounds after detailed routing (about 25 minutes each) are skipped
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

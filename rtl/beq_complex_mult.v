@@ -2,7 +2,8 @@ module beq_complex_mult #(
   parameter A_WIDTH = 16,
   parameter B_WIDTH = 14,
   parameter WIDTH = 34,
-  parameter CONJUGATE = 0
+  parameter CONJUGATE = 0,
+  parameter SUM_ONES = 0
 ) (
   input  wire               clk,
   input  wire               enable_real,
@@ -14,9 +15,9 @@ module beq_complex_mult #(
   input  wire [B_WIDTH-1:0] b_q,
   input  wire [B_WIDTH-1:0] cross_i,
   input  wire [B_WIDTH-1:0] cross_q,
-  output reg  [WIDTH-1:0]   sum_i,
+  output wire [WIDTH-1:0]   sum_i,
   output reg  [WIDTH-1:0]   carry_i,
-  output reg  [WIDTH-1:0]   sum_q,
+  output wire [WIDTH-1:0]   sum_q,
   output reg  [WIDTH-1:0]   carry_q
 );
 
@@ -152,15 +153,45 @@ module beq_complex_mult #(
   endgenerate
 
   // carry-save result, the consumer does the final add
+  // The top SUM_ONES bits of the sum row are one after every product, whatever the
+  // operands, so they are driven as constants and not held in flops. make sum-constant
+  // proves this for the filter's widths on the fully registered form (SUM_ONES = 0).
+  localparam HELD = WIDTH - SUM_ONES;
+
+  wire [WIDTH-1:0] real_sum = real_queue[QUEUE-2];
+  wire [WIDTH-1:0] imaginary_sum = imaginary_queue[QUEUE-2];
+  reg  [HELD-1:0]  sum_held_i;
+  reg  [HELD-1:0]  sum_held_q;
+
   always @(posedge clk) begin
     if (enable_real) begin
-      sum_i <= real_queue[QUEUE-2];
+      sum_held_i <= real_sum[HELD-1:0];
       carry_i <= real_queue[QUEUE-1];
     end
     if (enable_imaginary) begin
-      sum_q <= imaginary_queue[QUEUE-2];
+      sum_held_q <= imaginary_sum[HELD-1:0];
       carry_q <= imaginary_queue[QUEUE-1];
     end
   end
+
+  generate
+    if (SUM_ONES > 0) begin : ones
+      assign sum_i = {{SUM_ONES{1'b1}}, sum_held_i};
+      assign sum_q = {{SUM_ONES{1'b1}}, sum_held_q};
+
+      // dropped sum bits
+      always @(posedge clk) begin
+        if (enable_real) begin
+          assert (&real_sum[WIDTH-1:HELD]);
+        end
+        if (enable_imaginary) begin
+          assert (&imaginary_sum[WIDTH-1:HELD]);
+        end
+      end
+    end else begin : held
+      assign sum_i = sum_held_i;
+      assign sum_q = sum_held_q;
+    end
+  endgenerate
 
 endmodule

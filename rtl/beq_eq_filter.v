@@ -21,7 +21,8 @@ module beq_eq_filter (
     .A_WIDTH   (16),
     .B_WIDTH   (14),
     .WIDTH     (34),
-    .CONJUGATE (0)
+    .CONJUGATE (0),
+    .SUM_ONES  (3)
   ) u_mult (
     .clk              (clk),
     .enable_real      (enable[0]),

@@ -7,7 +7,7 @@ lassign [split $bits :] high low
 set ones [string repeat 1 [expr {$high - $low + 1}]]
 set value "[expr {$high - $low + 1}]'b$ones"
 
-yosys read_verilog rtl/beq_complex_mult.v
+yosys read_verilog -sv rtl/beq_complex_mult.v
 yosys chparam -set A_WIDTH 16 -set B_WIDTH 14 -set WIDTH 34 -set CONJUGATE 0 beq_complex_mult
 yosys prep -top beq_complex_mult
 

@@ -1,6 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# planned size: the frozen RTL synthesizes to about 96,000 cells at the size check with
+# NUM_ROT at its lowest, three times the first estimate of about 32,000; the ceiling is
+# set at twice the corrected size, as it was for the first estimate
+cells = 192000
 
 [limits]
 ir_drop_pct = 3
@@ -90,3 +93,9 @@ max = 4288
 [[goal]]
 figure = "bench_sample_rate_msps"
 min = 34.0
+
+# outline fixed at RTL freeze: 2,824.96 x 1,767.46 um, 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4990000
+max = 4996000
