@@ -19,7 +19,7 @@ STDCELL_TYP_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place place-gp cts grt route eco eco2 close close2 finish clean-flow FORCE
+.PHONY: all synth floorplan place place-gp cts grt route eco close finish clean-flow FORCE
 all: finish
 
 # stage inputs
@@ -50,10 +50,8 @@ $(eval $(call stage_key,cts,repair,$(CTS_INPUTS)))
 $(eval $(call stage_key,grt,cts,$(GRT_INPUTS)))
 $(eval $(call stage_key,route,grt,$(ROUTE_INPUTS)))
 $(eval $(call stage_key,eco,route,$(ECO_INPUTS)))
-$(eval $(call stage_key,eco2,eco,$(ECO_INPUTS)))
-$(eval $(call stage_key,close,eco2,$(CLOSE_INPUTS)))
-$(eval $(call stage_key,close2,close,$(CLOSE_INPUTS)))
-$(eval $(call stage_key,finish,close2,))
+$(eval $(call stage_key,close,eco,$(CLOSE_INPUTS)))
+$(eval $(call stage_key,finish,close,))
 
 $(STAMP)/synth.done: $(STAMP)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -89,8 +87,7 @@ $(STAMP)/route.done: $(STAMP)/route.key $(STAMP)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# two rounds of repair on the routed database, the second against a fresh extraction of the
-# first one's result: a round times the nets that it changes with their old parasitics
+# repair on the routed database against its extraction
 ECO_ROUND = BEQ_RC_CORNER=slow $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$(1)_parasitics_slow run && \
   BEQ_RC_CORNER=fast $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$(1)_parasitics_fast run && \
   $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/$(3).tcl RUN_LOG_NAME_STEM=$(2) run
@@ -99,21 +96,27 @@ $(STAMP)/eco.done: $(STAMP)/eco.key $(STAMP)/route.done
 	export BEQ_ECO_IN=5_3_fillcell.odb BEQ_ECO_OUT=5_4_eco1.odb BEQ_ECO_TAG=5_4_eco BEQ_ECO_ANTENNA_ROUNDS=0; $(call ECO_ROUND,5_4_eco,5_5_eco,eco)
 	cp $< $@
 
-$(STAMP)/eco2.done: $(STAMP)/eco2.key $(STAMP)/eco.done
-	export BEQ_ECO_IN=5_4_eco1.odb BEQ_ECO_OUT=5_8_eco2.odb BEQ_ECO_TAG=5_6_eco2 BEQ_ECO_ANTENNA_ROUNDS=3; $(call ECO_ROUND,5_6_eco2,5_7_eco2,eco)
+# closing passes, each against a fresh extraction of the one before
+# A pass that finds every figure within its margin writes 5_route.odb and no pass database,
+# which ends the loop. The last pass that CLOSE_PASSES allows fails if it finds one outside.
+CLOSE_PASSES := 5
+$(STAMP)/close.done: $(STAMP)/close.key $(STAMP)/eco.done
+	rm -f $(RESULTS)/5_6_close*.odb $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/5_close_passes.txt
+	input=5_4_eco1.odb; \
+	for pass in $$(seq 1 $(CLOSE_PASSES)); do \
+	  tag=5_6_close$$pass; \
+	  export BEQ_ECO_IN=$$input BEQ_ECO_OUT=$$tag.odb BEQ_ECO_TAG=$$tag BEQ_CLOSE_FINAL=5_route.odb \
+	    BEQ_CLOSE_PASS=$$pass BEQ_CLOSE_PASSES=$(CLOSE_PASSES); \
+	  BEQ_RC_CORNER=slow $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$${tag}_parasitics_slow run || exit 1; \
+	  BEQ_RC_CORNER=fast $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$${tag}_parasitics_fast run || exit 1; \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=$${tag}_pass run || exit 1; \
+	  [ -f $(RESULTS)/$$tag.odb ] || break; \
+	  input=$$tag.odb; \
+	done
+	cat $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/5_close_passes.txt
 	cp $< $@
 
-# two closing rounds that only size cells and place diodes, so that every net they time keeps
-# its extracted wire; the second sees the coupling of the first one's rerouted nets
-$(STAMP)/close.done: $(STAMP)/close.key $(STAMP)/eco2.done
-	export BEQ_ECO_IN=5_8_eco2.odb BEQ_ECO_OUT=5_11_close1.odb BEQ_ECO_TAG=5_9_close; $(call ECO_ROUND,5_9_close,5_10_close,eco_close)
-	cp $< $@
-
-$(STAMP)/close2.done: $(STAMP)/close2.key $(STAMP)/close.done
-	export BEQ_ECO_IN=5_11_close1.odb BEQ_ECO_OUT=5_route.odb BEQ_ECO_TAG=5_12_close2; $(call ECO_ROUND,5_12_close2,5_13_close2,eco_close)
-	cp $< $@
-
-$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/close2.done
+$(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/close.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	cp $< $@
@@ -126,9 +129,7 @@ cts: $(STAMP)/cts.done
 grt: $(STAMP)/grt.done
 route: $(STAMP)/route.done
 eco: $(STAMP)/eco.done
-eco2: $(STAMP)/eco2.done
 close: $(STAMP)/close.done
-close2: $(STAMP)/close2.done
 finish: $(STAMP)/finish.done
 
 clean-flow:
@@ -167,8 +168,8 @@ check-placed: place
 	BEQ_ODB=$(RESULTS)/3_place.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
 	  BEQ_LEGAL=1 openroad -no_init -exit scripts/check_floorplan.tcl
 
-# the multiplier sum bits that synthesis ties high, proved constant from the RTL; the
-# rtl check leaves them free, and the same proof one bit lower must fail
+# the filter multiplier's sum bits that the RTL drives as constants (SUM_ONES), proved on
+# the fully registered form, and the same proof one bit lower must fail
 .PHONY: sum-constant sum-constant-fails
 sum-constant:
 	yosys -q -c scripts/sum_constant.tcl

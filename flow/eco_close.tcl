@@ -1,7 +1,9 @@
-# closing round on the routed database: drivers sized against the extracted wires, and
-# diodes beside the gates that still break the antenna rule
-# BEQ_ECO_IN names the database that the round starts from, BEQ_ECO_OUT the one it writes and
-# BEQ_ECO_TAG its parasitics and reports. The round adds no repeaters, so every net that
+# one pass of the closing stage on the routed database: drivers sized against the extracted
+# wires, and diodes beside the gates that still break the antenna rule
+# BEQ_ECO_IN names the database that the pass starts from and BEQ_ECO_TAG its parasitics and
+# reports. A pass that finds every figure within its margin writes BEQ_CLOSE_FINAL and
+# nothing else. Any other pass repairs and writes BEQ_ECO_OUT, unless it is the last one
+# that BEQ_CLOSE_PASSES allows, which fails. The pass adds no repeaters, so every net that
 # it times keeps its extracted wire.
 utl::set_metrics_stage "$::env(BEQ_ECO_TAG)__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -25,6 +27,15 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# margins
+# Slew and capacitance are held to 90% of the Liberty limit and setup and hold to a small
+# positive slack, because nets near a limit cross it once their neighbours are routed again
+# (run r11).
+set limit_share 0.9
+set setup_target 0.03
+set hold_target 0.02
+set pass $::env(BEQ_CLOSE_PASS)
+
 proc ::beq_report {stage} {
   puts "eco close: $stage"
   report_worst_slack -max
@@ -32,6 +43,30 @@ proc ::beq_report {stage} {
   report_tns
   report_check_types -max_slew -max_capacitance -violators
 }
+
+# pins over the share of their slew or capacitance limit, worst first by slack
+proc ::beq_near_limits {share} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 5000
+  set text [sta::redirect_string_end]
+  set near {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> name limit value slack]} {
+      continue
+    }
+    if {$section eq "" || $value <= $share * $limit} {
+      continue
+    }
+    lappend near [list $section $name $limit $value]
+  }
+  return $near
+}
+
 ::beq_report before
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 
@@ -52,6 +87,38 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 puts "eco close: [llength $antenna_pins] gate pins over the antenna ratio"
+
+# figures of this pass
+set near [::beq_near_limits $limit_share]
+set near_slew 0
+set near_capacitance 0
+foreach entry $near {
+  if {[lindex $entry 0] eq "slew"} {
+    incr near_slew
+  } else {
+    incr near_capacitance
+  }
+}
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set summary [format "pass %d: setup %.3f ns, tns %.3f ns, hold %.3f ns, slew pins over %d%%: %d, capacitance pins over %d%%: %d, antenna pins: %d" \
+  $pass $setup_slack [sta::total_negative_slack -max] $hold_slack [expr {round($limit_share * 100)}] $near_slew \
+  [expr {round($limit_share * 100)}] $near_capacitance [llength $antenna_pins]]
+puts "eco close: $summary"
+set channel [open $::env(REPORTS_DIR)/5_close_passes.txt a]
+puts $channel $summary
+close $channel
+
+set met [expr {$setup_slack >= $setup_target && $hold_slack >= $hold_target && [llength $near] == 0 &&
+               [llength $antenna_pins] == 0}]
+if {$met} {
+  puts "eco close: pass $pass met every margin"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(BEQ_CLOSE_FINAL)
+  exit 0
+}
+if {$pass >= $::env(BEQ_CLOSE_PASSES)} {
+  error "eco close: margins unmet after $pass passes"
+}
 
 # pins and places of every signal net, to find the nets that the round touches
 proc ::beq_net_shapes {block} {
@@ -88,23 +155,13 @@ global_route -start_incremental
 # The driver's old net keeps its extracted wire in this session, so a buffered driver still
 # reads over its limit and is passed over in later passes.
 set ::beq_buffered_drivers {}
-proc ::beq_size_violators {block pass} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
+proc ::beq_size_violators {block pass share} {
   set need {}
-  set section ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
-      set section $kind
-      continue
-    }
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> name limit value slack]} {
-      continue
-    }
+  foreach entry [::beq_near_limits $share] {
+    lassign $entry section name limit value
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      error "eco close: no pin $name in the violator report"
+      error "eco close: no pin $name in the limit report"
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} {
@@ -155,11 +212,11 @@ proc ::beq_size_violators {block pass} {
     lappend ::beq_buffered_drivers $driver_name
     incr buffered
   }
-  puts "eco close: pass $pass, [dict size $need] drivers over a slew or capacitance limit: $resized resized, $buffered buffered"
+  puts "eco close: sizing round $pass, [dict size $need] drivers near a slew or capacitance limit: $resized resized, $buffered buffered"
   return [expr {$resized + $buffered}]
 }
-for {set pass 0} {$pass < 3} {incr pass} {
-  if {[::beq_size_violators $block $pass] == 0} {
+for {set round 0} {$round < 3} {incr round} {
+  if {[::beq_size_violators $block ${pass}_$round $limit_share] == 0} {
     break
   }
 }
@@ -168,9 +225,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # setup by sizing alone, and hold
 # Buffering is left out because the new nets would be timed without wires. The setup margin
 # covers the difference between this extraction and the sign-off one.
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+repair_timing -setup -setup_margin [expr {$setup_target + 0.05}] -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin [expr {max($hold_target + 0.03, $::env(HOLD_SLACK_MARGIN))}] -verbose
 ::beq_report "after timing repair"
 
 set diode_master [$db findMaster sg13g2_antennanp]
@@ -181,7 +238,7 @@ foreach pin_name $antenna_pins {
   if {$gate eq "NULL" || [set iterm [$gate findITerm $terminal]] eq "NULL"} {
     error "eco close: no pin $pin_name in the database"
   }
-  set diode [odb::dbInst_create $block $diode_master antenna_diode_$diodes]
+  set diode [odb::dbInst_create $block $diode_master antenna_diode_${pass}_$diodes]
   $diode setLocation {*}[$gate getLocation]
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect [$iterm getNet]
