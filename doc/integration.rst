@@ -5,60 +5,77 @@ Ayutthaya-BEQ is delivered as a flat hard block for the hub demodulator chip. It
 between the channelizer's burst capture on its west side and the demapper on its east
 side, and it carries the continuous-carrier demodulator's soft-decision bus from west to
 east. The chip provides both clocks, both resets, the test controls and the supply over
-TopMetal2.
+its own TopMetal2 straps.
+
+The figures in these notes come from run r12, the routed block whose sign-off ran at
+524dbfe, and each table names the report or view it was read from. A later run replaces
+them table by table.
 
 
 Pins by edge
 ------------
 
+The outline is 2,824.96 x 1,767.46 um. Places are measured from the south-west corner of
+the outline and are taken from the abstract of run r12.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 22 38
+   :widths: 10 22 10 30 28
 
    * - Edge
      - Group
-     - Place (um along the edge)
+     - Layer
+     - Place (um)
      - Ports
    * - West
      - through-bus entry
-     - 60 to 300 from the south
+     - Metal3
+     - y = 191.9 to 299.5
      - ``cc_in_data``, ``cc_in_valid``
    * - West
      - burst input
-     - 330 to 480 from the south
+     - Metal3
+     - y = 435.5 to 479.2
      - ``burst_*``
    * - East
      - through-bus exit
-     - 60 to 300 from the south
+     - Metal3
+     - y = 60.1 to 167.6
      - ``cc_out_data``, ``cc_out_valid``
    * - East
      - symbol output
-     - 330 to 480 from the south
+     - Metal3
+     - y = 448.1 to 476.7
      - ``sym_*``
    * - South
      - register port
-     - 260 to 40 west of the centre
+     - Metal2
+     - x = 1,152.5 to 1,227.4
      - ``csr_*``
    * - South
      - clocks and resets
-     - within 30 of the centre
-     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - Metal2
+     - x = 1,382.9 to 1,385.8
+     - ``reg_rst_n``, ``reg_clk``, ``clk``, ``rst_n``
    * - South
      - test
-     - 40 to 160 east of the centre
+     - Metal2
+     - x = 1,453.0 to 1,469.3
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-West and east pins are on Metal3 and south pins on Metal2. The north edge has no pins.
-The through-bus entry and exit are at the same height, so the neighbour's bus can run
-straight through the block. The exact pin positions are in the LEF.
+The north edge has no pins. The floorplan allows the through-bus 60 to 300 um from the
+south on both edges, but the pin placer put the entry about 132 um above the exit, so the
+neighbour's bus steps by that much on one side of the block. The exact pin shapes are in
+the LEF.
 
 
 Port budgets
 ------------
 
-The budgets below hold at the slow corner. Each port is driven by ``sg13g2_buf_4`` and
-loaded with 10 fF. The time left inside the block is the period less the outside delay
-and the 0.22 ns setup uncertainty.
+The budgets below hold at the slow corner with 5% OCV. Each input is driven by
+``sg13g2_buf_4`` and each output loaded with 10 fF. The time left inside the block is the
+period less the outside delay and the 0.22 ns setup uncertainty. The outside hold budget
+is 0 ns on every port.
 
 .. list-table::
    :header-rows: 1
@@ -100,34 +117,87 @@ and the 0.22 ns setup uncertainty.
      - 29.78 ns
      - 0 ns
 
+Every outside delay is counted from the block's mean clock arrival at its registers, not
+from the clock pin. The constraints refer each port delay to the register whose clock
+arrives nearest that mean at every corner, and the constraint views name it
+(``u_equalizer/u_filter/u_mult/double_q[6]`` for ``clk`` and
+``u_csr_front/hold_wdata[7]`` for ``reg_clk`` in run r12). The chip's registers at the
+other end of each port must therefore see their clock edge at the mean arrival given
+under Clocks. In run r12 every port meets its budget in both modes.
+
 Every output comes from a flop, and every input reaches a flop through at most a few
 gates, so the block's side of each budget is a clock-to-output or a setup with a short
-wire. The port registers sit near their pins. ``rst_n`` and ``reg_rst_n`` are
-asynchronous and bounded to 7.35 ns to their synchronizers.
+wire. ``rst_n`` and ``reg_rst_n`` have no clocked budget. Each is bounded to 7.35 ns from
+its pin to its synchronizer.
 
 
-Through-bus
------------
+Clocks
+------
 
-``cc_out_data`` and ``cc_out_valid`` repeat ``cc_in_data`` and ``cc_in_valid`` exactly
-two ``clk`` cycles later. The two stages have no reset, so the bus keeps running through a
-reset of either domain, and it has no handshake. The first stage sits near the west pins
-and the second near the east pins. The chip's budget for the neighbour's bus must count
-these two cycles. In scan test the through-bus flops are in the chains and the bus does
-not pass data.
-
-
-Clocks and resets
------------------
-
-``clk`` (136 MHz) and ``reg_clk`` (50 MHz) are asynchronous to each other, and neither is
-derived from the other inside the block. Both enter at the centre of the south edge. In
+``clk`` (136 MHz) and ``reg_clk`` (50 MHz) enter at the centre of the south edge, and
+each drives a tree of its own inside the block. Neither is derived from the other. In
 shift mode the tester runs both at 25 MHz.
 
-``rst_n`` and ``reg_rst_n`` assert asynchronously and are released through synchronizers
-in their own domains, so the chip may release them at any time relative to the clocks.
-Either may be asserted alone while the other domain runs, with the outcomes given in
-:doc:`interface`. The usual sequence at power-up is:
+.. list-table:: Clock arrival inside the block, run r12 (ns)
+   :header-rows: 1
+   :widths: 22 18 22 16 22
+
+   * - Corner
+     - ``clk``, mean
+     - ``clk``, model
+     - ``reg_clk``, mean
+     - ``reg_clk``, model
+   * - slow, 1.08 V, 125 C
+     - 3.427
+     - 1.986 to 3.673
+     - 0.769
+     - 0.560 to 0.590
+   * - typical, 1.20 V, 25 C
+     - 2.202
+     - 1.315 to 2.493
+     - 0.487
+     - 0.372 to 0.396
+   * - fast, 1.32 V, -40 C
+     - 1.529
+     - 0.946 to 1.849
+     - 0.329
+     - 0.269 to 0.291
+
+The mean is the average arrival over the register clock pins in the sign-off timing with
+extracted parasitics, and it is the edge that the port budgets refer to. The chip's tree
+should balance each clock pin of the block as a sink with this insertion delay. The model
+columns are the shortest and longest clock-tree paths (rising edge) of the Liberty
+models listed under Hand-off views. The clock pins load the chip's tree with 0.187 pF
+(``clk``) and 0.087 pF (``reg_clk``) at the slow corner.
+
+The port registers (481 on ``clk``, 79 on ``reg_clk``) lie within 0.433 ns of the
+``clk`` mean at the slow corner, 0.283 ns at the typical corner and 0.208 ns at the fast
+corner, and within 0.020 ns of the ``reg_clk`` mean. The sign-off limits are 0.5 ns and
+0.6 ns. Clock slew at the register pins is at most 130 ps at the typical corner, against
+150 ps.
+
+The ten SRAM clock pins are clocked ahead of their bank registers to meet the macros'
+hold window, as the specification's clock tree section derives. The clock report of run
+r12 (``make clock-report`` on the clock-tree database that r12 shares with r09, with wires
+estimated from placement) gives a lead of 1.182 to 1.210 ns at the slow corner and 0.482
+to 0.507 ns at the fast corner over the mean register arrival. Hold is met at every macro pin in the
+extracted sign-off timing of r12. The lead is built inside the block and asks nothing of
+the chip.
+
+Only the register-port handshake crosses between the two clocks. Its request, acknowledge
+and idle flags pass two-stage synchronizers, and the address, write data and read data
+are held stable behind them. Each crossing path is bounded to 7.35 ns with no hold check,
+and the sign-off crossing check passes in r12 (7 of 7 items). The reset handling of the
+handshake assumes that ``clk`` runs faster than ``reg_clk``, as it does at 136 and
+50 MHz.
+
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` assert asynchronously and are released through two-stage
+synchronizers in their own domains, so the chip may release them at any time relative to
+the clocks. The usual sequence at power-up is:
 
 1. Assert both resets with both clocks running, for at least three cycles of each clock.
 2. Release them in either order.
@@ -137,30 +207,207 @@ Either may be asserted alone while the other domain runs, with the outcomes give
 4. Start the burst capture. It may offer samples at once, because ``burst_ready`` stays
    low until the block can take them.
 
-After a reset of the clk domain alone, software rewrites ``COND_FRACTION`` and
-``COND_MIN``. The time plan and the stored taps survive, but the tap-valid vector is
-cleared. The demapper must accept a burst that ends without ``sym_last``, which happens
-when ``rst_n`` cuts a burst's output.
+Either reset may be asserted alone while the other domain runs, with the outcomes at the
+ports given in :doc:`specification` under resets and in :doc:`interface` under resets and
+accesses. For the chip they come to this. A reset of the clk domain alone drops the bursts
+in flight, holds ``burst_ready`` and ``sym_valid`` low until the domain has cleared its
+state, and holds register-port requests unanswered until then. The demapper must accept a
+burst that ends without ``sym_last``. Software rewrites ``COND_FRACTION`` and
+``COND_MIN`` afterwards. The time plan and the stored taps survive, but the tap-valid
+vector is cleared. A reset of the reg_clk domain alone holds ``csr_ack`` low, and the
+register-port master abandons its access. The through-bus runs on through either reset.
 
-``test_mode`` is 0 in functional operation and does not change while the block runs. In
-scan test it is 1, and the tester holds both resets high during shift, so that shift never
-resets a flop.
+The testbench asserts each reset alone in mid-traffic and makes an access in the first
+cycle after each one ends. Its pulses are 20 to 300 ns long on ``rst_n`` and 2 to 100 ns
+on ``reg_rst_n``.
+
+``test_mode`` is 0 in functional operation and does not change while the block runs.
+When it is 1, each synchronizer's output follows its reset pin, so the tester controls
+the resets directly.
+
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``reg_clk``, given in full
+in :doc:`interface`. The master holds ``csr_we``, ``csr_addr`` and ``csr_wdata`` from
+raising ``csr_req`` until ``csr_ack`` rises, and raises its next request only after
+``csr_ack`` has fallen. The number of ``reg_clk`` cycles to the acknowledge is not fixed,
+because the request and the acknowledge each cross a synchronizer and a store access
+waits for its turn. A master must not depend on a fixed count.
+
+
+Through-bus
+-----------
+
+``cc_out_data`` and ``cc_out_valid`` repeat ``cc_in_data`` and ``cc_in_valid`` exactly
+two ``clk`` cycles later. The data words pass whether ``cc_in_valid`` is high or low. The
+two stages have no reset, so the bus keeps running through a reset of either domain, and
+it has no handshake. The first stage sits near the west pins and the second near the east
+pins. The chip's budget for the neighbour's bus must count these two cycles. In scan test
+the through-bus flops are in the chains and the bus does not pass data.
 
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide at 75.6 um pitch
-over the whole core, for ``VDD`` and ``VSS``. The chip's horizontal TopMetal2 straps cross
-them and connect with vias at the crossings. TopMetal2 is left entirely to the chip, and
-the block places nothing on it.
+The block's supply pins are its vertical TopMetal1 straps and the TopMetal1 sides of its
+core ring. The chip's horizontal TopMetal2 straps cross them and connect by TopVia2 at
+the crossings. TopMetal2 is left entirely to the chip, and the block draws nothing on it.
 
-The block's static IR drop is held to 3% of the supply on each rail, measured from the
-crossings with the chip's TopMetal2 straps. It is assumed that the chip runs one ``VDD``
-and one ``VSS`` TopMetal2 strap every 150 um across the block. That pitch is an
-assumption to be confirmed by the sign-off run, which feeds the grid at those crossings.
-The drop of the chip's own grid down to the crossings adds to the block's, so the chip
-holds its share of the supply budget apart from these 3%.
+.. list-table:: TopMetal1 supply shapes, run r12 abstract
+   :header-rows: 1
+   :widths: 18 10 12 36 24
+
+   * - Shape
+     - Net
+     - Width
+     - Centre lines (x, um)
+     - Extent (y, um)
+   * - straps
+     - ``VSS``
+     - 4.0 um
+     - 33.76 + 75.6 k, k = 0 to 36
+     - 6.18 to 1,762.86
+   * - straps
+     - ``VDD``
+     - 4.0 um
+     - 71.56 + 75.6 k, k = 0 to 36
+     - 6.18 to 1,762.86
+   * - ring
+     - ``VDD``
+     - 5.0 um
+     - 6.16 and 2,818.64
+     - 6.18 to 1,762.86
+   * - ring
+     - ``VSS``
+     - 5.0 um
+     - 13.16 and 2,811.64
+     - 13.18 to 1,755.86
+
+The straps follow the power-grid script (75.6 um pitch for each net and 13.6 um offset
+from the core's west edge at x = 20.16 um), so ``VDD`` and ``VSS`` alternate every
+37.8 um.
+
+The static drop was computed with the supply fed where the chip's TopMetal2 straps are
+assumed to cross these shapes. The assumption is one ``VDD`` and one ``VSS`` strap every
+150 um, ``VDD`` at y = 60.18 + 150 k (k = 0 to 11) and ``VSS`` at y = 135.18 + 150 k
+(k = 0 to 10), that is 37.5 um and 112.5 um above the lowest standard-cell row at
+y = 22.68 um. Each crossing with a strap or ring side of the same net is one ideal source
+on TopMetal1 (4 x 4 um on a strap, 5 x 5 um on the ring), 468 for ``VDD`` and 429 for
+``VSS``. ``scripts/power_sources.tcl`` writes them from the routed grid, and the sign-off
+run compares its output with signoff/power_sources.toml. If the chip places its straps
+elsewhere, the pitch and offsets in that script are changed to the chip's and the drop
+is measured again.
+
+.. list-table:: Static IR drop, run r12 sign-off
+   :header-rows: 1
+   :widths: 10 22 40 28
+
+   * - Rail
+     - Block's drop
+     - Worst place (um)
+     - Left for the chip
+   * - ``VDD``
+     - 0.194% (2.33 mV)
+     - ``hold30437`` at (22.3, 215.1)
+     - 2.81% (33.7 mV)
+   * - ``VSS``
+     - 0.207% (2.48 mV)
+     - ``clkbuf_4_5_0_clk_regs`` at (486.5, 1,209.2)
+     - 2.79% (33.5 mV)
+
+The limit is 3% of 1.2 V, 36 mV on each rail. The block's drop and the drop of the
+chip's own grid down to the crossings add, so the last column is what remains for the
+chip's supply path, its TopMetal2 straps and its TopVia2, if the chip holds the whole
+path to 3%. The block's figure holds only for feeds at least as dense as the assumed
+crossings. It was computed at 1.2 V with the block's 129.9 mW at the typical corner,
+which the power check takes from the sustained workload run, about 108 mA on each rail.
+
+The flow's own final report also prints a static drop (4.84% on ``VDD`` and 3.15% on
+``VSS`` for r12). That analysis reads no switching activity, so it assumes 571 mW at the
+slow corner, and it uses none of the feed points above. It is not the block's figure.
+
+
+Fill and density
+----------------
+
+The block holds filler cells and no metal fill. After detailed routing the rows are
+filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only (37,128 and 401,385 cells,
+1.524 mm\ :sup:`2`, in r12). Decap cells are left out, because cells added after routing
+can break spacing to the wires. The flow's density-fill stage copies the routed database
+unchanged, since metal fill is not enabled, and the GDS of r12 has no shape on any filler
+datatype and none on TopMetal2.
+
+The kit's density deck was not run on the block. It checks global and 800 x 800 um window
+densities of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, with at least 25%
+on TopMetal2. TopMetal2 belongs to the chip, so the block alone fails that rule by
+construction, and the sign-off run notes that density was not checked. The chip's fill
+and density check must run on the merged layout and place fill inside the block's outline
+as well. The abstract obstructs Metal1 to TopMetal1 over the whole block, so a fill run
+that reads only the LEF leaves those windows empty. The block's own layer densities were
+not measured.
+
+
+Test
+----
+
+Every flop is a muxed scan flop in one of eight chains. Shift runs both clocks at 25 MHz
+with ``test_mode`` and ``scan_en`` high and both resets held high, and ``scan_en`` also
+opens every clock gate. Only shift is a constrained test mode. A capture cycle with
+``scan_en`` low is not timed as a mode of its own.
+
+.. list-table:: Scan chains, final netlist of run r12
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 2
+     - ``clk``
+     - 1,961
+   * - 3 to 6
+     - ``clk``
+     - 1,960
+   * - 7
+     - ``reg_clk``
+     - 86
+
+The 13,809 flops were shifted through all eight chains of the final netlist in the
+project's scan simulation. The chains are stitched by location after global placement,
+so their order is taken from the final netlist. No chain crosses domains, and none ends
+on a synchronizer's first stage.
+
+The SRAMs are not in the chains and have no test access from the chip. The wrapper ties
+every BIST input of each macro low (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``) and
+``A_DLY`` high, and the buffer banks tie ``A_BM`` high. The flow gives each of these
+pins its own tie cell, 206 at each buffer bank and 142 at each store bank in r12. The
+store can be written and read over the register port (time plan) and its taps read back.
+The burst buffer is reached only through the burst path.
+
+
+Estimates
+---------
+
+These figures rest on models rather than on the layout itself:
+
+- Every SRAM figure comes from the kit's views of ``RM_IHPSG13_1P_256x64_c2_bm_bist``:
+  Liberty at the slow, typical and fast corners, a LEF abstract, a GDS and a behavioural
+  Verilog model. The fast Liberty of the macro is at -55 C, against -40 C for the
+  standard cells. DRC and LVS treat the macros as black boxes, so nothing inside them is
+  checked.
+- The bench and the gate-level runs use the behavioural macro model, which checks
+  function and not macro timing.
+- The static drop places each macro's power on its supply pins and does not model the
+  macro's own grid. Its sources are ideal and sit at assumed crossings. The power behind
+  it is from the typical corner, and glitch power is left out, because the activity comes
+  from a simulation without cell delays.
+- The SRAM clock lead was measured on the clock-tree database with wires estimated from
+  placement. The routed lead was not measured.
+- The kit's extraction rules hold one nominal corner, and sign-off scales the
+  capacitance by 1.12 for the slow corner and by 0.88 for the fast corner.
 
 
 Hand-off views

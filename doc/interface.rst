@@ -324,7 +324,8 @@ are. The time-plan entries and stored taps are held in the store and are not res
    * - 0x003
      - ``STATUS``
      - RO
-     - [1:0] bursts in flight, [3:2] entries in the hand-off queue, [4] equalizer busy
+     - [1:0] bursts in the burst queue, [3:2] entries in the hand-off queue, [4] equalizer
+       busy
    * - 0x004
      - ``BURST_COUNT``
      - RO
@@ -378,7 +379,7 @@ are. The time-plan entries and stored taps are held in the store and are not res
      - a solve is flagged if d\ :sub:`min` < m, or d\ :sub:`min` = 0
    * - ``STATUS``
      - 0
-     - a burst is in flight from its first sample until its equalization ends
+     - see below for the burst count
    * - ``BURST_COUNT``, ``FLAG_COUNT``
      - 0
      - a truncated burst stays counted in ``BURST_COUNT``, and a solve aborted by
@@ -401,8 +402,7 @@ are. The time-plan entries and stored taps are held in the store and are not res
      - a write of any value clears the register
    * - ``SOLVE_MAX``, ``SOLVE_LAST``
      - 0
-     - counted modulo 65,536, so a solve held up by long input pauses or a full hand-off
-       queue can wrap
+     - counted modulo 65,536, see below
    * - ``TAP_VALID``
      - 0
      - bit set by each tap write-back of the carrier, never by a truncated burst
@@ -413,6 +413,27 @@ are. The time-plan entries and stored taps are held in the store and are not res
      - not defined
      - {I[13] twice, I[13:0], Q[13] twice, Q[13:0]}, the tap sign-extended to 16 bits
        per component
+
+``STATUS`` [1:0] counts the entries of the three-entry burst queue, so it reads 0 to 3. A
+good burst takes an entry once its descriptor check has passed and the words of the burst
+before it are written, a few cycles after its ``burst_sob``, and gives it up when the
+equalizer has passed it. A rejected burst is never counted. When a ``burst_sob`` arrives
+before the current burst is complete while three bursts are queued, the new burst is a
+fourth in flight but gets no entry. Its ``burst_sob`` waits in the input skid buffer,
+``burst_ready`` falls once the skid buffer is full, and the new burst is checked and
+queued only after the oldest burst has left the queue. ``STATUS`` [1:0] reads 3 while the
+``burst_sob`` waits. The field never has to show four bursts, so it never wraps to 0.
+
+The solve time is the difference, in 16 bits, between a free-running cycle counter at the
+result and its value when the burst's ``burst_sob`` was accepted at the port. A solve of
+more than 65,535 cycles therefore wraps, and nothing saturates or flags it. A solve of
+65,536 + d cycles (d below 65,536) is recorded as d. ``SOLVE_LAST`` reads d, and
+``SOLVE_MAX`` takes d only if d is larger than its value, so it can miss that solve
+altogether. Such a solve is possible in two ways, and neither has an upper limit. An input
+pause within the burst's first 68 samples holds its solve back (see :ref:`input-pauses`).
+A ``burst_sob`` that waits in the input skid buffer for a burst-queue entry, as described
+above, adds its whole wait, which lasts as long as the demapper stall that holds the
+oldest burst.
 
 Store entry
 ~~~~~~~~~~~
@@ -551,8 +572,10 @@ The solver reads each word only after it has been written, and the equalizer sta
 burst only when its hand-off entry is present and never reads a word before it has been
 written. A pause therefore delays the solve and the symbols of the burst and later bursts
 but changes no value. A solve delayed by a pause may take longer than 4,288 cycles, as
-``SOLVE_MAX`` then shows, without any error. The same holds for a solve that waits for
-room in the hand-off queue behind a demapper stall.
+``SOLVE_MAX`` then shows, without any error. The same holds for a burst whose
+``burst_sob`` waits in the input skid buffer for a burst-queue entry behind a demapper
+stall, because its solve time counts from the acceptance of that sample. The hand-off
+queue has an entry for every burst-queue entry, so the solver never waits for it.
 
 Stall tolerance
 ~~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@
 
 import argparse
 import functools
+import math
 import sys
 
 # formats
@@ -13,6 +14,7 @@ COLUMNS = TAPS + 1    # eight taps and the right-hand side
 ROWS = 32
 W_FRACTION = 14       # internal tap estimate, 18 bits
 W_BITS = 18
+NUM_BITS = 44         # numerator accumulator, four 11-bit blocks
 NUM_S_BITS = 21       # numerator after the exponent shift
 RECIP_BITS = 17
 TAP_BITS = 14
@@ -34,6 +36,13 @@ SCALE_OUTPUT = ((1, 9), (3, 7))
 
 # elements with two iterations in each pipeline stage, or one
 FOLDS = (1, 2)
+
+# value ranges that keep the numerator inside its accumulator
+FACTOR_LIMIT = 4600000                              # |r_ij|
+RHS_LIMIT = 1 << 17                                 # |z_i|
+TAP_LIMIT = math.isqrt(1 << (2 * W_BITS - 1)) + 1   # |w_j|, both components at -2^17
+NUM_LIMIT = (RHS_LIMIT << W_FRACTION) + (TAPS - 1) * FACTOR_LIMIT * TAP_LIMIT
+assert NUM_LIMIT < 1 << (NUM_BITS - 1)
 
 # row loader and back substitution timing of the RTL
 READ_WORDS = 34
@@ -161,16 +170,32 @@ def ill_conditioned(diag, cond_fraction, cond_min):
     return low == 0 or low < cond_min or low * 65536 < cond_fraction * high
 
 
-def back_substitute(diag, entry):
+def within(value, limit):
+    return value[0] * value[0] + value[1] * value[1] <= limit * limit
+
+
+def back_substitute(diag, entry, numerators=None):
+    """Taps at 14 fractional bits. Each numerator is appended to numerators when one is given."""
     w = [(0, 0)] * TAPS
     for i in reversed(range(TAPS)):
         z = entry[(i, TAPS)]
+        assert within(z, RHS_LIMIT), "right-hand side %d is %s, beyond %d" % (i, z, RHS_LIMIT)
         num_r = z[0] << W_FRACTION
         num_i = z[1] << W_FRACTION
         for j in range(i + 1, TAPS):
             r = entry[(i, j)]
+            assert within(r, FACTOR_LIMIT), "factor entry (%d, %d) is %s, beyond %d" % (i, j, r, FACTOR_LIMIT)
             num_r -= r[0] * w[j][0] - r[1] * w[j][1]
             num_i -= r[0] * w[j][1] + r[1] * w[j][0]
+
+        # the RTL accumulator wraps without a trace, so a numerator outside it must never occur
+        for value in (num_r, num_i):
+            assert -(1 << (NUM_BITS - 1)) <= value < 1 << (NUM_BITS - 1), \
+                "numerator %d of tap %d does not fit the %d-bit accumulator" % (value, i, NUM_BITS)
+            assert abs(value) <= NUM_LIMIT, "numerator %d of tap %d is beyond the bound %d" % (value, i, NUM_LIMIT)
+        if numerators is not None:
+            numerators.append((num_r, num_i))
+
         recip, exponent = reciprocal(diag[i])
         s_r = saturate(num_r >> exponent, NUM_S_BITS)
         s_i = saturate(num_i >> exponent, NUM_S_BITS)
@@ -472,6 +497,41 @@ def least_squares(samples):
     return w, a, d
 
 
+def full_scale_case():
+    """Every sample near the most negative code, offset by at most four codes.
+
+    The columns of the rows are then nearly equal, so the factor entries of row 0 come close
+    to K 2^21, the largest that full-scale samples allow, and the small diagonal below them
+    drives the taps into saturation.
+    """
+    return [(-32768 + 2 * n * n % 5, -32768 + n ** 3 % 5) for n in range(68)]
+
+
+def check_full_scale():
+    """Back substitution of the full-scale case with the flag off, against the accumulator."""
+    gain = math.prod(math.sqrt(1 + 4.0 ** -m) for m in range(ITERATIONS))
+    diag, entry = triangularize(full_scale_case())
+    largest_entry = max([abs(value) for value in diag] + [math.hypot(*value) for value in entry.values()])
+    numerators = []
+    try:
+        if ill_conditioned(diag, 0, 0):
+            raise AssertionError("the full-scale case is flagged even with both limits at zero")
+        back_substitute(diag, entry, numerators)
+    except AssertionError as error:
+        print("full-scale preamble: %s" % error)
+        return False
+    largest = max(abs(value) for pair in numerators for value in pair)
+    print("full-scale preamble: largest factor entry %d (%.3f K 2^21, limit %d), largest numerator "
+          "2^%.2f (bound 2^%.2f, accumulator 2^%d)"
+          % (largest_entry, largest_entry / (gain * 2 ** 21), FACTOR_LIMIT, math.log2(largest),
+             math.log2(NUM_LIMIT), NUM_BITS - 1))
+    # the case is only a worst case while it reaches the largest entries
+    if largest_entry < 0.99 * gain * 2 ** 21:
+        print("full-scale preamble: the factor entries stay below K 2^21")
+        return False
+    return True
+
+
 def weak_case(rng):
     samples = []
     for _ in range(68):
@@ -523,6 +583,8 @@ def selftest():
     if not flag or taps != [(0, 0)] * TAPS:
         failures += 1
         print("very weak preamble not flagged")
+    if not check_full_scale():
+        failures += 1
     for fold in FOLDS:
         for num_rot in (2, 3):
             s = schedule(num_rot, fold)

@@ -1,4 +1,4 @@
-# the filter multiplier's carry-save sum bits that synthesis ties high
+# the filter multiplier's carry-save sum bits that the filter drives as constants
 set bits 33:31
 if {[info exists ::env(BEQ_SUM_BITS)]} {
   set bits $::env(BEQ_SUM_BITS)
