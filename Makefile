@@ -215,25 +215,59 @@ xprop-fails: finish
 # the whole sign-off from this checkout: layout to GDS, the project's own checks, then the command
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the record check
 SIGNOFF_FLAGS ?=
-signoff: finish power-sources views clock-report scan-shift scan-shift-fails xprop xprop-fails sum-constant sum-constant-fails
+signoff: finish power-sources clock-report scan-shift scan-shift-fails xprop xprop-fails sum-constant sum-constant-fails
 	signoff run signoff/beq.toml $(SIGNOFF_FLAGS)
 
 # hand-off views for chip integration
-# each corner's timing model is written in a session of its own
+# Every extraction and every corner's timing model runs in a session of its own. Extraction
+# drops the router's patches from the database in memory, and a session with several corners
+# loaded gives the fast model the slow clock-to-output.
 VIEWS := $(BUILD)/views
-HANDOFF_VIEW = BEQ_ODB=$(RESULTS)/6_final.odb BEQ_SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/handoff_view.tcl
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+FINAL_ODB := $(RESULTS)/6_final.odb
+HANDOFF_VIEW = mkdir -p $(VIEWS) && BEQ_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/handoff_view.tcl
+VIEW_FILES := $(addprefix $(VIEWS)/,beq.gds beq.lef beq.v beq_pg.v beq_max.spef beq_nom.spef beq_min.spef \
+  beq_slow.lib beq_typ.lib beq_fast.lib beq_func.sdc beq_shift.sdc)
 .PHONY: views
-views: finish
+views: $(VIEW_FILES)
+
+$(VIEWS)/beq.gds: $(STAMP)/finish.done
 	mkdir -p $(VIEWS)
-	BEQ_VIEW=lef BEQ_OUT=$(VIEWS)/beq.lef $(HANDOFF_VIEW)
-	BEQ_VIEW=lib BEQ_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)" BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$(VIEWS)/beq_fast.lib $(HANDOFF_VIEW)
-	BEQ_VIEW=lib BEQ_LIBS="$(STDCELL_TYP_LIB) $(SRAM_TYP_LIBS)" BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$(VIEWS)/beq_typ.lib $(HANDOFF_VIEW)
-	BEQ_VIEW=lib BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$(VIEWS)/beq_slow.lib $(HANDOFF_VIEW)
-	BEQ_VIEW=sdc BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$(VIEWS)/beq_func.sdc $(HANDOFF_VIEW)
-	BEQ_VIEW=sdc BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SDC=constraints/beq_shift.sdc BEQ_OUT=$(VIEWS)/beq_shift.sdc $(HANDOFF_VIEW)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/beq.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/beq.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/beq.spef
+	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS)/beq.lef: $(STAMP)/finish.done
+	BEQ_VIEW=lef BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq.v: $(STAMP)/finish.done
+	BEQ_VIEW=netlist BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq_pg.v: $(STAMP)/finish.done
+	BEQ_VIEW=supply_netlist BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+# max and min RC are the nominal extraction with its capacitance scaled, as at sign-off
+$(VIEWS)/beq_max.spef: $(STAMP)/finish.done
+	BEQ_VIEW=spef BEQ_RCX_RULES=$(RCX_RULES) BEQ_RC_SCALE=1.12 BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq_nom.spef: $(STAMP)/finish.done
+	BEQ_VIEW=spef BEQ_RCX_RULES=$(RCX_RULES) BEQ_RC_SCALE=1.00 BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq_min.spef: $(STAMP)/finish.done
+	BEQ_VIEW=spef BEQ_RCX_RULES=$(RCX_RULES) BEQ_RC_SCALE=0.88 BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq_slow.lib: $(VIEWS)/beq_max.spef
+	BEQ_VIEW=lib BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SPEF=$< BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq_typ.lib: $(VIEWS)/beq_nom.spef
+	BEQ_VIEW=lib BEQ_LIBS="$(STDCELL_TYP_LIB) $(SRAM_TYP_LIBS)" BEQ_SPEF=$< BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq_fast.lib: $(VIEWS)/beq_min.spef
+	BEQ_VIEW=lib BEQ_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)" BEQ_SPEF=$< BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq_func.sdc: $(VIEWS)/beq_max.spef
+	BEQ_VIEW=sdc BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SPEF=$< BEQ_SDC=constraints/beq_func.sdc BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq_shift.sdc: $(VIEWS)/beq_max.spef
+	BEQ_VIEW=sdc BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SPEF=$< BEQ_SDC=constraints/beq_shift.sdc BEQ_OUT=$@ $(HANDOFF_VIEW)
 
 # picture of the routed layout, from the final report's image
 .PHONY: routed-picture

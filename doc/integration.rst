@@ -180,9 +180,9 @@ The ten SRAM clock pins are clocked ahead of their bank registers to meet the ma
 hold window, as the specification's clock tree section derives. The clock report of run
 r12 (``make clock-report`` on the clock-tree database that r12 shares with r09, with wires
 estimated from placement) gives a lead of 1.182 to 1.210 ns at the slow corner and 0.482
-to 0.507 ns at the fast corner over the mean register arrival. Hold is met at every macro pin in the
-extracted sign-off timing of r12. The lead is built inside the block and asks nothing of
-the chip.
+to 0.507 ns at the fast corner over the mean register arrival. Hold is met at every macro
+pin in the extracted sign-off timing of r12. The lead is built inside the block and asks
+nothing of the chip.
 
 Only the register-port handshake crosses between the two clocks. Its request, acknowledge
 and idle flags pass two-stage synchronizers, and the address, write data and read data
@@ -339,10 +339,11 @@ can break spacing to the wires. The flow's density-fill stage copies the routed 
 unchanged, since metal fill is not enabled, and the GDS of r12 has no shape on any filler
 datatype and none on TopMetal2.
 
-The kit's density deck was not run on the block. It checks global and 800 x 800 um window
-densities of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, with at least 25%
-on TopMetal2. TopMetal2 belongs to the chip, so the block alone fails that rule by
-construction, and the sign-off run notes that density was not checked. The chip's fill
+The kit's density deck was not run on the block. It checks the global density of Activ,
+GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, with at least 25% on TopMetal2, and
+the density of Activ and of Metal1 to Metal5 in every 800 x 800 um window. TopMetal2
+belongs to the chip, so the block alone fails that rule by construction, and the sign-off
+run notes that density was not checked. The chip's fill
 and density check must run on the merged layout and place fill inside the block's outline
 as well. The abstract obstructs Metal1 to TopMetal1 over the whole block, so a fill run
 that reads only the LEF leaves those windows empty. The block's own layer densities were
@@ -413,33 +414,36 @@ These figures rest on models rather than on the layout itself:
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views`` from the routed database of the
-block, after ``make finish``.
+``make views`` builds the views into ``build/views`` from the final database, the one that
+the sign-off run judges. Each file is its own make target, so ``make -j4 views`` builds
+them side by side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
    * - View
      - Content
    * - ``beq.gds``
      - the full layout, with the SRAM macros' own layout merged in
    * - ``beq.lef``
-     - the abstract: outline, pins with their layers, and obstructions on the layers
-       that the block uses
+     - the abstract: outline, pins with their layers, the TopMetal1 supply pins, and
+       obstructions on Metal1 to TopMetal1
    * - ``beq_slow.lib``, ``beq_typ.lib``, ``beq_fast.lib``
-     - the timing model of the functional mode at each corner
-   * - ``beq.v``
-     - the final Verilog netlist with scan stitched in
-   * - ``beq.spef``
-     - the parasitics extracted by the flow with the kit's OpenRCX rules, which hold one
-       corner
+     - the timing model of the functional mode at each corner, each timed against the
+       parasitics of its own RC corner (max, nominal and min)
+   * - ``beq.v``, ``beq_pg.v``
+     - the final netlist with scan stitched in, without and with supply pins, physical-only
+       cells left out
+   * - ``beq_max.spef``, ``beq_nom.spef``, ``beq_min.spef``
+     - the parasitics from the kit's OpenRCX rules, which hold one nominal corner, with the
+       capacitance scaled by 1.12, 1.00 and 0.88, as sign-off does
    * - ``beq_func.sdc``, ``beq_shift.sdc``
      - the constraints of each mode, with the port budgets resolved against the block's
-       clock tree
+       clock tree at the slow corner
 
-Each timing model is written in a session of its own with only its corner's Liberty loaded,
-because a session with several corners gives the fast model the slow clock-to-output. The
-models are written from the functional constraints without the driving cells on the inputs,
-since a driving cell would be counted into every arc. Figures from these views are to be
-measured.
+Each extraction and each timing model is written in a session of its own, with only its
+corner's Liberty loaded, because a session with several corners gives the fast model the
+slow clock-to-output. The models are written from the functional constraints without the
+driving cells on the inputs, since a driving cell would be counted into every arc. Their
+arcs are measured from the block's clock pins, so they contain the block's insertion delay.

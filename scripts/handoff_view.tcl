@@ -1,13 +1,47 @@
-# one hand-off view of the routed block: the abstract (lef), a mode's constraints with the
-# port budgets resolved (sdc), or a corner's timing model (lib)
-# usage: BEQ_VIEW=lef|sdc|lib BEQ_ODB=.. BEQ_SPEF=.. BEQ_LIBS=.. BEQ_SDC=.. BEQ_OUT=.. openroad -no_init -exit handoff_view.tcl
+# one hand-off view of the routed block per session, chosen by BEQ_VIEW: the abstract (lef),
+# a corner's parasitics (spef), the netlist with or without supply pins (netlist,
+# supply_netlist), a mode's constraints with the port budgets resolved (sdc), or a corner's
+# timing model (lib)
 set view $::env(BEQ_VIEW)
 set out $::env(BEQ_OUT)
 read_db $::env(BEQ_ODB)
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out
-} else {
+
+} elseif {$view eq "spef"} {
+  # The kit's rules hold one nominal corner, so the max and min RC corners scale the
+  # capacitance by BEQ_RC_SCALE, as flow/eco_parasitics.tcl does.
+  set scale $::env(BEQ_RC_SCALE)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(BEQ_RCX_RULES)
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $out
+
+} elseif {$view in {netlist supply_netlist}} {
+  # physical-only masters, by the same rule as the flow's 6_final.v
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signal_pins
+        }
+      }
+      set type [$master getType]
+      if {$signal_pins == 0 || [regexp {^(COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|ANTENNACELL|WELLTAP)|ENDCAP)} $type]} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  if {$view eq "supply_netlist"} {
+    write_verilog -include_pwr_gnd -remove_cells $physical_only $out
+  } else {
+    write_verilog -remove_cells $physical_only $out
+  }
+
+} elseif {$view in {sdc lib}} {
   foreach lib $::env(BEQ_LIBS) {
     read_liberty $lib
   }
@@ -37,13 +71,14 @@ if {$view eq "lef"} {
 
   if {$view eq "sdc"} {
     write_sdc -no_timestamp $out
-  } elseif {$view eq "lib"} {
+  } else {
     set_propagated_clock [all_clocks]
     # the clock arrival inside the block belongs to the model's arcs, not to its source latency
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name [file rootname [file tail $out]] -cell_name beq $out
-  } else {
-    error "handoff view: unknown view $view"
   }
+
+} else {
+  error "handoff view: unknown view $view"
 }
 puts "handoff view: $out"

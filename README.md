@@ -104,11 +104,11 @@ the filter multiplier's sum bits 31 to 33 are constant, and that the same proof 
 | `make eco` | one round of repair on the routed database against its extraction, with only the changed nets routed again |
 | `make close` | closing passes on the routed database, each against a fresh extraction of the one before, that size drivers, put a buffer beside each SRAM output near its limit, repair setup by sizing and hold, and place a diode beside each gate over the antenna ratio; it ends when every slew and capacitance is below 90% of its limit, setup slack is at least 0.03 ns and hold slack at least 0.02 ns, and fails after five passes |
 | `make finish` | fill, final report, final database and GDS |
-| `make views` | hand-off views in build/views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
+| `make views` | hand-off views in build/views from the final database: GDS, LEF, Liberty at three corners, netlist with and without supply pins, SPEF at max, nominal and min RC, SDC by mode; one target a file, so `make -j4 views` runs them side by side |
 | `make power-sources` | static-drop feed points from the routed grid, compared at sign-off with signoff/power_sources.toml |
 | `make outline` | the 52% outline of the current netlist, to set against the frozen one |
 | `make sum-constant` | proof that the filter multiplier sum bits which the RTL drives as constants (`SUM_ONES`) are 1 after every product |
-| `make signoff` | the whole build, views, feed points, clock report, the netlist scan and four-state tests and the sum proof with their fault runs, then `signoff run signoff/beq.toml`; with `SIGNOFF_FLAGS=--record` the run writes its figures to runs/signoff.csv, which the record check compares later runs with |
+| `make signoff` | the whole build, feed points, clock report, the netlist scan and four-state tests and the sum proof with their fault runs, then `signoff run signoff/beq.toml`; with `SIGNOFF_FLAGS=--record` the run writes its figures to runs/signoff.csv, which the record check compares later runs with |
 
 Each stage saves its database under build/flow and is redone only when the content of
 its inputs or of the stage before it changes. `NUM_CORES` sets the thread count
