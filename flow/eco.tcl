@@ -2,7 +2,7 @@
 # hold against the extracted wires, with only the changed nets routed again
 # BEQ_ECO_IN names the database that the round starts from, BEQ_ECO_OUT the one it writes and
 # BEQ_ECO_TAG its parasitics and reports. A round times the nets that it changes with their
-# old parasitics, so a second round starts from a fresh extraction of the first one's result.
+# old parasitics, so the closing passes start from a fresh extraction of its result.
 # BEQ_ECO_ANTENNA_ROUNDS caps the round's antenna repair.
 utl::set_metrics_stage "$::env(BEQ_ECO_TAG)__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -160,8 +160,8 @@ global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(BEQ_ECO_TAG)_drc.rpt -output_maze $::env(RESULTS_DIR)/$::env(BEQ_ECO_TAG)_maze.log -verbose 1
 
-# Each antenna round is a detailed route of its own (about 25 minutes), so only the last
-# repair round fixes antennas, for its own nets and the first round's together.
+# Each antenna round is a detailed route of its own (about 25 minutes), so the build leaves
+# antennas to the closing passes, which place diodes beside the gates.
 set antenna_rounds 0
 while {$antenna_rounds < $::env(BEQ_ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   repair_antennas
