@@ -125,3 +125,21 @@ it uses ideal clocks and wire estimates from placement.
      - 
      - main deck clean; SIGNOFF OPEN (size, rtl)
      - 3.16
+   * - r13
+     - b89e9c5 through routing, 39dfbbd after it
+     - clean build; stopped in the fourth closing pass when its machine was shut down
+     - -0.001 (extracted, start of pass 3)
+     - -0.001
+     - +0.044
+     - 
+     - not run
+     - 
+   * - r14
+     - 39dfbbd, clean checkout
+     - clean build; the closing stage failed at its bound of five passes (r14_closing_stage.rst)
+     - +0.010 (extracted, pass 5; target 0.03)
+     - 0
+     - +0.052
+     - 
+     - not run
+     - 

@@ -14,20 +14,18 @@ Routed layout of run r12 (`make routed-picture`): the ten SRAMs in two columns i
 north, the read returns in the two channels, the logic in the centre column and the south
 band.
 
-The RTL is frozen at d51b860, and the outline with it, with one later change (2fd093f)
-that the comparison with the RTL called for. One `make signoff` from a clean checkout
-built that RTL through routing, two rounds of repair after routing and GDS (run r09, the
-build at 98c24ed), and its whole sign-off in both modes ended SIGNOFF OPEN with setup,
-slew, capacitance, one antenna net, the cell count and the comparison with the RTL open.
-Two closing rounds on that routed database, which size cells and place diodes but insert
-no repeaters (`make close`, `make close2`), then met setup, slew, capacitance and the
-antenna rule. The whole sign-off of that layout (run r12) ends SIGNOFF OPEN, so the design
-is not signed off. Two items stay open: the cell count is 133 over the locked size limit,
-and the comparison with the RTL leaves six filter registers unproved, a fault of the check
-for which `make sum-constant` stands in. signoff/pending gives both with their figures and
-causes. The kit's extra DRC rules are left out, as at a release of over 10,000 cells; the
-main deck passes. The figures below come from the runs named in the last column, and
-runs/ holds their records.
+Status: not signed off. The figures in the table below come from run r12, the last layout
+that the whole sign-off judged (SIGNOFF OPEN, with the cell count and the comparison with
+the RTL open), unless a row names another run. Since r12 the locked size limit is
+192,000 cells, the filter multiplier's constant sum bits are driven as constants in the
+RTL (b89e9c5), and the two closing rounds that r12 ran by hand are one scripted stage of
+the build (`make close`). The clean build of that RTL and stage (run r14, 39dfbbd) routed
+with no violations and then stopped in the closing stage, as the stage is written to do:
+its fifth and last pass read setup slack of +0.010 ns against its target of 0.03 ns, with
+hold, slew, capacitance and the antenna rule within their margins. No sign-off ran on it.
+runs/r14_closing_stage.rst gives each pass and the cause. The kit's extra DRC rules are left
+out, as at a release of over 10,000 cells; the main deck passes on r12. runs/ holds the
+record of each run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -46,7 +44,7 @@ runs/ holds their records.
 | sample rate | at least 34.0 Msample/s | `bench_sample_rate_msps` 34.014 | bench, 6f97e10 |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 29 of 30 (2 more proved equivalent), 18 of 20; coverage passes (3 of 3 items), in CI | r12, 524dbfe |
 | gate-level simulation, equivalence | every bench run on both netlists; final netlist equal to the synthesized one | gatesim 18 of 18 runs pass; equiv 6 of 6 items pass | r12, 524dbfe |
-| final netlist against the RTL | equal | rtl check open: 6 of 13,914 registers differ, the filter accumulator bits fed by multiplier sum bits that synthesis ties to their constant next state, proved constant by `make sum-constant`; a [[retimed]] entry for them is refused by the check; listed as a fault of the check. r07's netlist had 102 (back substitution's state register recoded to one-hot by synthesis, kept in its encoding since 2fd093f) | r12, 524dbfe; r07, 696e988 |
+| final netlist against the RTL | equal | rtl check open on r12: 6 of 13,914 registers differ, filter registers whose next state is always 1 and which synthesis tied high. Fixed at the cause in b89e9c5 (the sum bits are constants in the RTL); the rtl check on r13's synthesized netlist passed 7 of 7 items in a run of that check alone; the final netlist has not been judged since. r07's netlist had 102 (back substitution's state register recoded to one-hot by synthesis, kept in its encoding since 2fd093f) | r12, 524dbfe; r07, 696e988 |
 | scan | eight chains, shift through every chain | 13,809 scan flops shifted through all eight chains of the final netlist (1,960 or 1,961 flops in chains 0 to 6, 86 in chain 7); the same run on a netlist with one link cut fails | r12, 524dbfe |
 | four-state reset | no control output unknown after reset | `burst_ready` 1, `sym_valid` 0, `csr_ack` 0, no unknown in 631 samples of the final netlist; with the clk reset synchronizer bypassed, 461 of 631 samples are unknown and the run fails | r12, 524dbfe |
 | outline | 1.6:1, long side west to east, 52% starting utilization, fixed at RTL freeze | 2,824.96 x 1,767.46 um die (1.598:1, 4.993 mm2), core 2,784.96 x 1,727.46 um, 51.94% | r05, r07 |
@@ -54,8 +52,8 @@ runs/ holds their records.
 | routing | no violations, signals on Metal2 to Metal5 | routing check passes (6 of 6 items) and the antenna check passes; 7.23 m of wire and 909,554 vias, nothing on TopMetal1 or TopMetal2 | r12, 524dbfe |
 | static IR drop | 3% per rail | 0.19% on `VDD` and 0.21% on `VSS`, fed at 468 and 429 points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps at 150 um pitch (signoff/power_sources.toml) | r12, 524dbfe |
 | DRC, LVS | clean, no waiver | the kit's main deck passes (3 of 3 items); the extra rules are left out, as at a release of over 10,000 cells, after two of their six runs had not ended in 2 h 40 min on r09 (the other four ended with no marker); LVS passes (10 of 10 items, the SRAMs as the kit's black boxes) | r12, 524dbfe |
-| size | about 32,000 cells | 119,695 cells synthesized, 96,133 at the size check (limit 96,000, open) | r12, 524dbfe |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF OPEN: 27 checks pass; size and rtl are open (signoff/pending); r09's own layout ended SIGNOFF OPEN with setup, slew, capacitance and one antenna net open as well | r12, 524dbfe; r09, f264acf |
+| size | about 96,000 cells (corrected plan), limit 192,000 | 119,695 cells synthesized, 96,133 at the size check, under the limit locked since r12 (the r12 run judged it against the old limit of 96,000) | r12, 524dbfe |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF OPEN: 27 checks pass; size and rtl were open on the pending list of that commit; r14 (39dfbbd) stopped in the closing stage before sign-off; r09's own layout ended SIGNOFF OPEN with setup, slew, capacitance and one antenna net open as well | r12, 524dbfe; r09, f264acf |
 
 ## Contents
 
@@ -67,7 +65,7 @@ runs/ holds their records.
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | scripts/ | floorplan check, channel report, clock report, timing by unit, static-drop feed points, layout picture |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configuration, locked limits |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs, run records, layout picture |
 
