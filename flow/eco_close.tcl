@@ -224,8 +224,10 @@ for {set round 0} {$round < 3} {incr round} {
 
 # setup by sizing alone, and hold
 # Buffering is left out because the new nets would be timed without wires. The setup margin
-# covers the difference between this extraction and the sign-off one.
-repair_timing -setup -setup_margin [expr {$setup_target + 0.05}] -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+# covers the difference between this extraction and the next one: in run r14 a pass's own
+# timing after repair read +0.09 ns and the extraction of its result +0.010 ns, so a margin
+# of 0.05 ns over the target left the fifth pass short of it.
+repair_timing -setup -setup_margin [expr {$setup_target + 0.12}] -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -verbose
 repair_timing -hold -hold_margin [expr {max($hold_target + 0.03, $::env(HOLD_SLACK_MARGIN))}] -verbose
 ::beq_report "after timing repair"
