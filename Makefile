@@ -99,21 +99,38 @@ $(STAMP)/eco.done: $(STAMP)/eco.key $(STAMP)/route.done
 # closing passes, each against a fresh extraction of the one before
 # A pass that finds every figure within its margin writes 5_route.odb and no pass database,
 # which ends the loop. The last pass that CLOSE_PASSES allows fails if it finds one outside.
+# A stopped build resumes after its last finished pass, as long as the stage's key is the
+# one that its passes were made under, because each pass takes about 20 to 45 minutes.
 CLOSE_PASSES := 5
+CLOSE_REPORT := $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/5_close_passes.txt
 $(STAMP)/close.done: $(STAMP)/close.key $(STAMP)/eco.done
-	rm -f $(RESULTS)/5_6_close*.odb $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/5_close_passes.txt
+	if ! cmp -s $< $(RESULTS)/5_6_close.key; then \
+	  mkdir -p $(RESULTS); \
+	  rm -f $(RESULTS)/5_6_close* $(CLOSE_REPORT); \
+	  cp $< $(RESULTS)/5_6_close.key; \
+	fi
 	input=5_4_eco1.odb; \
 	for pass in $$(seq 1 $(CLOSE_PASSES)); do \
 	  tag=5_6_close$$pass; \
+	  if [ -f $(RESULTS)/$$tag.passed ]; then \
+	    echo "close: pass $$pass kept from a stopped build"; \
+	    input=$$tag.odb; \
+	    continue; \
+	  fi; \
+	  if [ -f $(CLOSE_REPORT) ]; then \
+	    head -n $$((pass - 1)) $(CLOSE_REPORT) > $(CLOSE_REPORT).kept; \
+	    mv $(CLOSE_REPORT).kept $(CLOSE_REPORT); \
+	  fi; \
 	  export BEQ_ECO_IN=$$input BEQ_ECO_OUT=$$tag.odb BEQ_ECO_TAG=$$tag BEQ_CLOSE_FINAL=5_route.odb \
 	    BEQ_CLOSE_PASS=$$pass BEQ_CLOSE_PASSES=$(CLOSE_PASSES); \
 	  BEQ_RC_CORNER=slow $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$${tag}_parasitics_slow run || exit 1; \
 	  BEQ_RC_CORNER=fast $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=$${tag}_parasitics_fast run || exit 1; \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=$${tag}_pass run || exit 1; \
 	  [ -f $(RESULTS)/$$tag.odb ] || break; \
+	  touch $(RESULTS)/$$tag.passed; \
 	  input=$$tag.odb; \
 	done
-	cat $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/5_close_passes.txt
+	cat $(CLOSE_REPORT)
 	cp $< $@
 
 $(STAMP)/finish.done: $(STAMP)/finish.key $(STAMP)/close.done
