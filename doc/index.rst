@@ -19,4 +19,5 @@ the standard cells, which are counted by unit in run record r02.
    specification
    interface
    integration
+   build
    design_review
