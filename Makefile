@@ -242,7 +242,7 @@ signoff: finish power-sources clock-report scan-shift scan-shift-fails xprop xpr
 VIEWS := $(BUILD)/views
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 FINAL_ODB := $(RESULTS)/6_final.odb
-HANDOFF_VIEW = mkdir -p $(VIEWS) && BEQ_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/handoff_view.tcl
+HANDOFF_VIEW = BEQ_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/handoff_view.tcl
 VIEW_FILES := $(addprefix $(VIEWS)/,beq.gds beq.lef beq.v beq_pg.v beq_max.spef beq_nom.spef beq_min.spef \
   beq_slow.lib beq_typ.lib beq_fast.lib beq_func.sdc beq_shift.sdc)
 .PHONY: views

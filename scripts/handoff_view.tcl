@@ -4,6 +4,7 @@
 # timing model (lib)
 set view $::env(BEQ_VIEW)
 set out $::env(BEQ_OUT)
+file mkdir [file dirname $out]
 read_db $::env(BEQ_ODB)
 
 if {$view eq "lef"} {
