@@ -416,7 +416,7 @@ Hand-off views
 
 ``make views`` builds the views into ``build/views`` from the final database, the one that
 the sign-off run judges. The first set was built from the final database of run r15
-(6935144), whose sign-off has no verdict yet, so it is not a release set. The reading of
+(6935144), which ended SIGNOFF PASS. It is not yet the release set. The reading of
 that set is in the run's record. Each file is its own make target, so ``make -j4 views`` builds
 them side by side.
 

@@ -145,10 +145,10 @@ it uses ideal clocks and wire estimates from placement.
      - 
    * - r15
      - a8db690 through the repair round after routing, 6935144 after it, clean checkout
-     - clean build; the closing stage met every margin in pass 4; sign-off with 26 checks passed and DRC and LVS still running (r15_closure_run.rst)
+     - clean build; the closing stage met every margin in pass 4; SIGNOFF PASS (r15_closure_run.rst)
      - +0.126 (extracted, closing pass 4)
      - 0
      - +0.052
      - 
-     - not ended
+     - main deck clean; SIGNOFF PASS
      - 

@@ -10,7 +10,7 @@ finished pass), the README and doc/build.rst, and no input of synthesis through 
 round, so every stage up to it kept its key and was not run again. The closing stage and
 everything after it ran at 6935144. The machine was about half as fast as run r14's.
 
-Result: the closing stage met every margin in its fourth pass, at setup +0.126 ns and
+Result: SIGNOFF PASS at the level ``beq``. The closing stage met every margin in its fourth pass, at setup +0.126 ns and
 hold +0.052 ns against its own extraction, with no pin over 90% of its slew or capacitance
 limit and no antenna pin. Finish and the project's own checks passed. The first
 ``signoff run`` then stopped at once with SIGNOFF ERROR, because the command refuses
@@ -192,7 +192,7 @@ and each timing model ran in a session of its own. What was read in them:
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS="--record -j 12"`` at 6935144, 29 minutes after its start:
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` at 6935144:
 
 .. code-block:: text
 
@@ -230,12 +230,25 @@ r12. The lock check has nothing to compare in a checkout under ``/var/cache``, s
 was compared separately with ``signoff lock`` in the project's own checkout, which gave
 LOCK PASS. The static drop read 0.21% on ``VDD`` and 0.20% on ``VSS``.
 
-DRC and LVS had not ended when this record was written, so the run has no verdict and
-writes no runs/signoff.csv yet.
+The run ended 44 minutes after its start:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS beq: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Its recorded figures (runs/signoff.csv): setup slack +0.126 ns, hold slack +0.052 ns,
+119,696 cells synthesized, 2.223 mm2 of cell area, 7.16 m of wire and 128.6 mW at the
+typical corner in the sustained workload. The bench figures are those of run r12.
 
 Not run
 -------
 
-The release run and the kit's extra DRC rules, which are left out as at a release of over
+The release run (``--release`` against this record) and the kit's extra DRC rules, which are left out as at a release of over
 10,000 cells. The routed picture (runs/routed.png) was made from this run's final report
 image by the command of ``make routed-picture``.
