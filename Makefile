@@ -200,7 +200,8 @@ ci: bench place-gp early check-floorplan check-floorplan-fails sum-constant sum-
 .PHONY: clock-report power-sources signoff
 clock-report: cts
 	BEQ_ODB=$(RESULTS)/4_cts.odb BEQ_SDC=constraints/beq_func.sdc openroad -no_init -exit scripts/clock_report.tcl \
-	  | tee $(BUILD)/clock_report.txt | grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD)'
+	  > $(BUILD)/clock_report.txt || { tail -20 $(BUILD)/clock_report.txt; exit 1; }
+	grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD)' $(BUILD)/clock_report.txt
 
 # feed points of the static drop, from the routed grid; sign-off compares them with the
 # committed signoff/power_sources.toml
@@ -285,6 +286,15 @@ $(VIEWS)/beq_func.sdc: $(VIEWS)/beq_max.spef
 
 $(VIEWS)/beq_shift.sdc: $(VIEWS)/beq_max.spef
 	BEQ_VIEW=sdc BEQ_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" BEQ_SPEF=$< BEQ_SDC=constraints/beq_shift.sdc BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+# the same clock report on the final database, timed against the extracted parasitics of
+# the hand-off views (max RC at the slow corner, min RC at the fast corner)
+.PHONY: clock-report-final
+clock-report-final: $(VIEWS)/beq_max.spef $(VIEWS)/beq_min.spef
+	BEQ_ODB=$(FINAL_ODB) BEQ_SDC=constraints/beq_func.sdc BEQ_SPEF_SLOW=$(VIEWS)/beq_max.spef \
+	  BEQ_SPEF_FAST=$(VIEWS)/beq_min.spef openroad -no_init -exit scripts/clock_report.tcl \
+	  > $(BUILD)/clock_report_final.txt || { tail -20 $(BUILD)/clock_report_final.txt; exit 1; }
+	grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD)' $(BUILD)/clock_report_final.txt
 
 # picture of the routed layout, from the final report's image
 .PHONY: routed-picture

@@ -66,6 +66,9 @@ Targets
    * - ``make views``
      - the hand-off views in ``build/views`` (see :doc:`integration`); one target a file,
        so ``make -j4 views`` builds them side by side
+   * - ``make clock-report-final``
+     - the clock report on the final database, timed against the views' max and min RC
+       parasitics: insertion delay, port registers and the routed SRAM clock lead
    * - ``make power-sources``
      - static-drop feed points from the routed grid, compared at sign-off with
        ``signoff/power_sources.toml``
