@@ -7,16 +7,16 @@ side, and it carries the continuous-carrier demodulator's soft-decision bus from
 east. The chip provides both clocks, both resets, the test controls and the supply over
 its own TopMetal2 straps.
 
-The figures in these notes come from run r12, the routed block whose sign-off ran at
-524dbfe, and each table names the report or view it was read from. A later run replaces
-them table by table.
+The figures in these notes come from release 1.0: run r16, the release sign-off at
+4c85f4b of the final database that run r15 built, and the views that ``make views`` wrote
+from that database. Each table names the run and the report or view it was read from.
 
 
 Pins by edge
 ------------
 
 The outline is 2,824.96 x 1,767.46 um. Places are measured from the south-west corner of
-the outline and are taken from the abstract of run r12.
+the outline and are the pin centres in the abstract of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -120,10 +120,10 @@ is 0 ns on every port.
 Every outside delay is counted from the block's mean clock arrival at its registers, not
 from the clock pin. The constraints refer each port delay to the register whose clock
 arrives nearest that mean at every corner, and the constraint views name it
-(``u_equalizer/u_filter/u_mult/double_q[6]`` for ``clk`` and
-``u_csr_front/hold_wdata[7]`` for ``reg_clk`` in run r12). The chip's registers at the
-other end of each port must therefore see their clock edge at the mean arrival given
-under Clocks. In run r12 every port meets its budget in both modes.
+(``u_equalizer/u_taps/tap[4][4]`` for ``clk`` and ``u_csr_front/csr_rdata[0]`` for
+``reg_clk`` in the release). The chip's registers at the other end of each port must
+therefore see their clock edge at the mean arrival given under Clocks. In release 1.0
+every port meets its budget in both modes.
 
 Every output comes from a flop, and every input reaches a flop through at most a few
 gates, so the block's side of each budget is a clock-to-output or a setup with a short
@@ -138,7 +138,7 @@ Clocks
 each drives a tree of its own inside the block. Neither is derived from the other. In
 shift mode the tester runs both at 25 MHz.
 
-.. list-table:: Clock arrival inside the block, run r12 (ns)
+.. list-table:: Clock arrival inside the block, release 1.0 (ns)
    :header-rows: 1
    :widths: 22 18 22 16 22
 
@@ -148,47 +148,54 @@ shift mode the tester runs both at 25 MHz.
      - ``reg_clk``, mean
      - ``reg_clk``, model
    * - slow, 1.08 V, 125 C
-     - 3.427
-     - 1.986 to 3.673
-     - 0.769
-     - 0.560 to 0.590
+     - 3.457
+     - 2.145 to 3.715
+     - 0.654
+     - 0.478 to 0.500
    * - typical, 1.20 V, 25 C
-     - 2.202
-     - 1.315 to 2.493
-     - 0.487
-     - 0.372 to 0.396
+     - 2.226
+     - 1.414 to 2.415
+     - 0.417
+     - 0.315 to 0.330
    * - fast, 1.32 V, -40 C
-     - 1.529
-     - 0.946 to 1.849
-     - 0.329
-     - 0.269 to 0.291
+     - 1.549
+     - 1.006 to 1.697
+     - 0.281
+     - 0.226 to 0.236
 
 The mean is the average arrival over the register clock pins in the sign-off timing with
-extracted parasitics, and it is the edge that the port budgets refer to. The chip's tree
-should balance each clock pin of the block as a sink with this insertion delay. The model
-columns are the shortest and longest clock-tree paths (rising edge) of the Liberty
-models listed under Hand-off views. The clock pins load the chip's tree with 0.187 pF
-(``clk``) and 0.087 pF (``reg_clk``) at the slow corner.
+extracted parasitics (the clocks check of run r16), and it is the edge that the port
+budgets refer to. It is counted from the input of the ``sg13g2_buf_4`` that the
+constraints put in front of every input, the clock pins included, so it holds that
+cell's delay into the clock pin's load. The model columns are the shortest and longest
+clock-tree paths (rising edge) of the Liberty models listed under Hand-off views, which
+are written without that cell and count from the pin. Read at the slow corner on one
+register each, the driving cell and the slower edge it gives add 0.30 ns on ``clk`` and
+0.16 ns on ``reg_clk``. The chip's tree should balance each clock pin of the block as a
+sink with the models' insertion delay. The clock pins load the chip's tree with 0.214 pF
+(``clk``) and 0.083 pF (``reg_clk``) at the slow corner, 0.196 and 0.077 pF at the
+typical and 0.180 and 0.071 pF at the fast corner.
 
-The port registers (481 on ``clk``, 79 on ``reg_clk``) lie within 0.433 ns of the
-``clk`` mean at the slow corner, 0.283 ns at the typical corner and 0.208 ns at the fast
-corner, and within 0.020 ns of the ``reg_clk`` mean. The sign-off limits are 0.5 ns and
-0.6 ns. Clock slew at the register pins is at most 130 ps at the typical corner, against
+The port registers (480 on ``clk``, 79 on ``reg_clk``) lie within 0.295 ns of the
+``clk`` mean at the slow corner, 0.172 ns at the typical corner and 0.125 ns at the fast
+corner, and within 0.017 ns of the ``reg_clk`` mean. The sign-off limits are 0.5 ns and
+0.6 ns. Clock slew at the register pins is at most 101 ps at the typical corner, against
 150 ps.
 
 The ten SRAM clock pins are clocked ahead of their bank registers to meet the macros'
-hold window, as the specification's clock tree section derives. The clock report of run
-r12 (``make clock-report`` on the clock-tree database that r12 shares with r09, with wires
-estimated from placement) gives a lead of 1.182 to 1.210 ns at the slow corner and 0.482
-to 0.507 ns at the fast corner over the mean register arrival. Hold is met at every macro
-pin in the extracted sign-off timing of r12. The lead is built inside the block and asks
-nothing of the chip.
+hold window, as the specification's clock tree section derives. On the released database,
+timed against the views' extracted parasitics (``make clock-report-final``, whose mean
+register arrivals equal the sign-off figures above), the lead over the mean register
+arrival is 0.858 to 1.042 ns at the slow corner and 0.333 to 0.466 ns at the fast corner.
+Buffer channel 1 and store bank 0 have the shortest lead. On the clock-tree database, with wires estimated from placement, the lead read
+1.148 to 1.175 ns and 0.346 to 0.370 ns. Hold is met at every macro pin in the release
+sign-off. The lead is built inside the block and asks nothing of the chip.
 
 Only the register-port handshake crosses between the two clocks. Its request, acknowledge
 and idle flags pass two-stage synchronizers, and the address, write data and read data
 are held stable behind them. Each crossing path is bounded to 7.35 ns with no hold check,
-and the sign-off crossing check passes in r12 (7 of 7 items). The reset handling of the
-handshake assumes that ``clk`` runs faster than ``reg_clk``, as it does at 136 and
+and the sign-off crossing check passes in release 1.0 (7 of 7 items). The reset handling
+of the handshake assumes that ``clk`` runs faster than ``reg_clk``, as it does at 136 and
 50 MHz.
 
 
@@ -255,7 +262,7 @@ The block's supply pins are its vertical TopMetal1 straps and the TopMetal1 side
 core ring. The chip's horizontal TopMetal2 straps cross them and connect by TopVia2 at
 the crossings. TopMetal2 is left entirely to the chip, and the block draws nothing on it.
 
-.. list-table:: TopMetal1 supply shapes, run r12 abstract
+.. list-table:: TopMetal1 supply shapes, abstract of release 1.0
    :header-rows: 1
    :widths: 18 10 12 36 24
 
@@ -300,7 +307,7 @@ run compares its output with signoff/power_sources.toml. If the chip places its 
 elsewhere, the pitch and offsets in that script are changed to the chip's and the drop
 is measured again.
 
-.. list-table:: Static IR drop, run r12 sign-off
+.. list-table:: Static IR drop, release 1.0 sign-off (run r16)
    :header-rows: 1
    :widths: 10 22 40 28
 
@@ -309,34 +316,35 @@ is measured again.
      - Worst place (um)
      - Left for the chip
    * - ``VDD``
-     - 0.194% (2.33 mV)
-     - ``hold30437`` at (22.3, 215.1)
-     - 2.81% (33.7 mV)
-   * - ``VSS``
-     - 0.207% (2.48 mV)
-     - ``clkbuf_4_5_0_clk_regs`` at (486.5, 1,209.2)
+     - 0.210% (2.52 mV)
+     - ``hold31673`` at (22.3, 155.3)
      - 2.79% (33.5 mV)
+   * - ``VSS``
+     - 0.195% (2.34 mV)
+     - ``sram_clock_buffer_root`` at (1,416.9, 1,285.5)
+     - 2.80% (33.7 mV)
 
 The limit is 3% of 1.2 V, 36 mV on each rail. The block's drop and the drop of the
 chip's own grid down to the crossings add, so the last column is what remains for the
 chip's supply path, its TopMetal2 straps and its TopVia2, if the chip holds the whole
 path to 3%. The block's figure holds only for feeds at least as dense as the assumed
-crossings. It was computed at 1.2 V with the block's 129.9 mW at the typical corner,
-which the power check takes from the sustained workload run, about 108 mA on each rail.
+crossings. It was computed at 1.2 V with the block's 128.6 mW at the typical corner,
+which the power check takes from the sustained workload run, about 107 mA on each rail.
 
-The flow's own final report also prints a static drop (4.84% on ``VDD`` and 3.15% on
-``VSS`` for r12). That analysis reads no switching activity, so it assumes 571 mW at the
-slow corner, and it uses none of the feed points above. It is not the block's figure.
+The flow's own final report also prints a static drop (4.44% on ``VDD`` and 3.10% on
+``VSS`` for the released database). That analysis reads no switching activity, so it
+assumes 583 mW at the slow corner, and it uses none of the feed points above. It is not
+the block's figure.
 
 
 Fill and density
 ----------------
 
 The block holds filler cells and no metal fill. After detailed routing the rows are
-filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only (37,128 and 401,385 cells,
-1.524 mm\ :sup:`2`, in r12). Decap cells are left out, because cells added after routing
-can break spacing to the wires. The flow's density-fill stage copies the routed database
-unchanged, since metal fill is not enabled, and the GDS of r12 has no shape on any filler
+filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only (36,782 and 401,684 cells,
+1.524 mm\ :sup:`2`, in the released database). Decap cells are left out, because cells
+added after routing can break spacing to the wires. The flow's density-fill stage copies the routed database
+unchanged, since metal fill is not enabled, and the released GDS has no shape on any filler
 datatype and none on TopMetal2.
 
 The kit's density deck was not run on the block. It checks the global density of Activ,
@@ -358,7 +366,7 @@ with ``test_mode`` and ``scan_en`` high and both resets held high, and ``scan_en
 opens every clock gate. Only shift is a constrained test mode. A capture cycle with
 ``scan_en`` low is not timed as a mode of its own.
 
-.. list-table:: Scan chains, final netlist of run r12
+.. list-table:: Scan chains, final netlist of release 1.0
    :header-rows: 1
    :widths: 20 20 20
 
@@ -384,7 +392,8 @@ The SRAMs are not in the chains and have no test access from the chip. The wrapp
 every BIST input of each macro low (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
 ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``) and
 ``A_DLY`` high, and the buffer banks tie ``A_BM`` high. The flow gives each of these
-pins its own tie cell, 206 at each buffer bank and 142 at each store bank in r12. The
+pins its own tie cell, 206 at each buffer bank and 142 at each store bank in the
+released database. The
 store can be written and read over the register port (time plan) and its taps read back.
 The burst buffer is reached only through the burst path.
 
@@ -405,8 +414,9 @@ These figures rest on models rather than on the layout itself:
   macro's own grid. Its sources are ideal and sit at assumed crossings. The power behind
   it is from the typical corner, and glitch power is left out, because the activity comes
   from a simulation without cell delays.
-- The SRAM clock lead was measured on the clock-tree database with wires estimated from
-  placement. The routed lead was not measured.
+- The routed SRAM clock lead was measured with both corners loaded in one session, the
+  slow corner against max RC and the fast corner against min RC. Its mean register
+  arrivals equal those of the sign-off, which times one corner a session.
 - The kit's extraction rules hold one nominal corner, and sign-off scales the
   capacitance by 1.12 for the slow corner and by 0.88 for the fast corner.
 
@@ -415,10 +425,12 @@ Hand-off views
 --------------
 
 ``make views`` builds the views into ``build/views`` from the final database, the one that
-the sign-off run judges. The first set was built from the final database of run r15
-(6935144), which ended SIGNOFF PASS. It is not yet the release set. The reading of
-that set is in the run's record. Each file is its own make target, so ``make -j4 views`` builds
-them side by side.
+the sign-off run judges. The release set was built by ``make -j4 views`` at 4c85f4b from
+the database that release 1.0 (run r16) signed off, which run r15 built. It is the same,
+byte for byte apart from the SPEF date lines, as the set that r15's record reads as an
+integrator would: pins, layers and obstructions in the LEF, and one port of each interface
+in each timing model. Each file is its own make target, so ``make -j4 views`` builds them
+side by side.
 
 .. list-table::
    :header-rows: 1
@@ -448,4 +460,9 @@ Each extraction and each timing model is written in a session of its own, with o
 corner's Liberty loaded, because a session with several corners gives the fast model the
 slow clock-to-output. The models are written from the functional constraints without the
 driving cells on the inputs, since a driving cell would be counted into every arc. Their
-arcs are measured from the block's clock pins, so they contain the block's insertion delay.
+arcs are measured from the block's clock pins, so they contain the block's insertion
+delay. Measured from the pin, an input of the ``clk`` domain must be held 1.7 to 2.4 ns
+after the edge at the slow corner, which is why the chip clocks its port registers at the
+block's mean arrival and not at the pin. An output pin's capacitance in the models is the block's own wire to its
+port register, up to 0.58 pF on ``cc_out_data[0]`` at the slow corner, and the inputs load
+the chip with 6 fF (``cc_in_data[0]``) to 73 fF (``burst_i[0]``).

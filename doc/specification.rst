@@ -908,7 +908,7 @@ bit.
 In the RTL the wrapper ties all BIST inputs low with one tie cell and ``A_DLY`` high with
 another, and each buffer bank ties its bit mask high with a third, so the buffer banks
 always write all 64 bits. The flow's tie repair then gives each of these macro pins its
-own tie cell, 206 at each buffer bank and 142 at each store bank in run r12. A store write
+own tie cell, 206 at each buffer bank and 142 at each store bank in release 1.0. A store write
 drives ``A_BM`` of its bank as it drove the old store macro's (see Accesses above).
 
 
@@ -1204,7 +1204,7 @@ Pins
 All 447 pins lie in the south band, because the macros block Metal1 to Metal4 next to the
 west and east edges further north. West and east pins are on Metal3, south pins on Metal2.
 The through-bus entry and exit share one region, 60 to 300 um from the south, but the pin
-placer does not keep them at the same height. In run r12 the entry lies at 192 to 300 um
+placer does not keep them at the same height. In release 1.0 the entry lies at 192 to 300 um
 and the exit at 60 to 168 um, so the neighbour's bus needs a jog of about 132 um outside
 the block. Pins at one height need fixed pin positions in the floorplan, which is a
 change for a later derivative. The floorplan scripts find macros and ports by query.

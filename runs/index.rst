@@ -152,3 +152,12 @@ it uses ideal clocks and wire estimates from placement.
      - 
      - main deck clean; SIGNOFF PASS
      - 
+   * - r16
+     - 4c85f4b on r15's build, every stage up to date
+     - release 1.0: the project's netlist tests and ``signoff run --release`` (r16_release_1_0.rst)
+     - +0.126 (sign-off)
+     - 0
+     - +0.052
+     - 
+     - main deck clean; SIGNOFF PASS with the release bars
+     - 
