@@ -164,6 +164,19 @@ PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
 bench:
 	signoff run signoff/beq.toml --only lock,design,bench,mutants,coverage
 
+# bank coverage of the bench for the memory map: every buffer bank written and read by the
+# equalizer and the solver in the workload and fallback runs, both store banks written and
+# read in the csr and fallback runs
+.PHONY: banks banks-fails
+banks:
+	BUILD_DIR=$(BUILD)/banks tests/banks/run.sh
+
+# the same check on runs that leave banks untouched, which must fail
+banks-fails: banks
+	if SKIP_BUILD=1 BUILD_DIR=$(BUILD)/banks tests/banks/run.sh reset_reg fallback > $(BUILD)/banks/fails.log 2>&1; then \
+	  echo "bank coverage passed runs that leave banks untouched"; exit 1; fi
+	grep "^BANKS FAIL" $(BUILD)/banks/fails.log
+
 early: place-gp
 	signoff run signoff/beq.toml --early $(PLACED_ODB)
 
@@ -194,7 +207,7 @@ sum-constant:
 sum-constant-fails:
 	if BEQ_SUM_BITS=33:30 yosys -q -c scripts/sum_constant.tcl; then echo "proof passed a bit that is not constant"; exit 1; fi
 
-ci: bench place-gp early check-floorplan check-floorplan-fails sum-constant sum-constant-fails
+ci: bench banks banks-fails place-gp early check-floorplan check-floorplan-fails sum-constant sum-constant-fails
 
 # clock figures that sign-off does not give: insertion delay, skew at the port registers, SRAM lead
 .PHONY: clock-report power-sources signoff

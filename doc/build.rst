@@ -34,7 +34,10 @@ Targets
        placed database, the floorplan check on that database and on two damaged copies (one
        macro turned, one scan link cut), each of which must fail, and the proof that the
        filter multiplier's sum bits 31 to 33 are constant, with the same proof failing on
-       bit 30
+       bit 30, and the bank coverage of the bench with its failing case
+   * - ``make banks``, ``make banks-fails``
+     - the bank coverage of the bench for the memory map (see the specification's memory
+       map), and the same check on runs that leave banks untouched, which must fail
    * - ``make synth``
      - synthesized netlist
    * - ``make floorplan``

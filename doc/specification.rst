@@ -911,6 +911,79 @@ always write all 64 bits. The flow's tie repair then gives each of these macro p
 own tie cell, 206 at each buffer bank and 142 at each store bank in release 1.0. A store write
 drives ``A_BM`` of its bank as it drove the old store macro's (see Accesses above).
 
+``make banks`` checks that the bench exercises every new bank. It runs bench cases on the
+RTL with probes bound into the buffer and into each SRAM wrapper, which only count, and
+fails unless every buffer bank is written and read by the equalizer and by the solver in
+the workload and fallback runs, and both store banks are written and read in the csr and
+fallback runs. Run on runs that leave banks untouched (reset_reg and fallback) it fails,
+as ``make banks-fails`` requires. On the released RTL, summed over workload and fallback:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Bank
+     - Writes
+     - Equalizer reads
+     - Solver reads
+     - Rows
+   * - buffer 0
+     - 2,144
+     - 1,976
+     - 183
+     - all 256
+   * - buffer 1
+     - 1,900
+     - 1,851
+     - 55
+     - all 256
+   * - buffer 2
+     - 1,792
+     - 1,656
+     - 148
+     - all 256
+   * - buffer 3
+     - 1,792
+     - 1,711
+     - 90
+     - all 256
+   * - buffer 4
+     - 1,792
+     - 1,668
+     - 136
+     - all 256
+   * - buffer 5
+     - 1,792
+     - 1,730
+     - 68
+     - all 256
+   * - buffer 6
+     - 1,792
+     - 1,639
+     - 165
+     - all 256
+   * - buffer 7
+     - 1,792
+     - 1,759
+     - 39
+     - all 256
+
+The store banks, summed over csr and fallback: bank 0 96 writes and 2,032 reads, bank 1
+21 writes and 33 reads, all of bank 1's in the csr run. The fallback run uses only
+carriers 0 to 63, so it reaches store bank 0 alone, and the workload run writes and reads
+both.
+
+Within one channel a read of one bank may follow a read of the other, the case that the
+masked channel OR guards (design review, DR3). In the access frame the next read slot
+after an equalizer read is a solver read two cycles later, and the solver's two slots are
+also two cycles apart. Of these pairs the workload and fallback runs reach only an
+equalizer read of the even bank followed by a solver read of the odd bank (28 times). An
+equalizer read of the odd bank followed by a solver read of the even bank, and two solver
+reads of different banks in one frame, do not occur in them. Further apart, every order of
+equalizer and solver reads across the two banks occurs, except a solver read of the even
+bank followed by an equalizer read of the odd bank and a solver read of the odd bank
+followed by a solver read of the even bank. These orders are listed as not covered.
+
 
 Clocks, resets and modes
 ------------------------

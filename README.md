@@ -74,8 +74,9 @@ make -j2 ci
 
 This is the test command, which CI runs. It runs the bench, mutants and coverage under
 `signoff run --only`, the flow through global placement with the floorplan check, and the
-proof of the filter multiplier's constant sum bits. The floorplan check and the proof are
-also run on damaged inputs, which must fail.
+proof of the filter multiplier's constant sum bits, and the bench's bank coverage. The
+floorplan check, the proof and the bank coverage are also run on bad inputs, which must
+fail.
 
 ## Build
 
