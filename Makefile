@@ -171,11 +171,15 @@ bench:
 banks:
 	BUILD_DIR=$(BUILD)/banks tests/banks/run.sh
 
-# the same check on runs that leave banks untouched, which must fail
+# the same check on runs that leave banks untouched, and with no unit bench seed, each of
+# which must fail
 banks-fails: banks
 	if SKIP_BUILD=1 BUILD_DIR=$(BUILD)/banks tests/banks/run.sh reset_reg fallback > $(BUILD)/banks/fails.log 2>&1; then \
 	  echo "bank coverage passed runs that leave banks untouched"; exit 1; fi
-	grep "^BANKS FAIL" $(BUILD)/banks/fails.log
+	grep "^BANKS FAIL: not exercised: buffer bank" $(BUILD)/banks/fails.log
+	if SKIP_BUILD=1 UNIT_SEEDS= BUILD_DIR=$(BUILD)/banks tests/banks/run.sh > $(BUILD)/banks/fails_unit.log 2>&1; then \
+	  echo "bank coverage passed with no unit bench run"; exit 1; fi
+	grep "^BANKS FAIL: not exercised: unit bench pair" $(BUILD)/banks/fails_unit.log
 
 early: place-gp
 	signoff run signoff/beq.toml --early $(PLACED_ODB)

@@ -36,8 +36,9 @@ Targets
        filter multiplier's sum bits 31 to 33 are constant, with the same proof failing on
        bit 30, and the bank coverage of the bench with its failing case
    * - ``make banks``, ``make banks-fails``
-     - the bank coverage of the bench for the memory map (see the specification's memory
-       map), and the same check on runs that leave banks untouched, which must fail
+     - the bank coverage of the bench and of the buffer's unit bench for the memory map
+       (see the specification's memory map), and the same check on runs that leave banks
+       untouched and with no unit bench seed, each of which must fail
    * - ``make synth``
      - synthesized netlist
    * - ``make floorplan``

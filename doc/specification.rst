@@ -976,13 +976,16 @@ both.
 Within one channel a read of one bank may follow a read of the other, the case that the
 masked channel OR guards (design review, DR3). In the access frame the next read slot
 after an equalizer read is a solver read two cycles later, and the solver's two slots are
-also two cycles apart. Of these pairs the workload and fallback runs reach only an
-equalizer read of the even bank followed by a solver read of the odd bank (28 times). An
-equalizer read of the odd bank followed by a solver read of the even bank, and two solver
-reads of different banks in one frame, do not occur in them. Further apart, every order of
-equalizer and solver reads across the two banks occurs, except a solver read of the even
-bank followed by an equalizer read of the odd bank and a solver read of the odd bank
-followed by a solver read of the even bank. These orders are listed as not covered.
+also two cycles apart. Of these adjacent pairs the workload and fallback runs reach only
+an equalizer read of the even bank followed by a solver read of the odd bank (28 times).
+Further apart, they reach every order of equalizer and solver reads across the two banks
+except a solver read of the even bank followed by an equalizer read of the odd bank and a
+solver read of the odd bank followed by a solver read of the even bank. The buffer's unit
+bench (tests/unit/buffer), which checks the word and the reader of every read against a
+reference memory, reaches every order: each of the four adjacent pairs 1,935 to 1,999
+times over its three seeds, and each other order at least 732 times. ``make banks`` runs
+it with the same probe and requires the four adjacent pairs. The block-level bench alone
+does not reach the other three adjacent pairs.
 
 
 Clocks, resets and modes

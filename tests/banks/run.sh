@@ -2,9 +2,12 @@
 # Bank coverage of the bench: runs bench cases on the RTL with the probes of
 # tests/banks/bank_probe.sv bound in, prints each run's counts, and fails unless, summed
 # over the buffer runs, every buffer bank was written and read by the equalizer and by the
-# solver, and, summed over the store runs, both store banks were written and read.
+# solver, and, summed over the store runs, both store banks were written and read. It then
+# runs the buffer's unit bench (three seeds) with the same probe, and fails unless each
+# order of two reads of different banks of one channel in adjacent read slots occurs.
 # usage: tests/banks/run.sh "BUFFER_RUNS" "STORE_RUNS", from the repository root;
-# SKIP_BUILD=1 reuses the simulator that the last call built
+# SKIP_BUILD=1 reuses the simulators that the last call built; UNIT_SEEDS gives the unit
+# bench's seeds (1 2 3)
 set -e
 
 buffer_runs=${1:-workload fallback}
@@ -42,11 +45,43 @@ for run in $(echo $buffer_runs $store_runs | tr ' ' '\n' | sort -u); do
   fi
   sed -n "s/^BANKS /$run /p" "$log"
 done
+
+if [ "${SKIP_BUILD:-0}" != 1 ]; then
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    +define+FUNCTIONAL \
+    --top-module beq_buffer_tb \
+    --Mdir "$build/unit_obj" \
+    -o ../beq_buffer_tb \
+    tests/unit/buffer/cells.v \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    rtl/beq_clock_gate.v \
+    rtl/beq_sram.v \
+    rtl/beq_buffer_bank.v \
+    rtl/beq_buffer_channel.v \
+    rtl/beq_buffer.v \
+    tests/banks/bank_probe.sv \
+    tests/unit/buffer/beq_buffer_tb.sv > "$build/unit_build.log" 2>&1 || { tail -20 "$build/unit_build.log"; exit 1; }
+fi
+unit_seeds=${UNIT_SEEDS-1 2 3}
+for seed in $unit_seeds; do
+  log=$build/unit_seed_$seed.log
+  "$build/beq_buffer_tb" +verilator+quiet +seed=$seed > "$log" 2>&1 || true
+  if ! grep -q "^BENCH PASS" "$log" || grep -q "^BENCH FAIL" "$log"; then
+    echo "BANKS FAIL: buffer unit bench seed $seed did not pass"
+    status=1
+  fi
+  if [ "$(grep -c '^BANKS pair ' "$log")" -ne 8 ]; then
+    echo "BANKS FAIL: buffer unit bench seed $seed printed $(grep -c '^BANKS pair ' "$log") pair lines, expected 8"
+    status=1
+  fi
+done
 [ $status -eq 0 ] || exit 1
 
-python3 - "$build" "$buffer_runs" "$store_runs" <<'PY'
+python3 - "$build" "$buffer_runs" "$store_runs" "$unit_seeds" <<'PY'
 import re, sys
 build, buffer_runs, store_runs = sys.argv[1], sys.argv[2].split(), sys.argv[3].split()
+unit_seeds = sys.argv[4].split()
 
 def lines(run):
     return [l.split(None, 1)[1].strip() for l in open(f"{build}/{run}.log") if l.startswith("BANKS ")]
@@ -87,9 +122,26 @@ for b in (0, 1):
     if min(w, r) == 0:
         failed.append(f"store bank {b}")
 
+# the buffer's unit bench: reads of different banks of one channel in adjacent read slots
+adjacent = ["eq_even_to_sv_odd", "eq_odd_to_sv_even", "sv_even_to_sv_odd", "sv_odd_to_sv_even"]
+unit = {}
+for seed in unit_seeds:
+    for l in open(f"{build}/unit_seed_{seed}.log"):
+        m = re.fullmatch(r"BANKS pair (\S+) next (\d+) any (\d+)", l.strip())
+        if m:
+            u = unit.setdefault(m[1], [0, 0])
+            u[0] += int(m[2])
+            u[1] += int(m[3])
+for name in sorted(unit):
+    print(f"buffer unit bench, other-bank read pair {name}: {unit[name][0]} in the next access slot, {unit[name][1]} in all")
+for name in adjacent:
+    if unit.get(name, [0])[0] == 0:
+        failed.append(f"unit bench pair {name} in the next access slot")
+
 if failed:
     print("BANKS FAIL: not exercised: " + ", ".join(failed))
     sys.exit(1)
 print(f"BANKS PASS: every buffer bank written and read by both readers in {' '.join(buffer_runs)}; "
-      f"both store banks written and read in {' '.join(store_runs)}")
+      f"both store banks written and read in {' '.join(store_runs)}; "
+      f"every order of adjacent reads across banks in the buffer unit bench, seeds {' '.join(unit_seeds)}")
 PY
