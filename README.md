@@ -41,7 +41,7 @@ doc/integration.rst gives the block's figures for the chip and says which are es
 | SRAM clock lead | about 0.8 ns (slow) | 0.858 to 1.042 ns (slow), 0.333 to 0.466 ns (fast), routed and extracted; hold met at every SRAM pin | r16's database, e695d09 (`make clock-report-final`) |
 | through-bus latency | exactly 2 cycles, no reset | every word checked in all nine bench runs, across both resets | r16, 4c85f4b |
 | burst-buffer read latency | at most 5 cycles | 5 | r16, 4c85f4b |
-| memory map | every old address on its new bank, each bank exercised | in the bench, every buffer bank written and read by both readers and both store banks written and read; adjacent reads of the two banks of a channel in every order in the buffer's unit bench, in one of four orders in the bench | `make banks`, COMMIT |
+| memory map | every old address on its new bank, each bank exercised | in the bench, every buffer bank written and read by both readers and both store banks written and read; adjacent reads of the two banks of a channel in every order in the buffer's unit bench, in one of four orders in the bench | `make banks`, ebbee3d |
 | `burst_ready` in the sustained workload | never low | 0 cycles low | r16, 4c85f4b |
 | solve time | at most 4,288 cycles | 2,342 | r16, 4c85f4b |
 | sample rate | at least 34.0 Msample/s | 34.014 | r16, 4c85f4b |
