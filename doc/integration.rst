@@ -182,14 +182,15 @@ corner, and within 0.017 ns of the ``reg_clk`` mean. The sign-off limits are 0.5
 0.6 ns. Clock slew at the register pins is at most 101 ps at the typical corner, against
 150 ps.
 
-The ten SRAM clock pins are clocked ahead of their bank registers to meet the macros'
-hold window, as the specification's clock tree section derives. On the released database,
-timed against the views' extracted parasitics (``make clock-report-final``, whose mean
-register arrivals equal the sign-off figures above), the lead over the mean register
-arrival is 0.858 to 1.042 ns at the slow corner and 0.333 to 0.466 ns at the fast corner.
-Buffer channel 1 and store bank 0 have the shortest lead. On the clock-tree database, with wires estimated from placement, the lead read
-1.148 to 1.175 ns and 0.346 to 0.370 ns. Hold is met at every macro pin in the release
-sign-off. The lead is built inside the block and asks nothing of the chip.
+The ten SRAM clock pins are clocked ahead of their bank registers to meet the macros' hold
+window, as the specification's clock tree section derives. On the released database, timed
+against the views' extracted parasitics (``make clock-report-final``, whose mean register
+arrivals equal the sign-off figures above), the lead over the mean register arrival is
+0.858 to 1.042 ns at the slow corner and 0.333 to 0.466 ns at the fast corner. Buffer
+channel 1 and store bank 0 have the shortest lead. On the clock-tree database, with wires
+estimated from placement, the lead read 1.148 to 1.175 ns and 0.346 to 0.370 ns. Hold is
+met at every macro pin in the release sign-off. The lead is built inside the block and
+asks nothing of the chip.
 
 Only the register-port handshake crosses between the two clocks. Its request, acknowledge
 and idle flags pass two-stage synchronizers, and the address, write data and read data
@@ -340,12 +341,12 @@ the block's figure.
 Fill and density
 ----------------
 
-The block holds filler cells and no metal fill. After detailed routing the rows are
-filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only (36,782 and 401,684 cells,
-1.524 mm\ :sup:`2`, in the released database). Decap cells are left out, because cells
-added after routing can break spacing to the wires. The flow's density-fill stage copies the routed database
-unchanged, since metal fill is not enabled, and the released GDS has no shape on any filler
-datatype and none on TopMetal2.
+The block holds filler cells and no metal fill. After detailed routing the rows are filled
+with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only (36,782 and 401,684 cells,
+1.524 mm\ :sup:`2`, in the released database). Decap cells are left out, because cells added after
+routing can break spacing to the wires. The flow's density-fill stage copies the routed
+database unchanged, since metal fill is not enabled, and the released GDS has no shape on
+any filler datatype and none on TopMetal2.
 
 The kit's density deck was not run on the block. It checks the global density of Activ,
 GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, with at least 25% on TopMetal2, and
@@ -463,6 +464,7 @@ driving cells on the inputs, since a driving cell would be counted into every ar
 arcs are measured from the block's clock pins, so they contain the block's insertion
 delay. Measured from the pin, an input of the ``clk`` domain must be held 1.7 to 2.4 ns
 after the edge at the slow corner, which is why the chip clocks its port registers at the
-block's mean arrival and not at the pin. An output pin's capacitance in the models is the block's own wire to its
-port register, up to 0.58 pF on ``cc_out_data[0]`` at the slow corner, and the inputs load
-the chip with 6 fF (``cc_in_data[0]``) to 73 fF (``burst_i[0]``).
+block's mean arrival and not at the pin. An output pin's capacitance in the models is the
+block's own wire to its port register, up to 0.58 pF on ``cc_out_data[0]`` at the slow
+corner, and the inputs load the chip with 6 fF (``cc_in_data[0]``) to 73 fF
+(``burst_i[0]``).

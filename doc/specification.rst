@@ -908,8 +908,8 @@ bit.
 In the RTL the wrapper ties all BIST inputs low with one tie cell and ``A_DLY`` high with
 another, and each buffer bank ties its bit mask high with a third, so the buffer banks
 always write all 64 bits. The flow's tie repair then gives each of these macro pins its
-own tie cell, 206 at each buffer bank and 142 at each store bank in release 1.0. A store write
-drives ``A_BM`` of its bank as it drove the old store macro's (see Accesses above).
+own tie cell, 206 at each buffer bank and 142 at each store bank in release 1.0. A store
+write drives ``A_BM`` of its bank as it drove the old store macro's (see Accesses above).
 
 ``make banks`` checks that the bench exercises every new bank. It runs bench cases on the
 RTL with probes bound into the buffer and into each SRAM wrapper, which only count, and
