@@ -610,6 +610,16 @@ pauses within the preamble, or when a demapper stall holds the ``burst_sob`` in 
 buffer behind a full burst queue. Neither happens in the sustained workload, and there the
 solve time must stay within the budget.
 
+Each queue slot keeps the 16-bit cycle count at which its ``burst_sob`` was accepted
+(``time_q`` in ``beq_scheduler``, three words). The synthesized netlist holds a fourth
+word, the 16 flops of ``u_scheduler.time_q[3]``. Yosys merges the three fixed-index reads
+that give the slots' lags into one read port four words wide (pass ``MEMORY_SHARE``),
+which extends the array to four words, and ``MEMORY_MAP`` then builds every word from
+flops. The fourth word is written only when ``tail_q`` is 3 and read only when
+``solve_slot_q`` is 3, and both indices count 0, 1, 2. Its flops therefore have no effect
+on the solve time, but synthesis cannot prove this and keeps them, and they are stitched
+into the scan chains like every other flop.
+
 Equalizer start
 ~~~~~~~~~~~~~~~
 
@@ -1232,10 +1242,19 @@ through global placement, because left free they were pulled into an east channe
 their outputs then ran south beside the east macros, where only Metal5 is open (run r04). The ingest is placed in the south-west,
 near the burst input pins. The solver fills the south centre, and the equalizer the
 south-east, near the symbol output pins. The control unit and the store access sit in the
-south centre below row 5, between the store banks' pins and the register-port pins. The
-through-bus has its first stage near the west pins and its second near the east pins, and
-it crosses the south band on Metal3 and Metal5, clear of the macros. Units are guided by
-region, not fenced.
+south centre below row 5, between the store banks' pins and the register-port pins. Units
+are guided by region, not fenced.
+
+The through-bus has its first stage beside the west pins and its second beside the east
+pins. Each of the 258 flops is set at its own pin's height, two or three to a row within
+about 70 um of its edge, and held there through global placement like the select
+register, so that the ports see wires of a few tens of microns and the 2.7 mm crossing is
+the path between the stages, with a whole cycle. Left free in release 1.0, both stages
+were drawn west of x = 620 um (run r09), and the bus crossed the block unregistered within
+the 3.65 ns that the output budget leaves. The crossing runs in the south band on Metal3
+and Metal5, clear of the macros. The floorplan check requires every first-stage flop
+within 100 um of the west edge and every second-stage flop within 100 um of the east
+edge.
 
 Pins
 ~~~~
@@ -1250,7 +1269,7 @@ Pins
      - Pins
    * - West
      - through-bus entry
-     - 60 to 300 from the south
+     - 79.8 to 294.8 from the south
      - 129
    * - West
      - burst input
@@ -1258,7 +1277,7 @@ Pins
      - 53
    * - East
      - through-bus exit
-     - 60 to 300 from the south
+     - 79.8 to 294.8 from the south
      - 129
    * - East
      - symbol output
@@ -1279,11 +1298,12 @@ Pins
 
 All 447 pins lie in the south band, because the macros block Metal1 to Metal4 next to the
 west and east edges further north. West and east pins are on Metal3, south pins on Metal2.
-The through-bus entry and exit share one region, 60 to 300 um from the south, but the pin
-placer does not keep them at the same height. In release 1.0 the entry lies at 192 to 300 um
-and the exit at 60 to 168 um, so the neighbour's bus needs a jog of about 132 um outside
-the block. Pins at one height need fixed pin positions in the floorplan, which is a
-change for a later derivative. The floorplan scripts find macros and ports by query.
+The through-bus pins are placed by the floorplan script, not by the pin placer, so that
+``cc_in_data[n]`` and ``cc_out_data[n]`` stand at the same height and the neighbour's bus
+runs straight through. The valid pair is at y = 79.8 um, and data bit n at 81.48 + 1.68 n
+um, on every fourth Metal3 track. The floorplan check requires each entry and its exit at
+one height. The other groups are placed by the pin placer within their regions. The
+floorplan scripts find macros and ports by query.
 
 
 Power grid
