@@ -17,6 +17,19 @@ extra_rules = false
 committed = "signoff/power_sources.toml"
 built = "build/power_sources.toml"
 
+# hand-off views: the abstract, the timing models and the constraints of each mode
+[[rebuilt]]
+committed = "views/beq.lef"
+built = "build/views/beq.lef"
+
+[[rebuilt]]
+committed = "views/beq_*.lib"
+built = "build/views/beq_*.lib"
+
+[[rebuilt]]
+committed = "views/beq_*.sdc"
+built = "build/views/beq_*.sdc"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
