@@ -25,7 +25,7 @@ all: finish
 # stage inputs
 # a stage is redone when the content of its inputs or of the stage before it changes
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) constraints/beq_func.sdc constraints/beq_flow.sdc flow/synth.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/halos.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/layer_rc.tcl flow/halos.tcl flow/tracks.tcl flow/groute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS := flow/config.mk flow/guides.tcl flow/scan_stitch.tcl flow/place_report.tcl
 REPAIR_INPUTS := flow/place_repair.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
@@ -188,7 +188,8 @@ check-floorplan: place-gp
 	BEQ_ODB=$(PLACED_ODB) BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# the same check on a copy with one macro turned, and on one with a scan link cut, must fail
+# the same check on a copy with one macro turned, on one with a scan link cut, and on one with
+# a through-bus flop and exit pin moved, must fail
 check-floorplan-fails: place-gp
 	openroad -no_init -exit tests/faults/turn_macro.tcl
 	if BEQ_ODB=$(BUILD)/faults/turned.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
@@ -196,6 +197,12 @@ check-floorplan-fails: place-gp
 	openroad -no_init -exit tests/faults/cut_chain.tcl
 	if BEQ_ODB=$(BUILD)/faults/cut_chain.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl; then echo "check passed a cut scan chain"; exit 1; fi
+	openroad -no_init -exit tests/faults/move_throughbus.tcl
+	if BEQ_ODB=$(BUILD)/faults/moved_throughbus.odb BEQ_SYNTH_STAT=$(SYNTH_STAT) BEQ_LIBERTY=$(STDCELL_SLOW_LIB) BEQ_FLOW_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/faults/moved_throughbus.log; then \
+	  echo "check passed a moved through-bus flop and exit pin"; exit 1; fi
+	grep "^FLOORPLAN FAIL: through-bus flop u_throughbus/stage_east" $(BUILD)/faults/moved_throughbus.log
+	grep "^FLOORPLAN FAIL: through-bus cc_in_data\[5\] at" $(BUILD)/faults/moved_throughbus.log
 
 # the same targets on the legalized placement, halos included
 check-placed: place
@@ -211,7 +218,24 @@ sum-constant:
 sum-constant-fails:
 	if BEQ_SUM_BITS=33:30 yosys -q -c scripts/sum_constant.tcl; then echo "proof passed a bit that is not constant"; exit 1; fi
 
-ci: bench banks banks-fails place-gp early check-floorplan check-floorplan-fails sum-constant sum-constant-fails
+# control unit bench, with models in place of the solver and the equalizer
+UNIT_CONTROL_BUILD ?= $(BUILD)/unit_control
+.PHONY: unit-control unit-control-fails
+unit-control:
+	BUILD_DIR=$(UNIT_CONTROL_BUILD) tests/unit/control/run.sh
+
+# the same bench on a copy of the RTL whose tap write-back also writes the time-plan bits must fail
+unit-control-fails:
+	rm -rf $(UNIT_CONTROL_BUILD)/faults
+	mkdir -p $(UNIT_CONTROL_BUILD)/faults/rtl
+	cp rtl/*.v $(UNIT_CONTROL_BUILD)/faults/rtl
+	sed -i "s/assign issue_mask_low = .*;/assign issue_mask_low = 1'b1;/" $(UNIT_CONTROL_BUILD)/faults/rtl/beq_store.v
+	if cmp -s rtl/beq_store.v $(UNIT_CONTROL_BUILD)/faults/rtl/beq_store.v; then echo "no store mask to break"; exit 1; fi
+	if RTL_DIR=$(UNIT_CONTROL_BUILD)/faults/rtl BUILD_DIR=$(UNIT_CONTROL_BUILD)/faults RUNS=basic tests/unit/control/run.sh; then \
+	  echo "control bench passed a write-back over the time plan"; exit 1; fi
+	grep -m1 "TIME_PLAN: read" $(UNIT_CONTROL_BUILD)/faults/basic.log
+
+ci: bench banks banks-fails unit-control unit-control-fails place-gp early check-floorplan check-floorplan-fails sum-constant sum-constant-fails check-lef check-lef-fails
 
 # clock figures that sign-off does not give: insertion delay, skew at the port registers, SRAM lead
 .PHONY: clock-report power-sources signoff
@@ -250,7 +274,7 @@ xprop-fails: finish
 # the whole sign-off from this checkout: layout to GDS, the project's own checks, then the command
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the record check
 SIGNOFF_FLAGS ?=
-signoff: finish power-sources clock-report scan-shift scan-shift-fails xprop xprop-fails sum-constant sum-constant-fails
+signoff: finish views power-sources clock-report scan-shift scan-shift-fails xprop xprop-fails sum-constant sum-constant-fails
 	signoff run signoff/beq.toml $(SIGNOFF_FLAGS)
 
 # hand-off views for chip integration
@@ -266,12 +290,44 @@ VIEW_FILES := $(addprefix $(VIEWS)/,beq.gds beq.lef beq.v beq_pg.v beq_max.spef 
 .PHONY: views
 views: $(VIEW_FILES)
 
+# abstract check, on the committed abstract unless LEF is given
+PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_LEF = python3 scripts/check_lef.py --tech-lef $(PLATFORM_TECH_LEF) --top-layer TopMetal1 --flow-config flow/config.mk
+LEF ?= views/beq.lef
+.PHONY: check-lef check-lef-fails
+check-lef:
+	$(CHECK_LEF) $(LEF)
+
+# the check on copies with a Metal3 pin covered, a shape on TopMetal2 and every obstruction
+# cut 1 um short of the north edge, each of which must fail
+LEF_FAULT = if cmp -s $(LEF) $(BUILD)/faults/$(1).lef; then echo "check-lef-fails: $(1) is not damaged"; exit 1; fi; \
+  if $(CHECK_LEF) $(BUILD)/faults/$(1).lef > $(BUILD)/faults/$(1).log 2>&1; then echo "check-lef passed $(2)"; exit 1; fi; \
+  grep "$(3)" $(BUILD)/faults/$(1).log
+check-lef-fails: check-lef
+	mkdir -p $(BUILD)/faults
+	awk '/^ *LAYER Metal3 ;/ && !pin { print; getline pin; print pin; next } /^  OBS$$/ { obs = 1 } \
+	  obs && /^ *LAYER Metal3 ;/ { print; print pin; next } 1' $(LEF) > $(BUILD)/faults/lef_pin_covered.lef
+	$(call LEF_FAULT,lef_pin_covered,an obstruction over a pin,Metal3 obstruction comes within)
+	awk '{ print } /^  OBS$$/ { print "    LAYER TopMetal2 ;"; print "      RECT 0 0 10 10 ;" }' $(LEF) > $(BUILD)/faults/lef_top_metal2.lef
+	$(call LEF_FAULT,lef_top_metal2,a shape on TopMetal2,obstruction on TopMetal2)
+	awk '/^  SIZE / { height = $$4 } /^  OBS$$/ { obs = 1 } obs && $$1 == "RECT" && $$5 == height { $$5 = height - 1 } 1' \
+	  $(LEF) > $(BUILD)/faults/lef_short_north.lef
+	$(call LEF_FAULT,lef_short_north,an obstruction short of the north edge,not obstructed .* north edge)
+
 $(VIEWS)/beq.gds: $(STAMP)/finish.done
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $@
 
-$(VIEWS)/beq.lef: $(STAMP)/finish.done
+# The flow's abstract is obstructed from Metal1 to TopMetal1 over the whole outline, with
+# openings around the supply pins and from each signal pin to its die edge, so that a chip
+# router can reach every pin. TopMetal2 is left empty.
+$(VIEWS)/beq_raw.lef: $(STAMP)/finish.done
 	BEQ_VIEW=lef BEQ_OUT=$@ $(HANDOFF_VIEW)
+
+$(VIEWS)/beq.lef: $(VIEWS)/beq_raw.lef scripts/abstract_lef.py scripts/check_lef.py
+	python3 scripts/abstract_lef.py --tech-lef $(PLATFORM_TECH_LEF) --top-layer TopMetal1 $< $@.new
+	$(CHECK_LEF) $@.new
+	mv $@.new $@
 
 $(VIEWS)/beq.v: $(STAMP)/finish.done
 	BEQ_VIEW=netlist BEQ_OUT=$@ $(HANDOFF_VIEW)
@@ -312,6 +368,35 @@ clock-report-final: $(VIEWS)/beq_max.spef $(VIEWS)/beq_min.spef
 	  BEQ_SPEF_FAST=$(VIEWS)/beq_min.spef openroad -no_init -exit scripts/clock_report.tcl \
 	  > $(BUILD)/clock_report_final.txt || { tail -20 $(BUILD)/clock_report_final.txt; exit 1; }
 	grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD)' $(BUILD)/clock_report_final.txt
+
+# chip-level trial of the abstract: the block placed from its LEF and slow Liberty in a
+# larger die with a register on every port, joined to a TopMetal2 grid, and routed on
+# Metal2 to Metal5; CHIP_VIEWS=build/views runs it on the views just built
+CHIP_VIEWS ?= views
+.PHONY: chip-trial chip-trial-fails
+chip-trial: $(CHIP_VIEWS)/beq.lef $(CHIP_VIEWS)/beq_slow.lib
+	BUILD_DIR=$(BUILD)/chip BEQ_LEF=$(CHIP_VIEWS)/beq.lef BEQ_LIB=$(CHIP_VIEWS)/beq_slow.lib THREADS=4 tests/chip/run.sh
+
+# the same trial with one pin's obstruction grown over it, and the check on the routed trial
+# with one pin's wire cut and one violation marked, must fail
+chip-trial-fails: chip-trial
+	awk -v 'pin=burst_i[0]' -f tests/chip/cover_pin.awk $(CHIP_VIEWS)/beq.lef $(CHIP_VIEWS)/beq.lef > $(BUILD)/chip/covered_pin.lef
+	if BUILD_DIR=$(BUILD)/chip/covered_pin BEQ_LEF=$(BUILD)/chip/covered_pin.lef BEQ_LIB=$(CHIP_VIEWS)/beq_slow.lib THREADS=4 \
+	  tests/chip/run.sh; then echo "chip trial passed a covered pin"; exit 1; fi
+	grep -F 'u_beq/burst_i[0]' $(BUILD)/chip/covered_pin/route.log
+	CHIP_ODB=$(BUILD)/chip/chip.odb CHIP_FAULT_ODB=$(BUILD)/chip/cut_route.odb openroad -no_init -exit tests/chip/cut_route.tcl
+	if CHIP_ODB=$(BUILD)/chip/cut_route.odb openroad -no_init -exit tests/chip/check.tcl > $(BUILD)/chip/cut_route.log 2>&1; then \
+	  echo "chip check passed a cut route"; exit 1; fi
+	grep -E '^(unrouted net|block pin|violation|CHIP) ' $(BUILD)/chip/cut_route.log
+
+# scan_en at every scan flop and clock gate in shift mode, on the final database with max RC,
+# since both modes hold it constant and sign-off does not time it
+.PHONY: scan-enable-report
+scan-enable-report: $(VIEWS)/beq_max.spef
+	BEQ_ODB=$(FINAL_ODB) BEQ_SPEF=$(VIEWS)/beq_max.spef BEQ_SDC=constraints/beq_shift.sdc \
+	  openroad -no_init -exit scripts/scan_enable_report.tcl \
+	  > $(BUILD)/scan_enable_report.txt || { tail -20 $(BUILD)/scan_enable_report.txt; exit 1; }
+	grep '^SCAN_ENABLE' $(BUILD)/scan_enable_report.txt
 
 # picture of the routed layout, from the final report's image
 .PHONY: routed-picture

@@ -59,3 +59,61 @@ foreach row $rows {
   }
 }
 puts "select register: 64 flops set firm around [format %.1f [expr {$centre_x / double($dbu)}]] [format %.1f [expr {$lower_channel_y / double($dbu)}]]"
+
+# through-bus register placement
+# Each stage is set beside its own pins, one flop per pin at the pin's height, so that the
+# ports see short wires and the 2.7 mm crossing is the path between the stages, with a whole
+# cycle. The west stage is found from the entry ports that feed it, the east stage from the
+# exit ports that it drives. They stay firm through global placement like the select register.
+set stages {west {} east {}}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match {u_throughbus/stage_*} $name] || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  set side [expr {[string match {u_throughbus/stage_west*} $name] ? "west" : "east"}]
+  set port_net [[$inst findITerm [expr {$side eq "west" ? "D" : "Q"}]] getNet]
+  set bterms [expr {$port_net eq "NULL" ? {} : [$port_net getBTerms]}]
+  if {[llength $bterms] != 1} {
+    utl::error FLW 915 "through-bus flop $name has [llength $bterms] ports on its $side pin net"
+  }
+  set pin_box [[lindex $bterms 0] getBBox]
+  dict lappend stages $side [list [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $inst]
+}
+
+set slot [expr {round(24.0 * $dbu)}]
+set margin [expr {round(2.0 * $dbu)}]
+dict for {side flops} $stages {
+  if {[llength $flops] != 129} {
+    utl::error FLW 916 "found [llength $flops] $side through-bus flops, expected 129"
+  }
+  set used {}
+  foreach entry [lsort -integer -index 0 $flops] {
+    lassign $entry pin_y inst
+    set target {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] <= $pin_y && $pin_y < [$box yMax] &&
+          (($side eq "west" && [$box xMin] <= [$core xMin]) || ($side eq "east" && [$box xMax] >= [$core xMax]))} {
+        set target $row
+      }
+    }
+    if {$target eq ""} {
+      utl::error FLW 917 "no row at the height of [$inst getName]'s pin"
+    }
+    set box [$target getBBox]
+    set count [expr {[dict exists $used [$target getName]] ? [dict get $used [$target getName]] : 0}]
+    dict set used [$target getName] [expr {$count + 1}]
+    set width [[$inst getMaster] getWidth]
+    if {$side eq "west"} {
+      set x [expr {[$core xMin] + $margin + $count * $slot}]
+    } else {
+      set x [expr {[$core xMax] - $margin - $count * $slot - $width}]
+    }
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    $inst setOrient [$target getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+  }
+  puts "through-bus $side stage: [llength $flops] flops set firm beside their pins"
+}

@@ -15,15 +15,39 @@ set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set south_center [expr {[$die dx] / double($dbu) / 2.0}]
 
-# west edge, lower part: through-bus entry below the burst input
-set_io_pin_constraint -group -order -region left:60-300 \
-  -pin_names [port_names {cc_in_valid cc_in_data*}]
+# through-bus entry and exit, bit for bit at one height
+# The neighbour's bus then runs straight through the block. The pins are placed here, so
+# place_pins leaves them, at every fourth Metal3 track from 79.8 um up: the valid first,
+# then data bits 0 to 127.
+set track [expr {round(0.42 * $dbu)}]
+set pitch [expr {4 * $track}]
+set through_y [expr {190 * $track}]
+set pin_width [expr {round(0.72 * $dbu)}]
+set pin_height [expr {round(0.20 * $dbu)}]
+set west_x [expr {[$die xMin] + $pin_width / 2}]
+set east_x [expr {[$die xMax] - $pin_width / 2}]
+set pairs [list {cc_in_valid cc_out_valid}]
+foreach entry [port_names {cc_in_data*}] {
+  lappend pairs [list $entry [string map {cc_in_ cc_out_} $entry]]
+}
+if {[llength $pairs] != 129 || [llength [port_names {cc_out_data*}]] != 128} {
+  utl::error FLW 914 "found [llength $pairs] through-bus entry pins, expected 129"
+}
+set y $through_y
+foreach pair $pairs {
+  foreach name $pair x [list $west_x $east_x] {
+    place_pin -pin_name $name -layer Metal3 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -pin_size [list [expr {$pin_width / double($dbu)}] [expr {$pin_height / double($dbu)}]]
+  }
+  incr y $pitch
+}
+
+# west edge, lower part: burst input above the through-bus entry
 set_io_pin_constraint -group -order -region left:330-480 \
   -pin_names [port_names {burst_valid burst_ready burst_sob burst_mod burst_carrier* burst_length* burst_i* burst_q*}]
 
-# east edge, lower part: through-bus exit at the entry's height, symbol output above it
-set_io_pin_constraint -group -order -region right:60-300 \
-  -pin_names [port_names {cc_out_valid cc_out_data*}]
+# east edge, lower part: symbol output above the through-bus exit
 set_io_pin_constraint -group -order -region right:330-480 \
   -pin_names [port_names {sym_valid sym_ready sym_last sym_mod sym_carrier* sym_i* sym_q*}]
 

@@ -10,7 +10,7 @@ foreach lib $::env(BEQ_SRAM_SLOW_LIBS) {
 }
 read_db $results/3_5_place_dp.odb
 read_sdc $results/3_place.sdc
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 # the platform's list
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

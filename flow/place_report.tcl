@@ -63,9 +63,11 @@ if {[llength $problems]} {
   utl::error FLW 910 "[llength $problems] flow check problems after global placement"
 }
 
-# the select register, firm through global placement, joins legalization and repair
+# the select register and the through-bus stages, firm through global placement, join
+# legalization and repair
 foreach inst [$block getInsts] {
-  if {[string match {u_buffer/rd_data_q*} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {([string match {u_buffer/rd_data_q*} [$inst getName]] || [string match {u_throughbus/stage_*} [$inst getName]]) &&
+      [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -169,6 +169,58 @@ foreach bterm [$block getBTerms] {
   incr checked
 }
 
+# through-bus entry and exit at one height, bit for bit
+set through_pairs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match cc_in_* $name]} {
+    continue
+  }
+  set exit [$block findBTerm [string map {cc_in_ cc_out_} $name]]
+  if {$exit eq "NULL"} {
+    fail "through-bus entry $name has no exit port"
+    continue
+  }
+  set entry_box [$bterm getBBox]
+  set exit_box [$exit getBBox]
+  if {[$entry_box yMin] != [$exit_box yMin] || [$entry_box yMax] != [$exit_box yMax]} {
+    fail "through-bus $name at [expr {[$entry_box yMin] / $dbu}] um, its exit at [expr {[$exit_box yMin] / $dbu}] um"
+  }
+  incr through_pairs
+}
+if {$through_pairs != 129} {
+  fail "$through_pairs through-bus pin pairs, expected 129"
+}
+incr checked
+
+# through-bus stages beside their pins, each flop within 100 um of its own edge
+set reach [expr {round(100.0 * $dbu)}]
+set stage_flops {west 0 east 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match {u_throughbus/stage_*} $name] || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match {u_throughbus/stage_west*} $name]} {
+    dict incr stage_flops west
+    if {[$box xMax] - [$die xMin] > $reach} {
+      fail "through-bus flop $name is [expr {([$box xMax] - [$die xMin]) / $dbu}] um from the west edge"
+    }
+  } else {
+    dict incr stage_flops east
+    if {[$die xMax] - [$box xMin] > $reach} {
+      fail "through-bus flop $name is [expr {([$die xMax] - [$box xMin]) / $dbu}] um from the east edge"
+    }
+  }
+}
+dict for {side count} $stage_flops {
+  if {$count != 129} {
+    fail "$count $side through-bus flops, expected 129"
+  }
+}
+incr checked
+
 # layers: signals up to Metal5, supplies on Metal5 and TopMetal1, nothing on TopMetal2
 set tech [ord::get_db_tech]
 set top_signal [[$tech findLayer Metal5] getRoutingLevel]

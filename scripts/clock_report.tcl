@@ -12,7 +12,7 @@ read_liberty -corner fast ${sram_lib}_fast_1p32V_m55C.lib
 read_db $::env(BEQ_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(BEQ_SDC)
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 if {[info exists ::env(BEQ_SPEF_SLOW)]} {
   read_spef -corner slow $::env(BEQ_SPEF_SLOW)
   read_spef -corner fast $::env(BEQ_SPEF_FAST)

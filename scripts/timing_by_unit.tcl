@@ -6,7 +6,7 @@ foreach lib [concat [glob $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdc
 }
 read_db $::env(BEQ_ODB)
 read_sdc $::env(BEQ_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 report_wns
