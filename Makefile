@@ -235,7 +235,7 @@ unit-control-fails:
 	  echo "control bench passed a write-back over the time plan"; exit 1; fi
 	grep -m1 "TIME_PLAN: read" $(UNIT_CONTROL_BUILD)/faults/basic.log
 
-ci: bench banks banks-fails unit-control unit-control-fails place-gp early check-floorplan check-floorplan-fails sum-constant sum-constant-fails check-lef check-lef-fails
+ci: bench banks banks-fails unit-control unit-control-fails place-gp early check-floorplan check-floorplan-fails sum-constant sum-constant-fails check-lef check-lef-fails chip-trial chip-trial-fails
 
 # clock figures that sign-off does not give: insertion delay, skew at the port registers, SRAM lead
 .PHONY: clock-report power-sources signoff
@@ -368,6 +368,15 @@ clock-report-final: $(VIEWS)/beq_max.spef $(VIEWS)/beq_min.spef
 	  BEQ_SPEF_FAST=$(VIEWS)/beq_min.spef openroad -no_init -exit scripts/clock_report.tcl \
 	  > $(BUILD)/clock_report_final.txt || { tail -20 $(BUILD)/clock_report_final.txt; exit 1; }
 	grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD)' $(BUILD)/clock_report_final.txt
+
+# through-bus slack of each leg and longest routed wire from pin to register, register to
+# register and register to pin, on the final database with the views' max RC
+.PHONY: throughbus-report
+throughbus-report: $(VIEWS)/beq_max.spef
+	BEQ_ODB=$(FINAL_ODB) BEQ_SPEF=$(VIEWS)/beq_max.spef BEQ_SDC=constraints/beq_func.sdc \
+	  openroad -no_init -exit scripts/throughbus_report.tcl \
+	  > $(BUILD)/throughbus_report.txt || { tail -20 $(BUILD)/throughbus_report.txt; exit 1; }
+	grep '^THROUGH_BUS' $(BUILD)/throughbus_report.txt
 
 # chip-level trial of the abstract: the block placed from its LEF and slow Liberty in a
 # larger die with a register on every port, joined to a TopMetal2 grid, and routed on

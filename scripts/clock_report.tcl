@@ -61,6 +61,9 @@ foreach corner {slow fast} {
 
   set worst 0.0
   set worst_name ""
+  set through_worst 0.0
+  set through_name ""
+  set through_count 0
   foreach name $port_registers {
     set pin [lindex [get_pins -of_objects [get_cells $name] -filter "is_clock == 1"] 0]
     set offset [expr {[latency $pin $corner] - $mean}]
@@ -68,8 +71,16 @@ foreach corner {slow fast} {
       set worst $offset
       set worst_name $name
     }
+    if {[string match u_throughbus/* $name]} {
+      incr through_count
+      if {abs($offset) > abs($through_worst)} {
+        set through_worst $offset
+        set through_name $name
+      }
+    }
   }
   puts [format "PORT_SKEW %s registers %d worst %+.3f ns at %s" $corner [llength $port_registers] $worst $worst_name]
+  puts [format "PORT_SKEW_THROUGH_BUS %s registers %d worst %+.3f ns at %s" $corner $through_count $through_worst $through_name]
 
   foreach cell [get_cells -hierarchical *u_macro] {
     set pin [get_pins [get_full_name $cell]/A_CLK]
