@@ -31,14 +31,20 @@ Targets
    * - ``make -j2 ci``
      - the test command: ``signoff run signoff/beq.toml --only lock,design,bench,mutants,coverage``
        beside the flow through global placement, then ``signoff run --early`` on the
-       placed database, the floorplan check on that database and on two damaged copies (one
-       macro turned, one scan link cut), each of which must fail, and the proof that the
-       filter multiplier's sum bits 31 to 33 are constant, with the same proof failing on
-       bit 30, and the bank coverage of the bench with its failing case
+       placed database, the floorplan check on that database and on three damaged copies
+       (one macro turned, one scan link cut, one through-bus flop and exit pin moved), each
+       of which must fail, the proof that the filter multiplier's sum bits 31 to 33 are
+       constant, with the same proof failing on bit 30, the bank coverage of the bench, the
+       control unit bench, the abstract check and the chip-level trial on the committed
+       views, each with its failing case
    * - ``make banks``, ``make banks-fails``
      - the bank coverage of the bench and of the buffer's unit bench for the memory map
        (see the specification's memory map), and the same check on runs that leave banks
        untouched and with no unit bench seed, each of which must fail
+   * - ``make unit-control``, ``make unit-control-fails``
+     - the control unit bench (ingest, scheduler, buffer, store and register port with
+       models of the solver and the equalizer), and the same bench on a copy of the RTL
+       whose tap write-back also writes the time-plan bits, which must fail
    * - ``make synth``
      - synthesized netlist
    * - ``make floorplan``
@@ -69,7 +75,22 @@ Targets
      - ``runs/routed.png`` from the final report's image
    * - ``make views``
      - the hand-off views in ``build/views`` (see :doc:`integration`); one target a file,
-       so ``make -j4 views`` builds them side by side
+       so ``make -j4 views`` builds them side by side. The abstract is checked as it is
+       written. The abstract, the timing models and the constraints are committed in
+       ``views/``, and the sign-off compares them with the built ones
+   * - ``make check-lef``, ``make check-lef-fails``
+     - the abstract's obstructions, pin openings and outline (``LEF=`` names another file
+       than ``views/beq.lef``), and the same check on copies with a pin covered, a shape on
+       TopMetal2 and the obstructions cut short of the north edge, each of which must fail
+   * - ``make chip-trial``, ``make chip-trial-fails``
+     - a chip-level trial of the committed abstract and slow model (``CHIP_VIEWS=build/views``
+       for the built ones): the block in a larger die with a register on every pin, joined
+       to a TopMetal2 grid and routed, which must end with every net routed and no
+       violation, and the same trial with one pin covered, and its check on a route with a
+       wire cut, which must fail
+   * - ``make throughbus-report``, ``make scan-enable-report``
+     - through-bus slack and longest wire of each leg, and the ``scan_en`` arrival at every
+       scan flop and clock gate in shift mode, on the final database with max RC
    * - ``make clock-report-final``
      - the clock report on the final database, timed against the views' max and min RC
        parasitics: insertion delay, port registers and the routed SRAM clock lead
@@ -82,7 +103,7 @@ Targets
      - proof that the filter multiplier's sum bits that the RTL drives as constants
        (``SUM_ONES``) are 1 after every product
    * - ``make signoff``
-     - the whole build, the feed points, the clock report, the netlist scan and four-state
+     - the whole build, the views, the feed points, the clock report, the netlist scan and four-state
        tests and the sum proof with their fault runs, then ``signoff run signoff/beq.toml``.
        ``SIGNOFF_FLAGS=--record`` writes the run's figures to ``runs/signoff.csv``, which the
        record check compares later runs with, and ``--release`` applies the release bars.

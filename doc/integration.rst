@@ -251,9 +251,12 @@ Through-bus
 ``cc_out_data`` and ``cc_out_valid`` repeat ``cc_in_data`` and ``cc_in_valid`` exactly
 two ``clk`` cycles later. The data words pass whether ``cc_in_valid`` is high or low. The
 two stages have no reset, so the bus keeps running through a reset of either domain, and
-it has no handshake. The first stage sits near the west pins and the second near the east
-pins. The chip's budget for the neighbour's bus must count these two cycles. In scan test
-the through-bus flops are in the chains and the bus does not pass data.
+it has no handshake. Each bit enters and leaves at the same height, so the neighbour's bus
+runs straight through the block. The first stage sits beside the west pins and the second
+beside the east pins, each flop within 100 um of its edge, so the ports see short wires
+and the crossing of the block is a whole cycle between the stages. The chip's budget for
+the neighbour's bus must count these two cycles. In scan test the through-bus flops are
+in the chains and the bus does not pass data.
 
 
 Power
@@ -389,6 +392,14 @@ project's scan simulation. The chains are stitched by location after global plac
 so their order is taken from the final netlist. No chain crosses domains, and none ends
 on a synchronizer's first stage.
 
+Both modes of the sign-off hold ``scan_en`` constant, so its tree is timed by a report of
+its own (``make scan-enable-report``). In shift mode at the slow corner with max RC, and
+with the 10 ns input delay that the shift constraints give ``scan_in``, ``scan_en``
+reaches the last of its 13,843 pins (13,809 scan flops and 34 clock gates) 8.37 ns after
+the port on release 1.0's database. The least setup slack against the 40 ns shift clock
+is 20.3 ns, at the test enable of the QR array's clock gate, so the chip may deliver
+``scan_en`` up to about 30 ns after the shift clock edge.
+
 The SRAMs are not in the chains and have no test access from the chip. The wrapper ties
 every BIST input of each macro low (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
 ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``) and
@@ -443,7 +454,7 @@ side by side.
      - the full layout, with the SRAM macros' own layout merged in
    * - ``beq.lef``
      - the abstract: outline, pins with their layers, the TopMetal1 supply pins, and
-       obstructions on Metal1 to TopMetal1
+       obstructions on Metal1 to TopMetal1 over the whole outline with openings to the pins
    * - ``beq_slow.lib``, ``beq_typ.lib``, ``beq_fast.lib``
      - the timing model of the functional mode at each corner, each timed against the
        parasitics of its own RC corner (max, nominal and min)

@@ -1247,11 +1247,12 @@ are guided by region, not fenced.
 
 The through-bus has its first stage beside the west pins and its second beside the east
 pins. Each of the 258 flops is set at its own pin's height, two or three to a row within
-about 70 um of its edge, and held there through global placement like the select
-register, so that the ports see wires of a few tens of microns and the 2.7 mm crossing is
-the path between the stages, with a whole cycle. Left free in release 1.0, both stages
-were drawn west of x = 620 um (run r09), and the bus crossed the block unregistered within
-the 3.65 ns that the output budget leaves. The crossing runs in the south band on Metal3
+about 90 um of its edge, and held there through global placement like the select
+register, so that the ports see short wires and the 2.7 mm crossing is the path between
+the stages, with a whole cycle. Left free in release 1.0, the first stage lay up to
+1,440 um from the west edge and the second up to 2,773 um from the east edge, near the
+west pins, so the bus crossed the block unregistered within the 3.43 ns that the output
+budget leaves. The crossing runs in the south band on Metal3
 and Metal5, clear of the macros. The floorplan check requires every first-stage flop
 within 100 um of the west edge and every second-stage flop within 100 um of the east
 edge.
