@@ -65,8 +65,9 @@ the outline and are the pin centres in the abstract of release 1.0.
 
 The north edge has no pins. The floorplan allows the through-bus 60 to 300 um from the
 south on both edges, but the pin placer put the entry about 132 um above the exit, so the
-neighbour's bus steps by that much on one side of the block. The exact pin shapes are in
-the LEF.
+neighbour's bus steps by that much on one side of the block. From release 1.1 the
+floorplan places ``cc_in_data[n]`` and ``cc_out_data[n]`` at one height, the valids at
+y = 79.8 um and data bit n at 81.48 + 1.68 n um. The exact pin shapes are in the LEF.
 
 
 Port budgets
@@ -251,9 +252,9 @@ Through-bus
 ``cc_out_data`` and ``cc_out_valid`` repeat ``cc_in_data`` and ``cc_in_valid`` exactly
 two ``clk`` cycles later. The data words pass whether ``cc_in_valid`` is high or low. The
 two stages have no reset, so the bus keeps running through a reset of either domain, and
-it has no handshake. Each bit enters and leaves at the same height, so the neighbour's bus
-runs straight through the block. The first stage sits beside the west pins and the second
-beside the east pins, each flop within 100 um of its edge, so the ports see short wires
+it has no handshake. From release 1.1 each bit enters and leaves at the same height, so
+the neighbour's bus runs straight through the block, and the first stage sits beside the
+west pins and the second beside the east pins, each flop within 100 um of its edge, so the ports see short wires
 and the crossing of the block is a whole cycle between the stages. The chip's budget for
 the neighbour's bus must count these two cycles. In scan test the through-bus flops are
 in the chains and the bus does not pass data.
@@ -444,6 +445,11 @@ integrator would: pins, layers and obstructions in the LEF, and one port of each
 in each timing model. Each file is its own make target, so ``make -j4 views`` builds them
 side by side.
 
+The abstract, the three timing models and the constraints of both modes are also
+committed in ``views/``, and the sign-off compares them with the ones that the build
+writes, so a change of the layout that moves a pin, an arc or a budget shows in the
+sign-off until they are committed again.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -478,4 +484,22 @@ after the edge at the slow corner, which is why the chip clocks its port registe
 block's mean arrival and not at the pin. An output pin's capacitance in the models is the
 block's own wire to its port register, up to 0.58 pF on ``cc_out_data[0]`` at the slow
 corner, and the inputs load the chip with 6 fF (``cc_in_data[0]``) to 73 fF
-(``burst_i[0]``).
+(``burst_i[0]``). The model writer lists ``VDD`` and ``VSS`` as signal inputs, and the
+generator removes them, so a chip's timing and synthesis tools see only the signal pins.
+The supplies are in the abstract and in ``beq_pg.v``.
+
+The abstract is written by the flow (``write_abstract_lef``) and then reworked by
+``scripts/abstract_lef.py``. Metal1 to TopMetal1 are obstructed over the whole outline,
+to every edge. On Metal2 and Metal3 the obstruction is cut back around each signal pin by
+the layer's minimum spacing (0.21 um), from the pin to its edge, and on TopMetal1 around
+each supply strap by 1.64 um, so the chip can reach every signal pin from outside on its
+own layer and drop TopVia2 anywhere on the straps. Nothing is drawn on TopMetal2.
+``make check-lef`` checks that geometry on the committed abstract, in CI and each time
+``make views`` writes one.
+
+``make chip-trial`` places the block from its abstract and slow model in a die with
+403.2 um of margin all round, with a register on every block pin, a chip pin for each of
+them, and a TopMetal2 grid joined to the block's straps at the crossings assumed under
+Power, and routes it with OpenROAD's global and detailed routers on Metal2 to Metal5.
+On the committed views it reaches all 447 signal pins, with 890 nets routed, no routing
+violation and 468 and 429 TopVia2 on ``VDD`` and ``VSS``, in about 75 s on four threads.

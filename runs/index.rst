@@ -161,3 +161,12 @@ it uses ideal clocks and wire estimates from placement.
      - 
      - main deck clean; SIGNOFF PASS with the release bars
      - 
+   * - r17
+     - bcd09a7, clean checkout of the project's own tree
+     - clean build toward release 1.1: through-bus at its pins, Metal5 wire estimates; stopped in closing pass 3, passes 1 and 2 kept (r17_release_1_1.rst)
+     - +0.082 (extracted, closing pass 3)
+     - 0
+     - +0.050
+     - 
+     - detailed route clean
+     - 

@@ -16,18 +16,38 @@ the two channels, the logic in the centre column and the south band.
 
 ## Status
 
-Release 1.0 is commit 4c85f4b, signed off by run r16: `make signoff
-SIGNOFF_FLAGS="--release"` ended SIGNOFF PASS at the level `beq` with the release bars
-(30 checks passed, every figure equal to the record), with the project's scan shift,
-four-state reset and sum proof passing. r16 judged the build of run r15, a clean checkout
-whose stage inputs are those of 4c85f4b, and r15's `--record` run wrote the record,
-since the command refuses `--release` and `--record` in one run.
-runs/r16_release_1_0.rst and runs/r15_closure_run.rst are their records. Nothing is open
-on the pending list.
+Release 1.0 is the current release: commit 4c85f4b, signed off by run r16 with `make
+signoff SIGNOFF_FLAGS="--release"` (SIGNOFF PASS at the level `beq` with the release bars,
+30 checks passed, every figure equal to the record), on the build of run r15 whose
+`--record` run wrote the record. runs/r16_release_1_0.rst and runs/r15_closure_run.rst
+are their records. It still builds from its commit.
+
+Release 1.1 is in progress. It keeps the RTL and the function of 1.0 and changes
+floorplan, flow and views. These changes have landed:
+
+- The through-bus pins stand bit for bit at one height on the west and east edges, and
+  each register stage is held beside its own pins, every flop within 100 um of its edge,
+  so the ports see short wires and the crossing is the path between the stages. The
+  floorplan check tests both.
+- The abstract obstructs Metal1 to TopMetal1 over the whole outline with an opening from
+  each signal pin to its edge and round each supply strap, and nothing on TopMetal2
+  (`make check-lef`). A chip-level trial routes to every pin of it (`make chip-trial`).
+- The estimates before extraction use Metal5 capacitance fitted to the extraction
+  (flow/layer_rc.tcl), so the repair at global route sees the long nets to the macros.
+- The abstract, the timing models and the SDC of each mode are committed in views/, and
+  the sign-off compares them with the built ones. They are written from release 1.0's
+  database by the current generators until release 1.1's build replaces them. The models
+  no longer list the supplies as signal pins.
+- The control unit bench runs in CI, and reports give the through-bus legs and the
+  `scan_en` arrival in shift mode.
+
+Run r17, the clean build of these changes at bcd09a7, had passed detailed routing with no
+violation and the first two closing passes when this was written (runs/r17_release_1_1.rst).
+Its record and release sign-off runs and its views are still to be made, so every figure
+in the table below is release 1.0's unless a row names r17.
 
 Left open: the kit's extra DRC rules were not run, nor its density rules, which need the
-chip's TopMetal2; the through-bus entry and exit pins are not at one height (the
-neighbour's bus steps by about 132 um); the SRAM figures rest on the macro's own views.
+chip's TopMetal2; the SRAM figures rest on the macro's own views.
 doc/integration.rst gives the block's figures for the chip and says which are estimates.
 
 | target | specification | measured | run, commit |
@@ -40,6 +60,9 @@ doc/integration.rst gives the block's figures for the chip and says which are es
 | clock tree | fanout 8, port registers within 0.5 ns of the mean | mean arrival 3.457 ns (slow), 2.226 (typical), 1.549 (fast); port registers within 0.295, 0.172 and 0.125 ns; slew at most 101 ps | r16, 4c85f4b |
 | SRAM clock lead | about 0.8 ns (slow) | 0.858 to 1.042 ns (slow), 0.333 to 0.466 ns (fast), routed and extracted; hold met at every SRAM pin | r16's database, e695d09 (`make clock-report-final`) |
 | through-bus latency | exactly 2 cycles, no reset | every word checked in all nine bench runs, across both resets | r16, 4c85f4b |
+| through-bus floorplan | entry and exit at one height, first stage at the west pins, second at the east pins | every pin pair at one height; stages within 87.4 and 88.0 um of their edges (1,440 and 2,773 um in 1.0); output leg +2.346 ns with at most 297 um of wire (+0.972 ns and 2,930 um in 1.0) | r17's database after its repair round, bcd09a7 |
+| estimate against extraction | repair before routing sees the extracted paths | global route -0.10 ns, first extraction -0.27 ns (r15: -0.01 and -1.22) | r17, bcd09a7 |
+| abstract | every pin reachable, TopMetal2 empty | abstract check passes; chip trial reaches 447 of 447 pins, 890 nets routed, no violation | views/ from 1.0's database, 2daa6da |
 | burst-buffer read latency | at most 5 cycles | 5 | r16, 4c85f4b |
 | memory map | every old address on its new bank, each bank exercised | in the bench, every buffer bank written and read by both readers and both store banks written and read; adjacent reads of the two banks of a channel in every order in the buffer's unit bench, in one of four orders in the bench | `make banks`, ebbee3d |
 | `burst_ready` in the sustained workload | never low | 0 cycles low | r16, 4c85f4b |
@@ -74,20 +97,24 @@ make -j2 ci
 ```
 
 This is the test command, which CI runs. It runs the bench, mutants and coverage under
-`signoff run --only`, the flow through global placement with the floorplan check, and the
-proof of the filter multiplier's constant sum bits, and the bench's bank coverage. The
-floorplan check, the proof and the bank coverage are also run on bad inputs, which must
-fail.
+`signoff run --only`, the flow through global placement with the floorplan check, the
+proof of the filter multiplier's constant sum bits, the bench's bank coverage, the control
+unit bench, and the abstract check and chip-level trial on the committed views. Each of
+these checks is also run on bad inputs, which must fail.
 
 ## Build
 
 ```
+make -j3 views NUM_CORES=12
+cp build/views/beq.lef build/views/beq_*.lib build/views/beq_*.sdc views/
 make -j3 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
 make -j3 signoff NUM_CORES=12 SIGNOFF_FLAGS=--release
-make -j4 views
 ```
 
-`make signoff` is the whole build from RTL to GDS with the project's own netlist tests and
-the sign-off: a `--record` run writes runs/signoff.csv, and a release is a `--release` run
-against it on the same build. `make views` writes the hand-off views into build/views. The
-specification, interface, integration notes, build notes and design review are in doc/.
+`make views` runs the whole build from RTL to GDS and writes the hand-off views into
+build/views. After a build that moves the layout, the abstract, the timing models and the
+constraints are copied to views/ and committed, because the sign-off compares them with
+the built ones. `make signoff` adds the project's own netlist tests and the sign-off: a
+`--record` run writes runs/signoff.csv, and a release is a `--release` run against it on
+the same build. The specification, interface, integration notes, build notes and design
+review are in doc/.
