@@ -77,7 +77,17 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $slew_buffers clock pins buffered for slew"
 
+# The nets that repair_design makes have no extracted wires, so it sizes their buffers for
+# the pin load alone. In run r17 it put an sg13g2_buf_1 on a net that extracted at 0.317 pF
+# (1.99 ns slew), and the first closing pass read -1.56 ns through it. Its buffers are held
+# to sg13g2_buf_4 and up; the closing passes size them down where the extraction allows.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $weak_buffers
 repair_design -verbose
+unset_dont_use $weak_buffers
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # long nets from small drivers on failing paths
 # Detailed routing left nets of up to 440 um behind an o21ai_1 (run r06), which the setup
