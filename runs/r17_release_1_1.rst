@@ -363,3 +363,8 @@ build were not read again on its global-route database: the script that reads th
 on a path-list pin that the global-route netlist does not have, so only each stage's own
 figures are given. The kit's extra DRC rules and its density rules were not run, as for
 release 1.0.
+
+Its build folder did not last to the next working session, so r17 never reached its final
+database. Release 1.1 was built again from an emptied folder as run r18
+(r18_release_1_1.rst), with one change to the repair round after routing, and repeats this
+build's figures up to the first extraction.
