@@ -7,16 +7,17 @@ side, and it carries the continuous-carrier demodulator's soft-decision bus from
 east. The chip provides both clocks, both resets, the test controls and the supply over
 its own TopMetal2 straps.
 
-The figures in these notes come from release 1.0: run r16, the release sign-off at
-4c85f4b of the final database that run r15 built, and the views that ``make views`` wrote
-from that database. Each table names the run and the report or view it was read from.
+The figures in these notes come from release 1.1: run r18, the clean build at 9fbb601
+and its record and release sign-off runs at 0321880, and the views that ``make views``
+wrote from that build's final database (committed at d4921a6). Each table names the run
+and the report or view it was read from.
 
 
 Pins by edge
 ------------
 
 The outline is 2,824.96 x 1,767.46 um. Places are measured from the south-west corner of
-the outline and are the pin centres in the abstract of release 1.0.
+the outline and are the pin centres in the abstract of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ the outline and are the pin centres in the abstract of release 1.0.
    * - West
      - through-bus entry
      - Metal3
-     - y = 191.9 to 299.5
+     - y = 79.8 to 294.8
      - ``cc_in_data``, ``cc_in_valid``
    * - West
      - burst input
@@ -40,7 +41,7 @@ the outline and are the pin centres in the abstract of release 1.0.
    * - East
      - through-bus exit
      - Metal3
-     - y = 60.1 to 167.6
+     - y = 79.8 to 294.8
      - ``cc_out_data``, ``cc_out_valid``
    * - East
      - symbol output
@@ -63,11 +64,11 @@ the outline and are the pin centres in the abstract of release 1.0.
      - x = 1,453.0 to 1,469.3
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-The north edge has no pins. The floorplan allows the through-bus 60 to 300 um from the
-south on both edges, but the pin placer put the entry about 132 um above the exit, so the
-neighbour's bus steps by that much on one side of the block. From release 1.1 the
-floorplan places ``cc_in_data[n]`` and ``cc_out_data[n]`` at one height, the valids at
-y = 79.8 um and data bit n at 81.48 + 1.68 n um. The exact pin shapes are in the LEF.
+The north edge has no pins. The floorplan places ``cc_in_data[n]`` and ``cc_out_data[n]``
+at one height, the valids at y = 79.8 um and data bit n at 81.48 + 1.68 n um, every fourth
+Metal3 track, so the neighbour's bus runs straight through the block. In release 1.0 the
+pin placer had put the entry about 132 um above the exit. The other groups are where
+release 1.0 had them. The exact pin shapes are in the LEF.
 
 
 Port budgets
@@ -121,9 +122,9 @@ is 0 ns on every port.
 Every outside delay is counted from the block's mean clock arrival at its registers, not
 from the clock pin. The constraints refer each port delay to the register whose clock
 arrives nearest that mean at every corner, and the constraint views name it
-(``u_equalizer/u_taps/tap[4][4]`` for ``clk`` and ``u_csr_front/csr_rdata[0]`` for
-``reg_clk`` in the release). The chip's registers at the other end of each port must
-therefore see their clock edge at the mean arrival given under Clocks. In release 1.0
+(``u_ingest/head_valid_q`` for ``clk`` and ``u_csr_front/hold_addr[7]`` for
+``reg_clk`` in release 1.1). The chip's registers at the other end of each port must
+therefore see their clock edge at the mean arrival given under Clocks. In release 1.1
 every port meets its budget in both modes.
 
 Every output comes from a flop, and every input reaches a flop through at most a few
@@ -139,7 +140,7 @@ Clocks
 each drives a tree of its own inside the block. Neither is derived from the other. In
 shift mode the tester runs both at 25 MHz.
 
-.. list-table:: Clock arrival inside the block, release 1.0 (ns)
+.. list-table:: Clock arrival inside the block, release 1.1 (ns)
    :header-rows: 1
    :widths: 22 18 22 16 22
 
@@ -149,54 +150,57 @@ shift mode the tester runs both at 25 MHz.
      - ``reg_clk``, mean
      - ``reg_clk``, model
    * - slow, 1.08 V, 125 C
-     - 3.457
-     - 2.145 to 3.715
-     - 0.654
-     - 0.478 to 0.500
+     - 3.469
+     - 2.217 to 3.789
+     - 0.767
+     - 0.572 to 0.594
    * - typical, 1.20 V, 25 C
-     - 2.226
-     - 1.414 to 2.415
-     - 0.417
-     - 0.315 to 0.330
+     - 2.239
+     - 1.401 to 2.477
+     - 0.485
+     - 0.376 to 0.390
    * - fast, 1.32 V, -40 C
-     - 1.549
-     - 1.006 to 1.697
-     - 0.281
-     - 0.226 to 0.236
+     - 1.564
+     - 0.955 to 1.750
+     - 0.328
+     - 0.270 to 0.278
 
 The mean is the average arrival over the register clock pins in the sign-off timing with
-extracted parasitics (the clocks check of run r16), and it is the edge that the port
+extracted parasitics (the clocks check of run r18), and it is the edge that the port
 budgets refer to. It is counted from the input of the ``sg13g2_buf_4`` that the
 constraints put in front of every input, the clock pins included, so it holds that
 cell's delay into the clock pin's load. The model columns are the shortest and longest
 clock-tree paths (rising edge) of the Liberty models listed under Hand-off views, which
 are written without that cell and count from the pin. Read at the slow corner on one
-register each, the driving cell and the slower edge it gives add 0.30 ns on ``clk`` and
-0.16 ns on ``reg_clk``. The chip's tree should balance each clock pin of the block as a
-sink with the models' insertion delay. The clock pins load the chip's tree with 0.214 pF
-(``clk``) and 0.083 pF (``reg_clk``) at the slow corner, 0.196 and 0.077 pF at the
-typical and 0.180 and 0.071 pF at the fast corner.
+register each in release 1.0, the driving cell and the slower edge it gives added 0.30 ns
+on ``clk`` and 0.16 ns on ``reg_clk``; this was not read again for release 1.1. The chip's tree should balance each clock pin of the block as a
+sink with the models' insertion delay. The clock pins load the chip's tree with 0.208 pF
+(``clk``) and 0.097 pF (``reg_clk``) at the slow corner, 0.191 and 0.089 pF at the
+typical and 0.175 and 0.082 pF at the fast corner.
 
-The port registers (480 on ``clk``, 79 on ``reg_clk``) lie within 0.295 ns of the
-``clk`` mean at the slow corner, 0.172 ns at the typical corner and 0.125 ns at the fast
-corner, and within 0.017 ns of the ``reg_clk`` mean. The sign-off limits are 0.5 ns and
-0.6 ns. Clock slew at the register pins is at most 101 ps at the typical corner, against
-150 ps.
+The port registers (483 on ``clk``, 79 on ``reg_clk``) lie within 0.457 ns of the
+``clk`` mean at the slow corner, 0.285 ns at the typical corner and 0.208 ns at the fast
+corner, and within 0.016 ns of the ``reg_clk`` mean. The sign-off limits are 0.5 ns and
+0.6 ns. The worst are the through-bus second stage's flops, which stand at the east edge
+about 1.4 mm east of the clock pin and see the clock late (release 1.0: 0.295, 0.172 and
+0.125 ns). Clock slew at the register pins is at most 117 ps at the typical corner,
+against 150 ps.
 
 The ten SRAM clock pins are clocked ahead of their bank registers to meet the macros' hold
 window, as the specification's clock tree section derives. On the released database, timed
 against the views' extracted parasitics (``make clock-report-final``, whose mean register
 arrivals equal the sign-off figures above), the lead over the mean register arrival is
-0.858 to 1.042 ns at the slow corner and 0.333 to 0.466 ns at the fast corner. Buffer
-channel 1 and store bank 0 have the shortest lead. On the clock-tree database, with wires
-estimated from placement, the lead read 1.148 to 1.175 ns and 0.346 to 0.370 ns. Hold is
+0.929 to 0.970 ns at the slow corner and 0.507 to 0.544 ns at the fast corner. Store
+bank 1 has the shortest lead and buffer channel 1 the longest. On the clock-tree database,
+with wires estimated from placement, the lead read 1.177 to 1.203 ns and 0.520 to
+0.543 ns. Hold is
 met at every macro pin in the release sign-off. The lead is built inside the block and
 asks nothing of the chip.
 
 Only the register-port handshake crosses between the two clocks. Its request, acknowledge
 and idle flags pass two-stage synchronizers, and the address, write data and read data
 are held stable behind them. Each crossing path is bounded to 7.35 ns with no hold check,
-and the sign-off crossing check passes in release 1.0 (7 of 7 items). The reset handling
+and the sign-off crossing check passes in release 1.1 (7 of 7 items). The reset handling
 of the handshake assumes that ``clk`` runs faster than ``reg_clk``, as it does at 136 and
 50 MHz.
 
@@ -255,7 +259,10 @@ two stages have no reset, so the bus keeps running through a reset of either dom
 it has no handshake. From release 1.1 each bit enters and leaves at the same height, so
 the neighbour's bus runs straight through the block, and the first stage sits beside the
 west pins and the second beside the east pins, each flop within 100 um of its edge, so the ports see short wires
-and the crossing of the block is a whole cycle between the stages. The chip's budget for
+and the crossing of the block is a whole cycle between the stages. On release 1.1's
+database with max RC (``make throughbus-report``) the input leg has 1.29 ns of slack with
+at most 150 um of wire, the crossing 4.82 ns over 2,976 um with its repeaters, and the
+output leg 2.34 ns with at most 297 um. The chip's budget for
 the neighbour's bus must count these two cycles. In scan test the through-bus flops are
 in the chains and the bus does not pass data.
 
@@ -267,7 +274,7 @@ The block's supply pins are its vertical TopMetal1 straps and the TopMetal1 side
 core ring. The chip's horizontal TopMetal2 straps cross them and connect by TopVia2 at
 the crossings. TopMetal2 is left entirely to the chip, and the block draws nothing on it.
 
-.. list-table:: TopMetal1 supply shapes, abstract of release 1.0
+.. list-table:: TopMetal1 supply shapes, abstract of release 1.1 (as in 1.0)
    :header-rows: 1
    :widths: 18 10 12 36 24
 
@@ -312,7 +319,7 @@ run compares its output with signoff/power_sources.toml. If the chip places its 
 elsewhere, the pitch and offsets in that script are changed to the chip's and the drop
 is measured again.
 
-.. list-table:: Static IR drop, release 1.0 sign-off (run r16)
+.. list-table:: Static IR drop, release 1.1 sign-off (run r18)
    :header-rows: 1
    :widths: 10 22 40 28
 
@@ -321,24 +328,27 @@ is measured again.
      - Worst place (um)
      - Left for the chip
    * - ``VDD``
-     - 0.210% (2.52 mV)
-     - ``hold31673`` at (22.3, 155.3)
-     - 2.79% (33.5 mV)
+     - 0.393% (4.72 mV)
+     - ``hold30695`` at (22.3, 208.2)
+     - 2.61% (31.3 mV)
    * - ``VSS``
-     - 0.195% (2.34 mV)
-     - ``sram_clock_buffer_root`` at (1,416.9, 1,285.5)
-     - 2.80% (33.7 mV)
+     - 0.182% (2.19 mV)
+     - ``sram_clock_buffer_root`` at (1,416.0, 1,285.5)
+     - 2.82% (33.8 mV)
 
 The limit is 3% of 1.2 V, 36 mV on each rail. The block's drop and the drop of the
 chip's own grid down to the crossings add, so the last column is what remains for the
 chip's supply path, its TopMetal2 straps and its TopVia2, if the chip holds the whole
 path to 3%. The block's figure holds only for feeds at least as dense as the assumed
 crossings. It was computed at 1.2 V with the block's 128.6 mW at the typical corner,
-which the power check takes from the sustained workload run, about 107 mA on each rail.
+which the power check takes from the sustained workload run, about 108 mA on each rail.
+The worst ``VDD`` point lies at the west edge, among the through-bus first stage's 129
+flops that release 1.1 places there; release 1.0's worst point, 0.210%, was 53 um south
+of it. The cause of the higher figure was not analysed further.
 
-The flow's own final report also prints a static drop (4.44% on ``VDD`` and 3.10% on
+The flow's own final report also prints a static drop (3.76% on ``VDD`` and 4.03% on
 ``VSS`` for the released database). That analysis reads no switching activity, so it
-assumes 583 mW at the slow corner, and it uses none of the feed points above. It is not
+assumes 586 mW at the slow corner, and it uses none of the feed points above. It is not
 the block's figure.
 
 
@@ -346,8 +356,8 @@ Fill and density
 ----------------
 
 The block holds filler cells and no metal fill. After detailed routing the rows are filled
-with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only (36,782 and 401,684 cells,
-1.524 mm\ :sup:`2`, in the released database). Decap cells are left out, because cells added after
+with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only (36,963 and 402,278 cells,
+1.527 mm\ :sup:`2`, in the released database). Decap cells are left out, because cells added after
 routing can break spacing to the wires. The flow's density-fill stage copies the routed
 database unchanged, since metal fill is not enabled, and the released GDS has no shape on
 any filler datatype and none on TopMetal2.
@@ -371,7 +381,7 @@ with ``test_mode`` and ``scan_en`` high and both resets held high, and ``scan_en
 opens every clock gate. Only shift is a constrained test mode. A capture cycle with
 ``scan_en`` low is not timed as a mode of its own.
 
-.. list-table:: Scan chains, final netlist of release 1.0
+.. list-table:: Scan chains, final netlist of release 1.1
    :header-rows: 1
    :widths: 20 20 20
 
@@ -396,10 +406,11 @@ on a synchronizer's first stage.
 Both modes of the sign-off hold ``scan_en`` constant, so its tree is timed by a report of
 its own (``make scan-enable-report``). In shift mode at the slow corner with max RC, and
 with the 10 ns input delay that the shift constraints give ``scan_in``, ``scan_en``
-reaches the last of its 13,843 pins (13,809 scan flops and 34 clock gates) 8.37 ns after
-the port on release 1.0's database. The least setup slack against the 40 ns shift clock
-is 20.3 ns, at the test enable of the QR array's clock gate, so the chip may deliver
-``scan_en`` up to about 30 ns after the shift clock edge.
+reaches the last of its 13,843 pins (13,809 scan flops and 34 clock gates) 7.40 ns after
+the port on release 1.1's database (8.37 ns in 1.0). The least setup slack against the
+40 ns shift clock is 21.35 ns, at the test enable of the scheduler's hand-off clock gate
+(``u_scheduler/u_handoff_gate_0``), so the chip may deliver ``scan_en`` up to about 31 ns
+after the shift clock edge.
 
 The SRAMs are not in the chains and have no test access from the chip. The wrapper ties
 every BIST input of each macro low (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
@@ -438,12 +449,12 @@ Hand-off views
 --------------
 
 ``make views`` builds the views into ``build/views`` from the final database, the one that
-the sign-off run judges. The release set was built by ``make -j4 views`` at 4c85f4b from
-the database that release 1.0 (run r16) signed off, which run r15 built. It is the same,
-byte for byte apart from the SPEF date lines, as the set that r15's record reads as an
-integrator would: pins, layers and obstructions in the LEF, and one port of each interface
-in each timing model. Each file is its own make target, so ``make -j4 views`` builds them
-side by side.
+the sign-off run judges. The release set was built by ``make -j3 views`` at 9fbb601 in
+run r18, whose record sign-off and release runs judged the same database; the run record
+gives the views read as an integrator would: pins, layers and obstructions in the LEF,
+the arcs, pin capacitances and clock paths of each timing model, and the reference
+registers of the constraints. Each file is its own make target, so ``make -j4 views``
+builds them side by side.
 
 The abstract, the three timing models and the constraints of both modes are also
 committed in ``views/``, and the sign-off compares them with the ones that the build
@@ -479,12 +490,12 @@ corner's Liberty loaded, because a session with several corners gives the fast m
 slow clock-to-output. The models are written from the functional constraints without the
 driving cells on the inputs, since a driving cell would be counted into every arc. Their
 arcs are measured from the block's clock pins, so they contain the block's insertion
-delay. Measured from the pin, an input of the ``clk`` domain must be held 1.7 to 2.4 ns
+delay. Measured from the pin, an input of the ``clk`` domain must be held 1.6 to 2.8 ns
 after the edge at the slow corner, which is why the chip clocks its port registers at the
 block's mean arrival and not at the pin. An output pin's capacitance in the models is the
-block's own wire to its port register, up to 0.58 pF on ``cc_out_data[0]`` at the slow
-corner, and the inputs load the chip with 6 fF (``cc_in_data[0]``) to 73 fF
-(``burst_i[0]``). The model writer lists ``VDD`` and ``VSS`` as signal inputs, and the
+block's own wire to its port register, up to 0.45 pF on ``sym_last`` at the slow corner
+and at most 12 fF on ``cc_out_data`` (0.72 pF in release 1.0), and the inputs load the
+chip with 4.7 fF (``cc_in_data[126]``) to 380 fF (``burst_i[13]``). The model writer lists ``VDD`` and ``VSS`` as signal inputs, and the
 generator removes them, so a chip's timing and synthesis tools see only the signal pins.
 The supplies are in the abstract and in ``beq_pg.v``.
 
@@ -502,4 +513,4 @@ own layer and drop TopVia2 anywhere on the straps. Nothing is drawn on TopMetal2
 them, and a TopMetal2 grid joined to the block's straps at the crossings assumed under
 Power, and routes it with OpenROAD's global and detailed routers on Metal2 to Metal5.
 On the committed views it reaches all 447 signal pins, with 890 nets routed, no routing
-violation and 468 and 429 TopVia2 on ``VDD`` and ``VSS``, in about 75 s on four threads.
+violation and 468 and 429 TopVia2 on ``VDD`` and ``VSS``, in 34 s on four threads (run r18).

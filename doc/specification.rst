@@ -918,7 +918,7 @@ bit.
 In the RTL the wrapper ties all BIST inputs low with one tie cell and ``A_DLY`` high with
 another, and each buffer bank ties its bit mask high with a third, so the buffer banks
 always write all 64 bits. The flow's tie repair then gives each of these macro pins its
-own tie cell, 206 at each buffer bank and 142 at each store bank in release 1.0. A store
+own tie cell, 206 at each buffer bank and 142 at each store bank in releases 1.0 and 1.1. A store
 write drives ``A_BM`` of its bank as it drove the old store macro's (see Accesses above).
 
 ``make banks`` checks that the bench exercises every new bank. It runs bench cases on the
@@ -1255,7 +1255,7 @@ west pins, so the bus crossed the block unregistered within the 3.43 ns that the
 budget leaves. The crossing runs in the south band on Metal3
 and Metal5, clear of the macros. The floorplan check requires every first-stage flop
 within 100 um of the west edge and every second-stage flop within 100 um of the east
-edge.
+edge. In release 1.1 they lie within 87.4 and 88.0 um of their edges.
 
 Pins
 ~~~~

@@ -163,10 +163,19 @@ it uses ideal clocks and wire estimates from placement.
      - 
    * - r17
      - bcd09a7, clean checkout of the project's own tree
-     - clean build toward release 1.1: through-bus at its pins, Metal5 wire estimates; stopped in closing pass 3, passes 1 and 2 kept (r17_release_1_1.rst)
+     - clean build toward release 1.1: through-bus at its pins, Metal5 wire estimates; stopped in closing pass 3; its build folder was lost and r18 built it again (r17_release_1_1.rst)
      - +0.082 (extracted, closing pass 3)
      - 0
      - +0.050
      - 
      - detailed route clean
+     - 
+   * - r18
+     - 9fbb601 for the build, 0321880 for the sign-off runs, the project's own checkout
+     - release 1.1: clean build, closing stage met every margin in pass 3; ``--record`` and ``--release`` sign-off runs (r18_release_1_1.rst)
+     - +0.097 (sign-off)
+     - 0
+     - +0.045
+     - 
+     - main deck clean; SIGNOFF PASS with the release bars
      - 
