@@ -31,8 +31,9 @@ same inputs at bcd09a7 and was stopped in its closing stage; its record gives th
 the estimates against the extraction that led to flow/layer_rc.tcl. Its build folder did
 not last to this build.
 
-One input changed from r17: the repair round after routing (flow/eco.tcl) holds its
-``repair_design`` to ``sg13g2_buf_4`` and up, because the nets that it makes have no
+One input changed from r17: the repair round after routing (flow/eco.tcl) bars
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` from its ``repair_design``, because the nets that it
+makes have no
 extracted wires, and in r17 it had put an ``sg13g2_buf_1`` on a net that extracted at
 0.317 pF. Up to the first extraction this build repeats r17 to the last digit printed: the
 same slack at placement, clock tree, global route and extraction, 14,148 buffers in 3,959
@@ -135,7 +136,9 @@ Pass 1 then read -0.903 ns on ``u_buffer/phase_q[2]`` to ``u_ingest/wr_data[28]`
 through ``fanout31596``, an ``sg13g2_dlygate4sd3_1`` that drives 0.315 pF with a slew of
 1.99 ns. With the small buffers barred, ``repair_design`` took a delay cell, which is a
 buffer by function, for the same fanout split; the weakness of r17 moved to another cell
-and was not removed. Barring the delay cells as well during that step is the next change.
+and was not removed. Barring the delay cells as well during that step is the next change; the comment in
+flow/eco.tcl, which says that its buffers are held to ``sg13g2_buf_4`` and up, does not hold
+for them.
 Pass 1 sized 25 drivers, buffered 33, placed 46 diodes and routed 217 nets again, and ended
 at +0.15 ns on its own timing.
 

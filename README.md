@@ -37,8 +37,8 @@ commit. Release 1.1 keeps its RTL and function and changes floorplan, flow and v
   (`make check-lef`). A chip-level trial routes to every pin of it (`make chip-trial`).
 - The estimates before extraction use Metal5 capacitance fitted to the extraction
   (flow/layer_rc.tcl): global route now reads -0.10 ns against -0.27 ns at the first
-  extraction (1.0: -0.01 against -1.22). The repair round after routing holds its fanout
-  buffers to `sg13g2_buf_4` and up. The closing stage met every margin in three passes
+  extraction (1.0: -0.01 against -1.22). The repair round after routing bars `sg13g2_buf_1`
+  and `sg13g2_buf_2` from its `repair_design`. The closing stage met every margin in three passes
   (four in 1.0).
 - The abstract, the timing models and the SDC of each mode are committed in views/, and
   the sign-off compares them with the built ones. The models no longer list the supplies
