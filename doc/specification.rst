@@ -1499,16 +1499,24 @@ than at its flops. Before extraction the flow's estimate put that clock up to 0.
 than the extracted layout at the slow corner (run r18, 34 gates, 0.015 to 0.259 ns), so the
 flow's own constraints give every gate's clock pin 0.26 ns more setup uncertainty and the
 repairs up to global routing close the enables with that margin. A pin's uncertainty
-follows the clock downstream, so the flops below a gate take it as well, and the repair
-round and closing passes take it off again against the extracted wires. The sign-off modes
-carry no such margin.
+follows the clock downstream, so the register clock pins are given the clock's 0.22 ns
+again after it. The repair round and closing passes take the gates' margin off against the
+extracted wires. The sign-off modes carry no such margin.
 
 The tree builder hangs each gate on a leaf of the tree above it and builds the gated
 subtree below, so a gate whose subtree is four or five levels deep ends about 1 ns after
 the free flops beside it, and the latency balancing delays the rest of the tree toward it.
 In run r19 the mean arrival came out 0.66 ns (slow) and 0.28 ns (fast) later than in
-release 1.1, against the 0.10 ns that the chip allows, so the gates' clock must be taken
-from earlier points of the tree before release 1.2 can be a drop-in.
+release 1.1, against the 0.10 ns that the chip allows. The clock tree stage therefore
+re-taps the tree once it is built. Each leaf buffer of the free tree and each gate is moved
+onto the net of its own tree whose arrival, with repeaters every 250 um on the new wire,
+puts its registers nearest the target, and the buffers left without loads are removed. The
+free tree is aimed at 3.72 ns (slow, before extraction), the arrival that balances the
+final mean against release 1.1 at the slow and fast corners, given that 1.1 lost 0.19 ns
+(slow) and 0.30 ns (fast) to extraction and that the free mean lands 0.04 to 0.07 ns under
+its aim. The gates then take the free registers' measured mean as their target, one gating
+level at a time. The stage stops when a gate's registers lie more than 0.15 ns from the
+free mean or the free mean more than 0.10 ns from its aim.
 
 
 Scan

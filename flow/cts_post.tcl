@@ -50,9 +50,15 @@ proc ::beq_build_trunk {block side tap_net root_input} {
 # flops beside it, and latency balancing then delays the rest of the tree toward it. Each
 # gate and each leaf buffer is therefore moved onto the net of its own tree whose arrival puts
 # its registers at the target, from the port down, one gating level at a time. Buffers left
-# without loads, most of the balancing delay chains among them, are removed. The target is
-# release 1.1's mean register arrival at this stage (3.662 ns, slow corner).
-set tree_target 3.66
+# without loads, most of the balancing delay chains among them, are removed.
+# The target for the free tree is set from release 1.1, whose mean register arrival was
+# 3.662 ns at this stage and 0.19 ns less (slow) and 0.30 ns less (fast) after extraction.
+# This tree's fast arrivals are 0.496 of its slow ones, against 0.51 in 1.1, so a free mean
+# of about 3.70 ns puts the final mean about 0.035 ns after 1.1's at the slow corner and
+# as much before it at the fast one. The free mean lands 0.04 to 0.07 ns under the target
+# (r19 and r21 on the 3.66 ns target), hence 3.72 ns. The gated levels below take the free
+# registers' measured mean as their target.
+set tree_target 3.72
 set retap_tolerance 0.04
 set wire_per_um [expr {0.15 / 250.0}]
 
@@ -203,7 +209,7 @@ proc ::beq_retap_level {block roots target tolerance per_um register_pins with_l
   set dbu [$block getDbUnitsPerMicron]
   set total_moved 0
   set total_removed 0
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
     ::beq_update_timing
     set groups {}
     set candidates {}
@@ -242,7 +248,7 @@ proc ::beq_retap_level {block roots target tolerance per_um register_pins with_l
     set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
     puts [format "gated subtrees: level of %d trees, pass %d, %d groups, mean offset %+.3f ns, worst %.3f ns" \
       [llength $roots] $pass [llength $groups] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $worst]
-    if {$worst < $tolerance || $pass == 4} {
+    if {$worst < $tolerance || $pass == 6} {
       break
     }
 
@@ -311,9 +317,17 @@ set gate_cells [lmap cell [get_cells -hierarchical -filter "ref_name == sg13g2_s
 set roots [list [[$block findBTerm clk] getNet]]
 set gates_reached 0
 set level 0
+set level_target $tree_target
 while {[llength $roots]} {
-  lassign [::beq_retap_level $block $roots $tree_target $retap_tolerance $wire_per_um $register_pins [expr {$level == 0}]] next_roots moved removed
+  lassign [::beq_retap_level $block $roots $level_target $retap_tolerance $wire_per_um $register_pins [expr {$level == 0}]] next_roots moved removed
   puts "gated subtrees: level $level, [llength $roots] trees, $moved groups moved, $removed buffers removed"
+  if {$level == 0} {
+    ::beq_update_timing
+    set level_target [::beq_mean_arrival [lindex [::beq_gated_tree [[$block findBTerm clk] getNet] $register_pins] 3]]
+    puts [format "gated subtrees: free registers at %.3f ns (slow), the target of the gated levels" $level_target]
+    lassign [::beq_retap_level $block $roots $level_target $retap_tolerance $wire_per_um $register_pins 0] next_roots moved removed
+    puts "gated subtrees: level 0 gates again, $moved groups moved, $removed buffers removed"
+  }
   incr gates_reached [llength $next_roots]
   set roots $next_roots
   incr level

@@ -23,8 +23,7 @@ source $::env(BEQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # The extra setup uncertainty at the clock gates covers the error of the estimate before
-# extraction. Against extracted wires it is taken off again, which also clears it from
-# the flops below each gate, since a pin's uncertainty follows the clock downstream.
+# extraction. Against extracted wires it is taken off again.
 unset_clock_uncertainty -setup [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] -filter "direction == input && name == CLK"]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
