@@ -248,7 +248,7 @@ ci: bench banks banks-fails unit-control unit-control-fails place-gp early check
 clock-report: cts
 	BEQ_ODB=$(RESULTS)/4_cts.odb BEQ_SDC=constraints/beq_func.sdc openroad -no_init -exit scripts/clock_report.tcl \
 	  > $(BUILD)/clock_report.txt || { tail -20 $(BUILD)/clock_report.txt; exit 1; }
-	grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD)' $(BUILD)/clock_report.txt
+	grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD|GATING)' $(BUILD)/clock_report.txt
 
 # feed points of the static drop, from the routed grid; sign-off compares them with the
 # committed signoff/power_sources.toml
@@ -379,7 +379,7 @@ clock-report-final: $(VIEWS)/beq_max.spef $(VIEWS)/beq_nom.spef $(VIEWS)/beq_min
 	BEQ_ODB=$(FINAL_ODB) BEQ_SDC=constraints/beq_func.sdc BEQ_SPEF_SLOW=$(VIEWS)/beq_max.spef \
 	  BEQ_SPEF_TYP=$(VIEWS)/beq_nom.spef BEQ_SPEF_FAST=$(VIEWS)/beq_min.spef openroad -no_init -exit scripts/clock_report.tcl \
 	  > $(BUILD)/clock_report_final.txt || { tail -20 $(BUILD)/clock_report_final.txt; exit 1; }
-	grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD)' $(BUILD)/clock_report_final.txt
+	grep -E '^(INSERTION|PORT_SKEW|SRAM_LEAD|GATING)' $(BUILD)/clock_report_final.txt
 
 # drop-in check against the views and final clock report of release 1.1 in
 # tests/fixtures/release_1_1 (DROPIN_VIEWS=build/views checks the views just built)

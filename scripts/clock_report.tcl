@@ -1,4 +1,4 @@
-# clock insertion delay, skew at the port registers and SRAM clock lead, each corner
+# clock insertion delay, skew at the port registers, SRAM clock lead and clock gate enable slack
 # usage: openroad -no_init -exit scripts/clock_report.tcl with BEQ_ODB, BEQ_SDC, FLOW_HOME, PDK_ROOT
 # and optionally BEQ_SPEF_SLOW, BEQ_SPEF_TYP and BEQ_SPEF_FAST (placement estimates otherwise)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -129,5 +129,22 @@ foreach corner {slow typical fast} {
   foreach cell [get_cells -hierarchical *u_macro] {
     set pin [get_pins [get_full_name $cell]/A_CLK]
     puts [format "SRAM_LEAD %s %-40s %.3f ns" $corner [get_full_name $cell] [expr {$mean - [latency $pin $corner]}]]
+  }
+}
+
+# clock gate enables, the gates' own setup and hold checks
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] -filter "name == GATE"]
+if {[llength $gate_pins] < 100} {
+  error "only [llength $gate_pins] clock gate enables found"
+}
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -to $gate_pins -corner $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] != 1} {
+      error "no $check path to the clock gate enables at the $corner corner"
+    }
+    set path [lindex $paths 0]
+    puts [format "GATING %s %s gates %d worst %+.3f ns at %s" $corner $check [llength $gate_pins] \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
 }
