@@ -205,11 +205,21 @@ proc ::beq_remove_dangling {nets} {
 
 # one gating level: each group off the target by more than the tolerance moves to the net of
 # its own tree that lands it nearest, over repeaters where that net is far
+# Every net a group has hung on is kept with the group's measured offset there, so that a
+# group is not moved back and forth between two nets. The wire model's mean error over the
+# groups moved in a pass corrects the next pass, because short moves carry no repeater and
+# land earlier than the model says (0.07 ns on the gated levels). The first pass is left
+# out of it, since most groups move at once and the tree's own arrivals change with them.
+# The last pass puts each group back on its best measured net.
 proc ::beq_retap_level {block roots target tolerance per_um register_pins with_leaves} {
   set dbu [$block getDbUnitsPerMicron]
   set total_moved 0
   set total_removed 0
-  for {set pass 1} {$pass <= 6} {incr pass} {
+  set history [dict create]
+  set predicted [dict create]
+  set correction 0.0
+  set passes 6
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     ::beq_update_timing
     set groups {}
     set candidates {}
@@ -236,6 +246,7 @@ proc ::beq_retap_level {block roots target tolerance per_um register_pins with_l
         set input_arrival [::beq_slow_arrival [$inst getName]/[[$input getMTerm] getName]]
         set mean [::beq_mean_arrival $pins]
         lappend groups [list $inst $root [expr {$mean - $target}] [expr {$mean - $input_arrival}]]
+        dict set history [$inst getName] [[$input getNet] getName] [expr {$mean - $target}]
       }
       foreach gate $gates {
         lappend next_roots [[$gate findITerm GCLK] getNet]
@@ -246,11 +257,23 @@ proc ::beq_retap_level {block roots target tolerance per_um register_pins with_l
     }
     set offsets [lmap group $groups {lindex $group 2}]
     set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
-    puts [format "gated subtrees: level of %d trees, pass %d, %d groups, mean offset %+.3f ns, worst %.3f ns" \
-      [llength $roots] $pass [llength $groups] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $worst]
-    if {$worst < $tolerance || $pass == 6} {
+    set residuals {}
+    foreach group $groups {
+      set name [[lindex $group 0] getName]
+      if {[dict exists $predicted $name]} {
+        lappend residuals [expr {[lindex $group 2] - [dict get $predicted $name]}]
+      }
+    }
+    if {[llength $residuals] && $pass > 2} {
+      set correction [expr {$correction + [tcl::mathop::+ {*}$residuals] / [llength $residuals]}]
+    }
+    set predicted [dict create]
+    puts [format "gated subtrees: level of %d trees, pass %d, %d groups, mean offset %+.3f ns, worst %.3f ns, wire model corrected by %+.3f ns" \
+      [llength $roots] $pass [llength $groups] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $worst $correction]
+    if {$worst < $tolerance} {
       break
     }
+    set settle [expr {$pass == $passes}]
 
     # the nets below a moved group change arrival, so they take no load and their groups wait
     set touched [dict create]
@@ -270,23 +293,50 @@ proc ::beq_retap_level {block roots target tolerance per_um register_pins with_l
       if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
         set own [::beq_downstream $inst]
       }
+
+      # best net measured so far
+      set tried [dict get $history [$inst getName]]
+      set best_tried ""
+      set best_tried_error $offset
+      dict for {net_name measured} $tried {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || $net eq $old_net || ![dict exists $candidates $net] || [lindex [dict get $candidates $net] 0] ne $root} {
+          continue
+        }
+        if {[lindex [dict get $candidates $net] 4] < 8 &&
+            ![dict exists $touched $net] && $net ni $own && abs($measured) < $best_tried_error - 0.01} {
+          set best_tried $net
+          set best_tried_error [expr {abs($measured)}]
+        }
+      }
+
       lassign [$input getAvgXY] found x y
       set best ""
       set best_error 1e9
-      dict for {net entry} $candidates {
-        lassign $entry net_root arrival driver_x driver_y loads
-        if {$net_root ne $root || $loads >= 8 || $net eq $old_net || [dict exists $touched $net] || $net in $own} {
-          continue
-        }
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        set error [expr {abs($arrival + $per_um * $distance + $chain - $target) + 0.0002 * $distance}]
-        if {$error < $best_error} {
-          set best $net
-          set best_error $error
+      set best_landing 0.0
+      if {!$settle} {
+        dict for {net entry} $candidates {
+          lassign $entry net_root arrival driver_x driver_y loads
+          if {$net_root ne $root || $loads >= 8 || $net eq $old_net || [dict exists $touched $net] || $net in $own ||
+              [dict exists $tried [$net getName]]} {
+            continue
+          }
+          set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+          set landing [expr {$arrival + $per_um * $distance + $chain + $correction - $target}]
+          set error [expr {abs($landing) + 0.0002 * $distance}]
+          if {$error < $best_error} {
+            set best $net
+            set best_error $error
+            set best_landing $landing
+          }
         }
       }
-      if {$best eq "" || $best_error > $offset - 0.02} {
+      if {$best_tried ne "" && ($best eq "" || $best_tried_error <= $best_error)} {
+        set best $best_tried
+      } elseif {$best eq "" || $best_error > $offset - 0.02} {
         continue
+      } else {
+        dict set predicted [$inst getName] $best_landing
       }
       incr ::beq_trunk_count
       ::beq_build_trunk $block gate_$::beq_trunk_count $best $input
