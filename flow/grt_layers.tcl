@@ -13,9 +13,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.10
 # Each channel's read returns turn into the centre column at its mouth, where they cross
 # the logic placed against the macro column, and the overflow left after the extra
 # iterations sits there (r20, and r22 at the mouth of buffer channel 3: about a dozen
-# gcells one track over on Metal3 and Metal5, beside the first rotation element). The
-# horizontal layers keep less in reserve over each mouth, 60 um either side of the column
-# edge, so that those tracks are given to global routing.
+# gcells one track over on Metal3, Metal4 and Metal5, beside the first rotation element).
+# Those layers keep less in reserve over each mouth, 60 um either side of the column edge,
+# so that their tracks are given to global routing.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
@@ -40,6 +40,7 @@ foreach lower $macro_boxes {
     set box [list [expr {$edge / double($dbu) - 60.0}] [expr {[$lower yMax] / double($dbu)}] \
       [expr {$edge / double($dbu) + 60.0}] [expr {[$upper yMin] / double($dbu)}]]
     set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.25
+    set_global_routing_region_adjustment $box -layer Metal4 -adjustment 0.0
     set_global_routing_region_adjustment $box -layer Metal5 -adjustment 0.0
     puts "channel mouth: $box"
     incr mouths
