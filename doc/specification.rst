@@ -1231,7 +1231,11 @@ halos it leaves 784 x 78 um, 61,200 um\ :sup:`2`, for cells, a density of about 
 output registers sit within 40 um of their DOUT pins, because the macro's clock-to-output
 leaves little of the cycle. About 155 signals leave each channel at its mouth toward the
 centre column (64 read, 64 write, address and control), about 40% of the Metal3 and
-Metal5 tracks that 90 um leaves beside the straps.
+Metal5 tracks that 90 um leaves beside the straps. At the mouth they cross the logic
+placed against the macro column, and release 1.2's first builds left about a dozen gcells
+there one track over after global routing's extra iterations. Global routing therefore
+keeps less of Metal3 to Metal5 in reserve over each mouth, 60 um either side of the column
+edge (0.25 on Metal3 and none above, against 0.40 and 0.10 elsewhere).
 
 Unit regions
 ~~~~~~~~~~~~
