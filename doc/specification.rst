@@ -1234,8 +1234,8 @@ centre column (64 read, 64 write, address and control), about 40% of the Metal3 
 Metal5 tracks that 90 um leaves beside the straps. At the mouth they cross the logic
 placed against the macro column, and release 1.2's first builds left about a dozen gcells
 there one track over after global routing's extra iterations. Global routing therefore
-keeps less of Metal3 to Metal5 in reserve over each mouth, 60 um either side of the column
-edge (0.25 on Metal3 and none above, against 0.40 and 0.10 elsewhere).
+holds back 0.35 of the Metal3 tracks and 0.05 of Metal4 and Metal5 (0.40 and 0.10 in
+release 1.1), and may end with a few gcells over, which detailed routing clears.
 
 Unit regions
 ~~~~~~~~~~~~

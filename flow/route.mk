@@ -7,3 +7,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
 # the closing stage places diodes beside gates still over the antenna ratio, so the
 # router's own repair rounds after detailed routing (about 25 minutes each) are skipped
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Global routing may end with a few gcells one track over, which detailed routing then
+# clears on the real tracks that the reserve above holds back. The routing check of the
+# sign-off judges the result.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
