@@ -206,3 +206,12 @@ it uses ideal clocks and wire estimates from placement.
      - 
      - 
      - 
+   * - r22
+     - 210474c, the project's own checkout; tree stage and global route tried on a copy of its placement
+     - register clock uncertainty lost in the scan swap; stopped at the tree by its own check (FLW-0943, a factor entry gate's registers 0.167 ns before the free mean); the trial's global route left 14 gcells over at the mouth of buffer channel 3 (r22_register_uncertainty_and_retap.rst)
+     - -0.45 (placement repair)
+     - -6.85
+     - 
+     - 14 (trial)
+     - 
+     - 2.771 (placement)
