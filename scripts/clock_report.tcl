@@ -140,11 +140,11 @@ if {[llength $gate_pins] < 100} {
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -to $gate_pins -corner $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] != 1} {
+    if {![llength $paths]} {
       error "no $check path to the clock gate enables at the $corner corner"
     }
-    set path [lindex $paths 0]
-    puts [format "GATING %s %s gates %d worst %+.3f ns at %s" $corner $check [llength $gate_pins] \
+    set path [lindex [lsort -real -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0]
+    puts [format "GATING %s %s gates %d paths %d worst %+.3f ns at %s" $corner $check [llength $gate_pins] [llength $paths] \
       [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
 }
