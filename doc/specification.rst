@@ -1504,7 +1504,8 @@ than the extracted layout at the slow corner (run r18, 34 gates, 0.015 to 0.259 
 flow's own constraints give every gate's clock pin 0.26 ns more setup uncertainty and the
 repairs up to global routing close the enables with that margin. A pin's uncertainty
 follows the clock downstream, so the register clock pins are given the clock's 0.22 ns
-again after it. The repair round and closing passes take the gates' margin off against the
+again after it, and once more after the scan swap, whose scan flops put another pin where
+the clock pin was. The repair round and closing passes take the gates' margin off against the
 extracted wires. The sign-off modes carry no such margin.
 
 The tree builder hangs each gate on a leaf of the tree above it and builds the gated
