@@ -101,7 +101,10 @@ $(STAMP)/eco.done: $(STAMP)/eco.key $(STAMP)/route.done
 # which ends the loop. The last pass that CLOSE_PASSES allows fails if it finds one outside.
 # A stopped build resumes after its last finished pass, as long as the stage's key is the
 # one that its passes were made under, because each pass takes about 20 to 45 minutes.
-CLOSE_PASSES := 5
+# Seven passes, since in r23 two or three pins within 10% of a slew or capacitance limit
+# moved from net to net up to the fifth pass, each on a net that the pass before had routed
+# again.
+CLOSE_PASSES := 7
 CLOSE_REPORT := $(FLOW_WORK)/reports/ihp-sg13g2/beq/base/5_close_passes.txt
 $(STAMP)/close.done: $(STAMP)/close.key $(STAMP)/eco.done
 	if ! cmp -s $< $(RESULTS)/5_6_close.key; then \
