@@ -17,6 +17,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # repeaters every 250 um or less from the tap's driver to the group's root
+# A net must not share its buffer's name: the SPEF reader then takes the net's internal
+# nodes for pins of the buffer, and Yosys refuses the written netlist.
 proc ::beq_build_trunk {block side tap_net root_input} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -29,7 +31,7 @@ proc ::beq_build_trunk {block side tap_net root_input} {
     set name port_clock_${side}_trunk_$index
     set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     set fraction [expr {$index / double($count + 1)}]
@@ -655,7 +657,7 @@ proc ::beq_buffer_level {block side level loads} {
     set members [lrange $placed $first [expr {$first + 7}]]
     set name port_clock_${side}_${level}_[expr {$first / 8}]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach member $members {
