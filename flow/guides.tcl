@@ -121,18 +121,21 @@ dict for {side flops} $stages {
 # port register pre-seat
 # The port registers are set at their edge before the first placement, so that the scan
 # chains stitched after it take them in beside their pins. The pins are not placed yet, so
-# each port's height is estimated from its group in flow/pins.tcl, read here with the pin
-# commands recording instead of placing: the pins of a group in order, two Metal3 tracks
-# apart and centred in the group's band. flow/port_registers.tcl sets the registers exactly
-# beside their pins before the second placement.
+# each port's height is read from flow/pins.tcl with the pin commands recording instead of
+# placing: a pin placed there by place_pin at its own height, and a pin of a group in order,
+# two Metal3 tracks apart and centred in the group's band. flow/port_registers.tcl sets the
+# registers exactly beside their pins before the second placement.
 source $::env(PROJECT_DIR)/flow/port_flops.tcl
 rename ::place_pin ::beq_place_pin
 rename ::set_io_pin_constraint ::beq_set_io_pin_constraint
-proc ::place_pin {args} {}
+proc ::place_pin {args} {
+  lappend ::beq_pin_places $args
+}
 proc ::set_io_pin_constraint {args} {
   lappend ::beq_pin_groups $args
 }
 set ::beq_pin_groups {}
+set ::beq_pin_places {}
 try {
   source $::env(PROJECT_DIR)/flow/pins.tcl
 } finally {
@@ -146,6 +149,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_pitch [expr {2 * 0.42 * $dbu}]
 set heights {}
+foreach place $::beq_pin_places {
+  set name [lindex $place [expr {[lsearch -exact $place -pin_name] + 1}]]
+  set location [lindex $place [expr {[lsearch -exact $place -location] + 1}]]
+  dict set heights $name [expr {round([lindex $location 1] * $dbu)}]
+}
 foreach group $::beq_pin_groups {
   set region [lindex $group [expr {[lsearch -exact $group -region] + 1}]]
   set names [lindex $group [expr {[lsearch -exact $group -pin_names] + 1}]]

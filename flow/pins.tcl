@@ -43,13 +43,22 @@ foreach pair $pairs {
   incr y $pitch
 }
 
-# west edge, lower part: burst input above the through-bus entry
-set_io_pin_constraint -group -order -region left:330-480 \
-  -pin_names [port_names {burst_valid burst_ready burst_sob burst_mod burst_carrier* burst_length* burst_i* burst_q*}]
-
-# east edge, lower part: symbol output above the through-bus exit
-set_io_pin_constraint -group -order -region right:330-480 \
-  -pin_names [port_names {sym_valid sym_ready sym_last sym_mod sym_carrier* sym_i* sym_q*}]
+# burst input on the west edge and symbol output on the east edge, above the through-bus
+# These stand where release 1.1 had them, every second Metal3 track from track 1,037
+# (435.54 um) on the west and from track 1,067 (448.14 um) on the east, because the chip
+# takes 1.2 as a drop-in. Left to place_pins within a region, the groups followed their
+# registers and moved 44.5 um (run r23).
+foreach {x first_track patterns} [list \
+  $west_x 1037 {burst_valid burst_ready burst_sob burst_mod burst_carrier* burst_length* burst_i* burst_q*} \
+  $east_x 1067 {sym_valid sym_ready sym_last sym_mod sym_carrier* sym_i* sym_q*}] {
+  set y [expr {$first_track * $track}]
+  foreach name [port_names $patterns] {
+    place_pin -pin_name $name -layer Metal3 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -pin_size [list [expr {$pin_width / double($dbu)}] [expr {$pin_height / double($dbu)}]]
+    incr y [expr {2 * $track}]
+  }
+}
 
 # south edge: register port west of the clocks, test east of them
 set_io_pin_constraint -group -order \
