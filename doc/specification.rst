@@ -1278,7 +1278,7 @@ Pins
      - 129
    * - West
      - burst input
-     - 330 to 480 from the south
+     - 435.54 to 479.22 from the south
      - 53
    * - East
      - through-bus exit
@@ -1286,7 +1286,7 @@ Pins
      - 129
    * - East
      - symbol output
-     - 330 to 480 from the south
+     - 448.14 to 476.70 from the south
      - 35
    * - South
      - register port
@@ -1307,7 +1307,13 @@ The through-bus pins are placed by the floorplan script, not by the pin placer, 
 ``cc_in_data[n]`` and ``cc_out_data[n]`` stand at the same height and the neighbour's bus
 runs straight through. The valid pair is at y = 79.8 um, and data bit n at 81.48 + 1.68 n
 um, on every fourth Metal3 track. The floorplan check requires each entry and its exit at
-one height. The other groups are placed by the pin placer within their regions. The
+one height. The burst input and symbol output pins are also placed by the floorplan script,
+every second Metal3 track from the south (``burst_valid``, ``burst_ready``, ``burst_sob``,
+``burst_mod``, then the carrier, length, I and Q bits from bit 0; ``sym_valid``,
+``sym_ready``, ``sym_last``, ``sym_mod``, then the carrier, I and Q bits), at the heights
+that release 1.1 had, because release 1.2 is a drop-in for it. Left to the pin
+placer within a band of 330 to 480 um, they followed their registers to the edges and moved
+44.5 um (run r23). The south groups are placed by the pin placer within their regions. The
 floorplan scripts find macros and ports by query.
 
 The port registers are placed beside their pins. The through-bus stages take one flop per
@@ -1315,7 +1321,7 @@ pin at the pin's height. The burst input registers (the flops that a ``burst_*``
 reaches through at most one gate, or two for ``burst_valid``, 90 flops) and ``burst_ready``'s
 register sit within 100 um of the west edge, and the symbol output registers (34 flops)
 within 100 um of the east edge, up to three to a row in the rows nearest their pins. They
-are seated first at heights estimated from the pin regions, so that the scan chains are
+are seated first at their pins' heights, read from the floorplan script, so that the scan chains are
 stitched around them at the edge, then set at the pins' real heights, and released after
 global placement. In release 1.1 they were placed freely, and ``sym_last`` and
 ``burst_i[13]`` loaded their pins with 0.452 and 0.380 pF in the slow model. The floorplan
