@@ -215,3 +215,12 @@ it uses ideal clocks and wire estimates from placement.
      - 14 (trial)
      - 
      - 2.771 (placement)
+   * - r23
+     - 39c7a48 to 2bf8121 (stage inputs), a second checkout of the project
+     - release 1.2 build: whole flow and views, setup and hold met after seven closing passes; no drop-in (burst and symbol pins 44.5 um lower, mean clock 0.115 ns early) and SIGNOFF FAIL (final netlist unreadable by Yosys through clock nets named like their buffers, so power not measured; one clock net fanout 16; clock slew 319 ps at six pins) (r23_release_1_2.rst)
+     - +0.129
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     - 

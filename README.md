@@ -26,16 +26,20 @@ runs/r18_release_1_1.rst is its record.
 The head of main is not signed off. It carries the work toward release 1.2, which is to
 bring the power on the sustained workload from 130.1 mW to at most 100 mW as a drop-in for
 1.1: 104 more clock gates in the RTL (138 in all; the bench passes with its figures
-unchanged), tree leaves of `sg13g2_buf_8` without dummy loads, an edge tap for the port
-registers, shared tie cells, port registers beside their pins, a Metal4 supply pair at the
-west core edge, and a drop-in check against 1.1's views and clock report (`make dropin`,
-`make dropin-views`). Its first build, run r19 (runs/r19_gated_trial.rst), stopped in
-global routing with an overflow of 670, and its clock tree put the mean arrival 0.66 ns
-later than 1.1's at the slow corner, outside the drop-in's 0.10 ns. Run r20
-(runs/r20_ties_on_macro_pins.rst) kept the ties on macro pins one a pin and brought the
-overflow to 17, and the tree stage now re-taps the gates, which on r19's placement brought
-the mean to 0.07 ns (slow) and 0.09 ns (fast) before release 1.1's estimate. The power of
-1.2 is not yet measured. The table below gives release 1.1, built from 0321880.
+unchanged), tree leaves of `sg13g2_buf_8` without dummy loads, a re-tap of the tree's
+leaves and gates after it is built, an edge tap for the port registers, shared tie cells,
+port registers beside their pins, a Metal4 supply pair at the west core edge, and a
+drop-in check against 1.1's views and clock report (`make dropin`, `make dropin-views`).
+Its build, run r23 (runs/r23_release_1_2.rst), reached the end of the flow with setup and
+hold met (+0.129 ns and +0.050 ns after seven closing passes), but it is no drop-in and
+was not released: the burst and symbol pins stood 44.5 um lower than in 1.1, the final
+clock report put the mean arrival 0.115 ns before 1.1's at every corner, and clock nets
+named like their buffers made the final netlist unreadable for the sign-off's netlist
+checks, so the sign-off's power check could not run. The pins and the net names are fixed in the head and not yet built.
+Runs r19 to r22 (runs/index.rst) found the faults that r23 builds on: the tree's gated
+subtrees, ties on macro pins, the register clock uncertainty lost in the scan swap, the
+re-tap's convergence and the overflow at the mouth of buffer channel 3. The power of 1.2
+is not yet measured. The table below gives release 1.1, built from 0321880.
 
 Release 1.0, the previous release, is commit 4c85f4b, signed off by run r16 on run r15's
 build (runs/r16_release_1_0.rst, runs/r15_closure_run.rst). It still builds from its
