@@ -35,7 +35,9 @@ hold met (+0.129 ns and +0.050 ns after seven closing passes), but it is no drop
 was not released: the burst and symbol pins stood 44.5 um lower than in 1.1, the final
 clock report put the mean arrival 0.115 ns before 1.1's at every corner, and clock nets
 named like their buffers made the final netlist unreadable for the sign-off's netlist
-checks, so the sign-off's power check could not run. The pins and the net names are fixed in the head and not yet built.
+checks, so the sign-off's power check could not run. The sign-off also found one gated
+clock net with 16 loads and six clock pins over the slew limit. The pins and the net names
+are fixed in the head and not yet built; the fanout and slew are not yet explained.
 Runs r19 to r22 (runs/index.rst) found the faults that r23 builds on: the tree's gated
 subtrees, ties on macro pins, the register clock uncertainty lost in the scan swap, the
 re-tap's convergence and the overflow at the mouth of buffer channel 3. The power of 1.2
