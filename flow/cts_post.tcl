@@ -16,6 +16,14 @@ proc ::beq_slow_arrival {pin_name} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source [file join $::env(PROJECT_DIR) flow clock_fanout.tcl]
+set split [::beq_split_clock_fanout $block]
+puts "clock fanout: $split buffers added over clock nets with more than 8 loads"
+if {$split} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # repeaters every 250 um or less from the tap's driver to the group's root
 # A net must not share its buffer's name: the SPEF reader then takes the net's internal
 # nodes for pins of the buffer, and Yosys refuses the written netlist.
@@ -822,6 +830,12 @@ dict for {side entry} $port_roots {
       utl::error FLW 933 "$side port registers reach [format {%+.3f to %+.3f} [expr {$group_min - $mean}] [expr {$group_max - $mean}]] ns from the mean at the $corner corner"
     }
   }
+}
+
+# the finished tree within the fanout limit
+set over [::beq_clock_fanout_over $block 8]
+if {[llength $over]} {
+  utl::error FLW 944 "clock nets over 8 loads after the tree stage: $over"
 }
 
 # timing repair against the propagated tree

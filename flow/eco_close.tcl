@@ -154,8 +154,12 @@ global_route -start_incremental
 
 # drivers over their capacitance limit, or driving a pin over its slew limit
 # Each driver gets the smallest size of its own cell whose limit covers 1.3 times the
-# extracted load, and a slew miss one size up a pass. A macro output, or a cell with no
-# larger size, gets a buf_8 beside it, whose short new net is the only unextracted wire.
+# extracted load, and a slew miss one size up a pass. A macro output, a register, or a cell
+# with no larger size, gets a buf_8 beside it, whose short new net is the only unextracted
+# wire. Registers are not sized: with their neighbours held, the placer found no room for a
+# scan flop one site wider near the north edge and moved it 320 to 335 um away in each of
+# r23's first five passes, and its long new wires gave the next pass new pins near a limit
+# (and u_ingest/half_q[18] a clock slew of 319 ps at sign-off).
 # The driver's old net keeps its extracted wire in this session, so a buffered driver still
 # reads over its limit and is passed over in later passes.
 set ::beq_buffered_drivers {}
@@ -191,7 +195,7 @@ proc ::beq_size_violators {block pass share} {
       continue
     }
     set larger ""
-    if {![$inst isBlock] && [regexp {^(.*)_(\d+)$} $master -> base size]} {
+    if {![$inst isBlock] && ![regexp {^sg13g2_(s?dfr|sdfbb|dlh|dll|s?lgcp)} $master] && [regexp {^(.*)_(\d+)$} $master -> base size]} {
       foreach step {2 4 8 16} {
         set candidate ${base}_[expr {$size * $step}]
         if {$step >= $factor && [$db findMaster $candidate] ne "NULL" &&
@@ -263,12 +267,30 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set placed_at {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed_at [$inst getName] [$inst getLocation]
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# cells that the placer moved more than 20 um from where the pass put them
+set far 0
+dict for {name location} $placed_at {
+  lassign $location x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$moved > 20} {
+    puts [format "eco close: %s (%s) moved %.1f um by the placer" $name [[[$block findInst $name] getMaster] getName] $moved]
+    incr far
+  }
+}
+puts "eco close: $far cells moved more than 20 um by the placer"
 
 # The router keeps every wire that it finds, so the wires of a net whose pins changed or
 # moved are removed before it runs.
