@@ -61,14 +61,15 @@ proc ::beq_build_trunk {block side tap_net root_input} {
 # gate and each leaf buffer is therefore moved onto the net of its own tree whose arrival puts
 # its registers at the target, from the port down, one gating level at a time. Buffers left
 # without loads, most of the balancing delay chains among them, are removed.
-# The target for the free tree is set from release 1.1, whose mean register arrival was
-# 3.662 ns at this stage and 0.19 ns less (slow) and 0.30 ns less (fast) after extraction.
-# This tree's fast arrivals are 0.496 of its slow ones, against 0.51 in 1.1, so a free mean
-# of about 3.70 ns puts the final mean about 0.035 ns after 1.1's at the slow corner and
-# as much before it at the fast one. The free mean lands 0.04 to 0.07 ns under the target
-# (r19 and r21 on the 3.66 ns target), hence 3.72 ns. The gated levels below take the free
-# registers' measured mean as their target.
-set tree_target 3.72
+# The target for the free tree is set against release 1.1's final mean register arrival
+# (3.469, 2.239 and 1.564 ns at the slow, typical and fast corners). Run r23 put its free
+# registers at 3.710 ns here on a target of 3.72 ns, and its final database, extracted with
+# every trunk net whole, at 3.416, 2.168 and 1.479 ns: 0.053, 0.071 and 0.085 ns before 1.1.
+# Taking the typical and fast arrivals to scale with the slow one (0.64 and 0.43 of it in
+# r23), 0.09 ns more gives about +0.04, -0.01 and -0.05 ns against 1.1, within the drop-in's
+# 0.10 ns at each corner.
+# The gated levels below take the free registers' measured mean as their target.
+set tree_target 3.81
 set retap_tolerance 0.04
 set wire_per_um [expr {0.15 / 250.0}]
 
