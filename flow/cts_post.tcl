@@ -397,6 +397,48 @@ if {$gates_reached != [llength $gate_cells] || [llength $gate_cells] < 100} {
   utl::error FLW 941 "$gates_reached of [llength $gate_cells] clock gates reached from port clk"
 }
 
+# gates still early after the re-tap
+# A gate whose tree offers no net late enough gets a buffer in front of its clock pin, one a
+# round: in the r24 build's first attempt on the 3.81 ns target, u_equalizer/u_output's
+# spare gate kept its registers 0.152 ns before the free mean through every pass, with no
+# net of its tree within reach that lands later.
+set gate_master [[ord::get_db] findMaster sg13g2_buf_8]
+for {set round 0} {$round < 3} {incr round} {
+  ::beq_update_timing
+  set free_mean [::beq_mean_arrival [lindex [::beq_gated_tree [[$block findBTerm clk] getNet] $register_pins] 3]]
+  set delayed 0
+  foreach gate $gate_cells {
+    set pins [::beq_group_registers $gate $register_pins]
+    if {![llength $pins]} {
+      continue
+    }
+    set mean [::beq_mean_arrival $pins]
+    if {$mean > $free_mean - 0.10} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set name gate_delay_[incr ::beq_trunk_count]
+    set buffer [odb::dbInst_create $block $gate_master $name]
+    set delayed_net [odb::dbNet_create $block ${name}_clk]
+    $delayed_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $delayed_net
+    $clock_pin disconnect
+    $clock_pin connect $delayed_net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "gated subtrees: %s registers at %.3f ns, free registers at %.3f ns: a buffer in front of its clock pin" \
+      [$gate getName] $mean $free_mean]
+    incr delayed
+  }
+  if {!$delayed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # each gate's own registers against the free registers, slow corner
 ::beq_update_timing
 set free_registers [lindex [::beq_gated_tree [[$block findBTerm clk] getNet] $register_pins] 3]
