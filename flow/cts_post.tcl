@@ -398,10 +398,12 @@ if {$gates_reached != [llength $gate_cells] || [llength $gate_cells] < 100} {
 }
 
 # gates still early after the re-tap
-# A gate whose tree offers no net late enough gets a buffer in front of its clock pin, one a
-# round: in the r24 build's first attempt on the 3.81 ns target, u_equalizer/u_output's
-# spare gate kept its registers 0.152 ns before the free mean through every pass, with no
-# net of its tree within reach that lands later.
+# A gate with no gate below it whose tree offers no net late enough gets a buffer in front
+# of its clock pin, one a round: in the r24 build's first attempt on the 3.81 ns target,
+# u_equalizer/u_output's spare gate kept its registers 0.152 ns before the free mean through
+# every pass, with no net of its tree within reach that lands later. A gate with gates below
+# it is left alone, since its buffer moves their registers too (the second attempt delayed
+# u_solver/u_clock_gate, and a back-substitution estimate gate below it ended 0.190 ns late).
 set gate_master [[ord::get_db] findMaster sg13g2_buf_8]
 for {set round 0} {$round < 3} {incr round} {
   ::beq_update_timing
@@ -413,7 +415,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set mean [::beq_mean_arrival $pins]
-    if {$mean > $free_mean - 0.10} {
+    if {$mean > $free_mean - 0.10 || [llength [lindex [::beq_gated_tree [[$gate findITerm GCLK] getNet] $register_pins] 2]]} {
       continue
     }
     set clock_pin [$gate findITerm CLK]
@@ -448,6 +450,7 @@ if {abs($free_mean - $tree_target) > 0.1} {
   utl::error FLW 942 "free registers' mean [format %.3f $free_mean] ns, target $tree_target ns"
 }
 set gated_registers 0
+set outside {}
 foreach gate $gate_cells {
   set pins [::beq_group_registers $gate $register_pins]
   incr gated_registers [llength $pins]
@@ -455,9 +458,15 @@ foreach gate $gate_cells {
     continue
   }
   set mean [::beq_mean_arrival $pins]
-  if {abs($mean - $free_mean) > 0.15} {
-    utl::error FLW 943 "[$gate getName] registers at [format %.3f $mean] ns, free registers at [format %.3f $free_mean] ns"
+  if {abs($mean - $free_mean) > 0.10} {
+    puts [format "gated subtrees: %s registers at %.3f ns, %+.3f ns from the free mean" [$gate getName] $mean [expr {$mean - $free_mean}]]
   }
+  if {abs($mean - $free_mean) > 0.15} {
+    lappend outside "[$gate getName] registers at [format %.3f $mean] ns"
+  }
+}
+if {[llength $outside]} {
+  utl::error FLW 943 "[llength $outside] gates more than 0.15 ns from the free mean of [format %.3f $free_mean] ns: [join $outside {; }]"
 }
 puts "gated subtrees: [llength $gate_cells] gates, $gated_registers registers behind them, every gate within 0.15 ns of the free mean"
 
