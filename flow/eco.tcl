@@ -143,6 +143,11 @@ repair_timing -setup -hold -setup_margin 0.05 -hold_margin $::env(HOLD_SLACK_MAR
   -repair_tns 100 -verbose
 
 # only new and resized cells move
+# Freeing the logic cells in the 25 um squares around them was tried on r23's database: new
+# cells then landed within 20 um of their places (up to 290 um with every other cell held),
+# but 206 logic cells moved up to 59 um, 3,212 nets were routed again (1,012 in r23), the next
+# extraction read -0.289 ns of setup, 50 slew and 54 capacitance pins near their limits and
+# 96 antenna pins, against +0.070 ns, 32, 59 and 56 from the round as it stands.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -152,12 +157,30 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set placed_at {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed_at [$inst getName] [$inst getLocation]
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# cells that the placer moved more than 20 um from where the round put them
+set far 0
+dict for {name location} $placed_at {
+  lassign $location x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$moved > 20} {
+    puts [format "eco: %s (%s) moved %.1f um by the placer" $name [[[$block findInst $name] getMaster] getName] $moved]
+    incr far
+  }
+}
+puts "eco: $far cells moved more than 20 um by the placer"
 
 # The router keeps every wire that it finds, so the wires of a net whose pins changed or
 # moved are removed before it runs.
