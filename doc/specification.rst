@@ -1522,12 +1522,21 @@ release 1.1, against the 0.10 ns that the chip allows. The clock tree stage ther
 re-taps the tree once it is built. Each leaf buffer of the free tree and each gate is moved
 onto the net of its own tree whose arrival, with repeaters every 250 um on the new wire,
 puts its registers nearest the target, and the buffers left without loads are removed. The
-free tree is aimed at 3.72 ns (slow, before extraction), the arrival that balances the
-final mean against release 1.1 at the slow and fast corners, given that 1.1 lost 0.19 ns
-(slow) and 0.30 ns (fast) to extraction and that the free mean lands 0.04 to 0.07 ns under
-its aim. The gates then take the free registers' measured mean as their target, one gating
-level at a time. The stage stops when a gate's registers lie more than 0.15 ns from the
-free mean or the free mean more than 0.10 ns from its aim.
+free tree is aimed at 3.81 ns (slow, before extraction). Run r23 aimed at 3.72 ns, put the
+free registers at 3.710 ns, and its final database, extracted with every trunk net whole,
+had its mean arrival 0.053, 0.071 and 0.085 ns before release 1.1's at the slow, typical
+and fast corners; 0.09 ns more centres the three corners within the 0.10 ns that the chip
+allows. The gates then take the free registers' measured mean as their target, one gating
+level at a time. A gate with no gate below it whose registers still lie more than 0.10 ns
+before the free mean gets a buffer in front of its clock pin. The stage stops when a gate's
+registers lie more than 0.15 ns from the free mean or the free mean more than 0.10 ns from
+its aim.
+
+Before the re-tap, every clock net with more than 8 loads gets one more level of buffers,
+each over a compact group of at most 8 of its loads, and the finished tree is checked for
+it. The tree builder skips the inner levels of a small H-tree: in run r23 it drove the 16
+leaf buffers of ``u_buffer/select_clk`` (64 registers in 110 x 60 um) straight from the
+root buffer, which the sign-off's fanout check failed.
 
 
 Scan
