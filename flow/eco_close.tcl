@@ -258,6 +258,11 @@ puts "eco close: $diodes diodes placed beside gates over the antenna ratio"
 global_connect
 
 # only new and resized cells move
+# Freeing the logic cells in the 25 um squares around them was tried on r23's first closing
+# pass: new cells then landed within 32 um of their places (up to 325 um with every other
+# cell held), but 243 logic cells moved up to 131 um, 1,235 nets were routed again (368 in
+# r23), and the next extraction read -0.099 ns of setup, 38 slew pins near their limit and
+# 10 antenna pins, against +0.078 ns, 7 and 4 in r23's second pass.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
