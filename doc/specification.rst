@@ -1522,15 +1522,23 @@ release 1.1, against the 0.10 ns that the chip allows. The clock tree stage ther
 re-taps the tree once it is built. Each leaf buffer of the free tree and each gate is moved
 onto the net of its own tree whose arrival, with repeaters every 250 um on the new wire,
 puts its registers nearest the target, and the buffers left without loads are removed. The
-free tree is aimed at 3.81 ns (slow, before extraction). Run r23 aimed at 3.72 ns, put the
-free registers at 3.710 ns, and its final database, extracted with every trunk net whole,
-had its mean arrival 0.053, 0.071 and 0.085 ns before release 1.1's at the slow, typical
-and fast corners; 0.09 ns more centres the three corners within the 0.10 ns that the chip
-allows. The gates then take the free registers' measured mean as their target, one gating
+free tree is aimed at 3.74 ns (slow, before extraction). From the mean over all registers
+at this stage to the final extracted mean at the slow corner, runs r18, r23 and r24 lost
+0.193, 0.240 and 0.154 ns, and the free registers stand 0.03 to 0.05 ns after the mean of
+all of them, so the aim puts the final slow mean near 3.49 ns against release 1.1's
+3.469 ns, and the typical and fast means within about 0.06 ns of 1.1's. Run r24 aimed at
+3.81 ns from r23's loss alone and ended 0.146 ns late at the slow corner, outside the
+0.10 ns that the chip allows. The gates then take the free registers' measured mean as their target, one gating
 level at a time. A gate with no gate below it whose registers still lie more than 0.10 ns
 before the free mean gets a buffer in front of its clock pin. The stage stops when a gate's
 registers lie more than 0.15 ns from the free mean or the free mean more than 0.10 ns from
 its aim.
+
+Each clock port first drives one ``sg13g2_buf_16`` beside its pin, which drives what the
+port drove. The tree builder places its root buffer among the registers, and in run r24 the
+root of ``reg_clk`` stood 310 um and that of ``clk`` 1.04 mm from its pin, so that the wire
+loaded the chip's clock net (``reg_clk`` 0.109 pF at the slow corner, above release 1.1's
+0.097 pF).
 
 Before the re-tap, every clock net with more than 8 loads gets one more level of buffers,
 each over a compact group of at most 8 of its loads, and the finished tree is checked for

@@ -16,6 +16,37 @@ proc ::beq_slow_arrival {pin_name} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# a buffer beside each clock pin
+# Each clock port drives one sg13g2_buf_16 beside its pin, which drives what the port drove.
+# The tree builder places its root buffer among the registers: in r24 the root of reg_clk
+# stood 310 um and that of clk 1.04 mm from its pin, and that wire loaded the chip's clock
+# net (reg_clk 0.109 pF at the slow corner, above release 1.1's 0.097 pF).
+set core [$block getCoreArea]
+foreach port {clk reg_clk} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    utl::error FLW 945 "clock port $port has no placed pin"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] port_buffer_$port]
+  set buffer_net [odb::dbNet_create $block port_buffer_${port}_clk]
+  $buffer_net setSigType CLOCK
+  foreach load [$port_net getITerms] {
+    $load disconnect
+    $load connect $buffer_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffer_net
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 12 * $dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 4 * $dbu)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock port: $port drives port_buffer_$port at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
+}
+detailed_placement
+estimate_parasitics -placement
+
 source [file join $::env(PROJECT_DIR) flow clock_fanout.tcl]
 set split [::beq_split_clock_fanout $block]
 puts "clock fanout: $split buffers added over clock nets with more than 8 loads"
@@ -62,14 +93,15 @@ proc ::beq_build_trunk {block side tap_net root_input} {
 # its registers at the target, from the port down, one gating level at a time. Buffers left
 # without loads, most of the balancing delay chains among them, are removed.
 # The target for the free tree is set against release 1.1's final mean register arrival
-# (3.469, 2.239 and 1.564 ns at the slow, typical and fast corners). Run r23 put its free
-# registers at 3.710 ns here on a target of 3.72 ns, and its final database, extracted with
-# every trunk net whole, at 3.416, 2.168 and 1.479 ns: 0.053, 0.071 and 0.085 ns before 1.1.
-# Taking the typical and fast arrivals to scale with the slow one (0.64 and 0.43 of it in
-# r23), 0.09 ns more gives about +0.04, -0.01 and -0.05 ns against 1.1, within the drop-in's
-# 0.10 ns at each corner.
+# (3.469, 2.239 and 1.564 ns at the slow, typical and fast corners). From the mean over all
+# registers here to the final extracted mean at the slow corner, r18 lost 0.193 ns (3.662 to
+# 3.469), r23 0.240 ns (3.656 to 3.416, trunk nets whole) and r24 0.154 ns (3.769 to 3.615),
+# 0.196 ns on average, and the free registers stand 0.03 to 0.05 ns after all of them. An aim
+# of 3.74 ns puts the final slow mean near 3.49 ns, 3.44 to 3.53 ns over that spread, and
+# the typical and fast means, at 0.64 and 0.44 of the slow one, within 0.06 ns of 1.1's.
+# r24 aimed at 3.81 ns from r23 alone and ended 0.146 ns late at the slow corner.
 # The gated levels below take the free registers' measured mean as their target.
-set tree_target 3.81
+set tree_target 3.74
 set retap_tolerance 0.04
 set wire_per_um [expr {0.15 / 250.0}]
 
