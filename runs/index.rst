@@ -224,3 +224,12 @@ it uses ideal clocks and wire estimates from placement.
      - 0
      - 0
      - 
+   * - r24
+     - f631db3 to 64c5799 (stage inputs), the project's own checkout
+     - release 1.2 build: whole flow and views, setup and hold met after four closing passes; no drop-in (``clk`` mean 0.146 ns late at the slow corner, ``reg_clk`` pin load above 1.1's); a plain sign-off run (not ``--record``) failed only ``rebuilt`` (views/ still 1.1's) and one clock pin at 151.6 ps of slew against 150 (r24_release_1_2.rst)
+     - +0.037
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     - 

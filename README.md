@@ -30,18 +30,21 @@ unchanged), tree leaves of `sg13g2_buf_8` without dummy loads, a re-tap of the t
 leaves and gates after it is built, an edge tap for the port registers, shared tie cells,
 port registers beside their pins, a Metal4 supply pair at the west core edge, and a
 drop-in check against 1.1's views and clock report (`make dropin`, `make dropin-views`).
-Its build, run r23 (runs/r23_release_1_2.rst), reached the end of the flow with setup and
-hold met (+0.129 ns and +0.050 ns after seven closing passes), but it is no drop-in and
-was not released: the burst and symbol pins stood 44.5 um lower than in 1.1, the final
-clock report put the mean arrival 0.115 ns before 1.1's at every corner, and clock nets
-named like their buffers made the final netlist unreadable for the sign-off's netlist
-checks, so the sign-off's power check could not run. The sign-off also found one gated
-clock net with 16 loads and six clock pins over the slew limit. The pins and the net names
-are fixed in the head and not yet built; the fanout and slew are not yet explained.
-Runs r19 to r22 (runs/index.rst) found the faults that r23 builds on: the tree's gated
-subtrees, ties on macro pins, the register clock uncertainty lost in the scan swap, the
-re-tap's convergence and the overflow at the mouth of buffer channel 3. The power of 1.2
-is not yet measured. The table below gives release 1.1, built from 0321880.
+
+Its latest build, run r24 (runs/r24_release_1_2.rst, built from the stage inputs of
+64c5799), met setup and hold after four closing passes (+0.037 ns and +0.050 ns), and a
+sign-off run on it (not `--record`, views/ still 1.1's) passed every check but two:
+`rebuilt`, since views/ holds 1.1's views, and the clock slew at one register clock pin
+(151.6 ps at the typical corner against 150 ps). Its power on the sustained workload is 92.851 mW (1.1: 130.1 mW), within the 100 mW set for release 1.2, and its static drop 0.166% (1.1: 0.393%). It is no drop-in, and was not
+released: the mean `clk` arrival came out 0.146 ns after 1.1's at the slow corner (limit
+0.10 ns; +0.063 and +0.018 ns at the typical and fast corners), and the `reg_clk` pin
+loads 0.109 pF at the slow corner against 1.1's 0.097 pF, through the tree's root buffer
+some 700 um from its pin. The head now puts a buffer beside each clock pin and aims the
+tree at 3.74 ns from three builds' loss to extraction (flow/cts_post.tcl); neither is
+built yet. Signal pins of the register port, `rst_n`, `reg_rst_n` and `test_mode` load
+the models with 113 to 230 fF, above the 50 fF set for release 1.2; the burst and symbol
+pins load them with at most 26 fF (1.1: 452 fF). Runs r19 to r23 (runs/index.rst) found
+the faults that r24 builds on. The table below gives release 1.1, built from 0321880.
 
 Release 1.0, the previous release, is commit 4c85f4b, signed off by run r16 on run r15's
 build (runs/r16_release_1_0.rst, runs/r15_closure_run.rst). It still builds from its
