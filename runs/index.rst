@@ -226,7 +226,7 @@ it uses ideal clocks and wire estimates from placement.
      - 
    * - r24
      - f631db3 to 64c5799 (stage inputs), the project's own checkout
-     - release 1.2 build: whole flow and views, setup and hold met after four closing passes; no drop-in (``clk`` mean 0.146 ns late at the slow corner, ``reg_clk`` pin load above 1.1's); a plain sign-off run (not ``--record``) failed only ``rebuilt`` (views/ still 1.1's) and one clock pin at 151.6 ps of slew against 150 (r24_release_1_2.rst)
+     - release 1.2 build: whole flow and views, setup and hold met after four closing passes; no drop-in (``clk`` mean 0.146 ns late at the slow corner, ``reg_clk`` pin load above 1.1's); 92.851 mW; a plain sign-off run (not ``--record``) passed 27 checks and failed ``rebuilt`` and ``record`` (views/ and the record still 1.1's), ``clocks`` (one clock pin at 151.6 ps of slew against 150) and ``drc`` (one Metal2 spacing marker) (r24_release_1_2.rst)
      - +0.037
      - 0.00
      - +0.050

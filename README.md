@@ -33,9 +33,10 @@ drop-in check against 1.1's views and clock report (`make dropin`, `make dropin-
 
 Its latest build, run r24 (runs/r24_release_1_2.rst, built from the stage inputs of
 64c5799), met setup and hold after four closing passes (+0.037 ns and +0.050 ns), and a
-sign-off run on it (not `--record`, views/ still 1.1's) passed every check but two:
-`rebuilt`, since views/ holds 1.1's views, and the clock slew at one register clock pin
-(151.6 ps at the typical corner against 150 ps). Its power on the sustained workload is 92.851 mW (1.1: 130.1 mW), within the 100 mW set for release 1.2, and its static drop 0.166% (1.1: 0.393%). It is no drop-in, and was not
+sign-off run on it (not `--record`, views/ still 1.1's) passed 27 checks and failed four:
+`rebuilt` and `record`, since views/ and the record hold 1.1's views and figures, `clocks`
+on the slew at one register clock pin (151.6 ps at the typical corner against 150 ps), and
+`drc` on one Metal2 spacing marker. Its power on the sustained workload is 92.851 mW (1.1: 130.1 mW), within the 100 mW set for release 1.2, and its static drop 0.166% (1.1: 0.393%). It is no drop-in, and was not
 released: the mean `clk` arrival came out 0.146 ns after 1.1's at the slow corner (limit
 0.10 ns; +0.063 and +0.018 ns at the typical and fast corners), and the `reg_clk` pin
 loads 0.109 pF at the slow corner against 1.1's 0.097 pF, through the tree's root buffer
