@@ -60,7 +60,7 @@ module beq_buffer (
   assign frame_phase = phase_q;
 
   // slot multiplexing
-  assign write_access = wr_en & (phase_q == 3'd0);
+  assign write_access = wr_en & (phase_q[2:1] == 2'b00);
   assign eq_access = eq_rd_en & (phase_q == 3'd2);
   assign sv_access = sv_rd_en & phase_q[2] & ~phase_q[0];
   assign access_valid = write_access | eq_access | sv_access;

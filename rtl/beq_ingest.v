@@ -377,9 +377,11 @@ module beq_ingest (
     word_q <= {head_sob ? 32'd0 : head_sample, half_q};
   end
 
-  // one word queued for the write slot
-  assign queue_room = ~queued_valid_q;
-  assign write_load = (frame_phase == 3'd7) & queued_valid_q;
+  // one word queued for the write slots
+  // Each frame has two write slots (phases 0 and 1) for an input rate of one word, so
+  // the slot that a zero-padded word takes at an odd cut is made up before the next cut.
+  assign queue_room = ~queued_valid_q | write_load;
+  assign write_load = ((frame_phase == 3'd7) | (frame_phase == 3'd0)) & queued_valid_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -402,7 +404,7 @@ module beq_ingest (
     queued_q <= word_q;
   end
 
-  // write slot at frame phase 0
+  // write slots at frame phases 0 and 1
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en <= 1'b0;
@@ -411,7 +413,7 @@ module beq_ingest (
       cut_q <= 1'b0;
     end else begin
       wr_en <= write_load;
-      if (wr_en) begin
+      if (write_load) begin
         write_pointer_q <= write_pointer_q + 11'd1;
       end
       if (push) begin

@@ -184,7 +184,7 @@ module beq_buffer_tb;
 
     // requests held in the cycle that ends here take effect
     if (rst_n) begin
-      if (phase == 0 && wr_en) begin
+      if ((phase == 0 || phase == 1) && wr_en) begin
         memory[wr_addr] = wr_data;
         writes++;
       end
@@ -222,7 +222,7 @@ module beq_buffer_tb;
         end
       end
       MODE_RANDOM, MODE_CHANNEL, MODE_SWEEP: begin
-        if (next_phase == 0 && (mode == MODE_RANDOM || random_below(4) != 0)) begin
+        if ((next_phase == 0 || next_phase == 1) && (mode == MODE_RANDOM || random_below(4) != 0)) begin
           wr_en <= random_below(4) != 0;
           if (mode == MODE_CHANNEL) begin
             wr_addr <= 11'((2 * channel + random_below(2)) * 256 + random_below(256));
