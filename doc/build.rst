@@ -63,10 +63,12 @@ Targets
    * - ``make close``
      - closing passes on the routed database, each against a fresh extraction of the one
        before. A pass sizes drivers, puts a buffer beside each SRAM output near its limit,
-       repairs setup by sizing and hold by buffering, and places a diode beside each gate
-       over the antenna ratio. The stage ends when every slew and capacitance is below 90%
-       of its limit, setup slack is at least 0.03 ns and hold slack at least 0.02 ns, and
-       fails the build after ``CLOSE_PASSES`` (5) passes. Its log gives the figures of each
+       sizes up the clock buffer of each register clock pin over 0.18 ns of slew (or puts a
+       buffer beside the register), repairs setup by sizing and hold by buffering, and
+       places a diode beside each gate over the antenna ratio. The stage ends when every
+       slew and capacitance is below 90% of its limit, no register clock pin is over
+       0.18 ns, setup slack is at least 0.03 ns and hold slack at least 0.02 ns, and
+       fails the build after ``CLOSE_PASSES`` (7) passes. Its log gives the figures of each
        pass. A build that is stopped in this stage and started again keeps the passes that
        had finished, as long as the stage's inputs are unchanged.
    * - ``make finish``

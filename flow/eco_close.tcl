@@ -103,18 +103,37 @@ foreach entry $near {
     incr near_capacitance
   }
 }
+# register clock pins over the clock slew aim
+# The sign-off holds clock slew to 150 ps at the typical corner, about 0.20 ns at the slow
+# one. In r24 the placer left the leaf buffer of u_ingest/write_clk 280 um from its
+# registers in full rows, and one of them read 151.6 ps.
+proc ::beq_clock_slew_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > 0.18} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set clock_slew_pins [::beq_clock_slew_pins]
+puts "eco close: [llength $clock_slew_pins] register clock pins over 0.18 ns of slew"
+
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-set summary [format "pass %d: setup %.3f ns, tns %.3f ns, hold %.3f ns, slew pins over %d%%: %d, capacitance pins over %d%%: %d, antenna pins: %d" \
+set summary [format "pass %d: setup %.3f ns, tns %.3f ns, hold %.3f ns, slew pins over %d%%: %d, capacitance pins over %d%%: %d, antenna pins: %d, clock pins over 0.18 ns: %d" \
   $pass $setup_slack [sta::total_negative_slack -max] $hold_slack [expr {round($limit_share * 100)}] $near_slew \
-  [expr {round($limit_share * 100)}] $near_capacitance [llength $antenna_pins]]
+  [expr {round($limit_share * 100)}] $near_capacitance [llength $antenna_pins] [llength $clock_slew_pins]]
 puts "eco close: $summary"
 set channel [open $::env(REPORTS_DIR)/5_close_passes.txt a]
 puts $channel $summary
 close $channel
 
 set met [expr {$setup_slack >= $setup_target && $hold_slack >= $hold_target && [llength $near] == 0 &&
-               [llength $antenna_pins] == 0}]
+               [llength $antenna_pins] == 0 && [llength $clock_slew_pins] == 0}]
 if {$met} {
   puts "eco close: pass $pass met every margin"
   orfs_write_db $::env(RESULTS_DIR)/$::env(BEQ_CLOSE_FINAL)
@@ -223,6 +242,23 @@ proc ::beq_size_violators {block pass share} {
   puts "eco close: sizing round $pass, [dict size $need] drivers near a slew or capacitance limit: $resized resized, $buffered buffered"
   return [expr {$resized + $buffered}]
 }
+# a clock buffer one size up, or a buffer beside the register
+set clock_resized 0
+set clock_buffered 0
+foreach pin $clock_slew_pins {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1 && [regexp {^sg13g2_buf_(2|4|8)$} [get_property [get_cells -of_objects $driver] ref_name] -> size]} {
+    replace_cell [get_cells -of_objects $driver] sg13g2_buf_[expr {$size * 2}]
+    incr clock_resized
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name clock_slew_buffer_${pass}_$clock_buffered -net_name clock_slew_net_${pass}_$clock_buffered
+  incr clock_buffered
+}
+puts "eco close: clock slew, $clock_resized drivers resized, $clock_buffered registers buffered"
+
 for {set round 0} {$round < 3} {incr round} {
   if {[::beq_size_violators $block ${pass}_$round $limit_share] == 0} {
     break
