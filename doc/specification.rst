@@ -772,9 +772,12 @@ Access frame
 ~~~~~~~~~~~~
 
 A free-running 3-bit counter, ``frame_phase``, divides time into frames of eight cycles.
-Phase 0 is the write slot of the ingest, phase 2 the read slot of the equalizer, and
-phases 4 and 6 the read slots of the solver. Each access has its own slot, so none waits
-and the read latency is constant.
+Phases 0 and 1 are the write slots of the ingest, phase 2 the read slot of the equalizer,
+and phases 4 and 6 the read slots of the solver. Each access has its own slot, so none
+waits and the read latency is constant. The input rate fills one write slot a frame. The
+second slot is needed when a burst is cut after an odd sample: its last word is closed
+with a zero sample and takes a whole slot for one sample, and without a second slot that
+backlog would never be worked off while samples keep arriving every four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1341,9 +1344,9 @@ them shared). On the gated netlist this leaves 1,652 ``sg13g2_tiehi`` and 29
 Power grid
 ----------
 
-Signals use Metal1 to Metal5, and the router runs on Metal2 to Metal5. The grid uses
-Metal1, Metal4, Metal5 and TopMetal1 and reaches the macros' Metal4 supply pins. Nothing is
-placed on TopMetal2, which belongs to the chip.
+Signals use Metal1 to Metal5, and the router runs on Metal2 to Metal5. The grid uses the
+Metal1 rails, Metal5 and TopMetal1, and reaches the macros' Metal4 supply pins through the
+Metal5 straps across them. Nothing is placed on TopMetal2, which belongs to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -1357,14 +1360,6 @@ placed on TopMetal2, which belongs to the chip.
      - 0.44 um
      - 3.78 um
      - followpins on every standard-cell row
-   * - Metal4
-     - 2.0 um
-     - 75.6 um
-     - vertical straps over the whole core, between the rails and Metal5
-   * - Metal5, core
-     - 2.0 um
-     - 40 um
-     - horizontal straps over the logic
    * - Metal5, macros
      - 2.0 um
      - 20 um
@@ -1379,16 +1374,9 @@ placed on TopMetal2, which belongs to the chip.
      -
      - ring in the core margin, 2 um spacing, 4.5 um from the core edge
 
-One more Metal4 pair stands at the west core edge (x = 25.2 and 31.2 um). The regular
-pairs start at x = 70.6 um, so the rails west of the first ``VDD`` strap (108.4 um) were fed
-from one end only. The first through-bus stage and the burst input registers sit there, and
-in release 1.1 the worst static drop on ``VDD`` (0.39%) lay among them, against 0.21% in
-release 1.0, whose first stage was 1.4 mm inside the core. The east edge has a pair within
-12 um.
-
-The Metal4 straps are an addition to the plan. Metal1 and Metal5 both run west to east, so
-the rails need an upright layer to climb to TopMetal1. The vias connect Metal1 to Metal4,
-Metal4 to Metal5 and Metal5 to TopMetal1.
+The rails climb to TopMetal1 through a via stack at each crossing, so each rail is fed
+every 75.6 um on each net. The logic area has no Metal5 straps. Metal5 runs west to east like the rails, so it could only join them through
+TopMetal1, and pdngen did not resolve the stacks under such straps within fifteen minutes.
 
 The 20 um pitch over the macros puts each net over both the periphery and the array half
 of every macro. ``VDD!`` and ``VDDARRAY!`` connect to ``VDD``, and ``VSS!`` to ``VSS``.
@@ -1530,9 +1518,10 @@ all of them, so the aim puts the final slow mean near 3.49 ns against release 1.
 3.81 ns from r23's loss alone and ended 0.146 ns late at the slow corner, outside the
 0.10 ns that the chip allows. The gates then take the free registers' measured mean as their target, one gating
 level at a time. A gate with no gate below it whose registers still lie more than 0.10 ns
-before the free mean gets a buffer in front of its clock pin. The stage stops when a gate's
-registers lie more than 0.15 ns from the free mean or the free mean more than 0.10 ns from
-its aim.
+before the free mean gets a buffer in front of its clock pin. A late gate has no such
+remedy, because no net of its tree lands earlier, and the repair stages take its skew. The
+stage lists every gate whose registers lie more than 0.10 ns from the free mean, and stops
+when one lies more than 0.25 ns from it or the free mean more than 0.10 ns from its aim.
 
 Each clock port first drives one ``sg13g2_buf_16`` beside its pin, which drives what the
 port drove. The tree builder places its root buffer among the registers, and in run r24 the
