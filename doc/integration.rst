@@ -202,7 +202,9 @@ and idle flags pass two-stage synchronizers, and the address, write data and rea
 are held stable behind them. Each crossing path is bounded to 7.35 ns with no hold check,
 and the sign-off crossing check passes in release 1.1 (7 of 7 items). The reset handling
 of the handshake assumes that ``clk`` runs faster than ``reg_clk``, as it does at 136 and
-50 MHz.
+50 MHz. ``reg_clk`` may also run slower than 50 MHz, and may stop between accesses, as
+long as ``clk`` stays faster than it. A slower ``reg_clk`` lengthens the shortest
+``rst_n`` pulse given under Resets.
 
 
 Resets
@@ -227,8 +229,11 @@ in flight, holds ``burst_ready`` and ``sym_valid`` low until the domain has clea
 state, and holds register-port requests unanswered until then. The demapper must accept a
 burst that ends without ``sym_last``. Software rewrites ``COND_FRACTION`` and
 ``COND_MIN`` afterwards. The time plan and the stored taps survive, but the tap-valid
-vector is cleared. A reset of the reg_clk domain alone holds ``csr_ack`` low, and the
-register-port master abandons its access. The through-bus runs on through either reset.
+vector is cleared. ``rst_n`` asserted alone must stay low for at least two ``clk``
+cycles (14.7 ns), or two ``reg_clk`` cycles with a ``reg_clk`` slower than 50 MHz, so that
+a read acknowledged across it returns one value. A reset of the reg_clk domain alone holds
+``csr_ack`` low, and the register-port master abandons its access. The through-bus runs on
+through either reset.
 
 The testbench asserts each reset alone in mid-traffic and makes an access in the first
 cycle after each one ends. Its pulses are 20 to 300 ns long on ``rst_n`` and 2 to 100 ns

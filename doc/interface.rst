@@ -196,8 +196,9 @@ skid buffer of two samples, so samples may come in short runs on consecutive cyc
 Descriptor check
 ~~~~~~~~~~~~~~~~
 
-At ``burst_sob`` the time-plan entry of ``burst_carrier`` is read from the store. The
-burst is good when all of these hold:
+At ``burst_sob`` the time-plan entry of ``burst_carrier`` is read from the store. A
+``burst_sob`` that waits in the input skid buffer as a fourth burst reads it when it
+leaves the skid buffer. The burst is good when all of these hold:
 
 - 536 <= ``burst_length`` <= 640,
 - minimum length <= ``burst_length`` <= maximum length of the entry,
@@ -206,9 +207,13 @@ burst is good when all of these hold:
 
 A good burst is counted in ``BURST_COUNT``, written to the buffer, solved and equalized.
 A burst that fails the check is accepted at the normal rate, with ``burst_ready`` high,
-and its samples are discarded up to the next ``burst_sob``. It is never written to the
-buffer, produces no symbols and is not in flight. Its error is counted once in
-``ERROR_COUNT``, taking the first failing test in the order length, enable, modulation.
+and its samples are discarded up to the next ``burst_sob``. A burst whose ``burst_sob``
+cut a burst while three were queued is the exception. It waits in the input skid buffer
+like any fourth burst, with ``burst_ready`` low once the skid buffer is full, and is
+checked and discarded only after the oldest burst has left the queue. A failed burst is
+never written to the buffer, produces no symbols and is not in flight. Its error is
+counted once in ``ERROR_COUNT``, taking the first failing test in the order length,
+enable, modulation.
 
 .. list-table::
    :header-rows: 1
@@ -324,8 +329,8 @@ are. The time-plan entries and stored taps are held in the store and are not res
    * - 0x003
      - ``STATUS``
      - RO
-     - [1:0] bursts in the burst queue, [3:2] entries in the hand-off queue, [4] equalizer
-       busy
+     - [1:0] bursts in the burst queue, [3:2] entries in the hand-off queue, each from its
+       solve's result until its burst leaves the burst queue, [4] equalizer busy
    * - 0x004
      - ``BURST_COUNT``
      - RO
@@ -396,7 +401,9 @@ are. The time-plan entries and stored taps are held in the store and are not res
      - modulation differs from the expected one
    * - ``ERROR_COUNT`` [31:24]
      - 0
-     - truncated by ``burst_sob`` in mid-burst
+     - truncated by ``burst_sob`` in mid-burst, counted when the cutting ``burst_sob``
+       leaves the input skid buffer, so for a fourth burst after the oldest burst has left
+       the queue
    * - ``LATENCY_MAX``, ``SOLVE_MAX``
      - 0
      - a write of any value clears the register
@@ -533,7 +540,9 @@ each other), then the register port.
        effect from the next ``burst_sob`` of carrier c
    * - ``TIME_PLAN[c]`` write and the descriptor read of a ``burst_sob`` of carrier c
      - the burst uses the old or the new entry, the order is free. A ``burst_sob``
-       accepted after ``csr_ack`` has risen for the write uses the new entry
+       accepted after ``csr_ack`` has risen for the write uses the new entry. So does an
+       earlier ``burst_sob`` that waited in the input skid buffer as a fourth burst and
+       left it after ``csr_ack`` rose
    * - ``TAP[c][t]`` read and the write-back of carrier c, for t = 0, 2, 4, 6 or 7
      - the read returns the tap before or after the write-back, the order is free
    * - ``TAP[c][t]`` read and the write-back of carrier c, for t = 1, 3 or 5
@@ -642,6 +651,12 @@ reports busy and requests are held unanswered. The registers then return to thei
 values. The store keeps its contents. An acknowledge already on its way when ``rst_n``
 falls can still raise ``csr_ack`` within four ``reg_clk`` cycles, with correct
 ``csr_rdata``. After that ``csr_ack`` stays low until the clk domain is out of reset.
+
+``rst_n`` asserted alone must stay low for at least two ``clk`` cycles (14.7 ns), or two
+``reg_clk`` cycles if ``reg_clk`` runs slower than 50 MHz. After a shorter pulse the clk
+side can see the request still high, repeat the read and reload its read data just before
+the ``reg_clk`` edge that takes ``csr_rdata``, so the read can return a mix of the old
+value and the reset value.
 
 .. list-table::
    :header-rows: 1

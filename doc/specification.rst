@@ -61,7 +61,7 @@ up from burst to burst.
      - backlog absorbed with ``burst_ready`` high, derived below
    * - Buffer capacity
      - 2,048 words, at most 2,047 in use
-     - three bursts of at most 640 words, a truncated one of at most 639 and the first
+     - two bursts of at most 640 words, a truncated one of at most 639 and the first
        128 words of a fourth
    * - Buffer read latency
      - 5 cycles
@@ -634,8 +634,9 @@ The next burst starts in the done cycle of the previous one, without waiting for
 write-back. When the taps are ready, bursts therefore start exactly 8 (N - 28) cycles
 apart, N being the length of the earlier burst.
 
-A truncated burst whose equalization has not started is passed at its turn without taking
-equalizer time.
+A truncated burst whose equalization has not started is passed without taking equalizer
+time, as soon as it is the oldest burst in flight, its solve has stopped or was never
+started, and the equalizer is idle.
 
 Tap choice
 ~~~~~~~~~~
@@ -685,12 +686,14 @@ If its equalization had not started, the burst produces no symbols. Its solve is
 if it is still running, the equalizer passes the burst in its turn, and its taps are never
 written back.
 
-Equalization can have started only for a burst longer than 544 symbols that is cut after
-the 4,352-cycle lag, that is after its 1,088th sample. The equalizer has no abort, so it
-runs such a burst to its declared length. It sends every symbol k = 32 to N - 1, with
-``sym_last`` on N - 1, computed as if every sample at or after the cut were zero. Its
-final taps are not written back, its tap-valid bit is not set, and it does not become the
-most recently equalized burst for the direct path.
+Without an input pause, equalization can have started only for a burst longer than 544
+symbols that is cut after the 4,352-cycle lag, that is after its 1,088th sample. After a
+pause in the payload the lag can pass before that sample, so a burst of any length can be
+started and then cut. The equalizer has no abort, so it runs every started burst to its
+declared length. It sends every symbol k = 32 to N - 1, with ``sym_last`` on N - 1,
+computed as if every sample at or after the cut were zero. Its final taps are not written
+back, its tap-valid bit is not set, and it does not become the most recently equalized
+burst for the direct path.
 
 
 Equalizer
@@ -722,8 +725,8 @@ loads nothing new.
 Slicer
 ~~~~~~
 
-The decision d\ :sub:`k` is taken from the rounded output y\ :sub:`k`. A component of
-zero counts as positive.
+The decision d\ :sub:`k` is taken from y\ :sub:`k` as it leaves on ``sym_i`` and
+``sym_q``, rounded and saturated to 12 bits. A component of zero counts as positive.
 
 - QPSK gives (724 s\ :sub:`I`, 724 s\ :sub:`Q`) with s the sign of each component.
 - 8PSK compares a = \|y\ :sub:`I`\| and b = \|y\ :sub:`Q`\| with the constant 106/256
@@ -734,8 +737,9 @@ zero counts as positive.
 DD-LMS
 ~~~~~~
 
-The error is e\ :sub:`k` = d\ :sub:`k` - y\ :sub:`k`. For tap j the product
-p = e\ :sub:`k` conj(x[2k + 5 - j]) is formed exactly,
+The error is e\ :sub:`k` = d\ :sub:`k` - y\ :sub:`k`, with the same saturated
+12-bit y\ :sub:`k`. For tap j the product p = e\ :sub:`k` conj(x[2k + 5 - j]) is formed
+exactly,
 
     p\ :sub:`I` = e\ :sub:`I` x\ :sub:`I` + e\ :sub:`Q` x\ :sub:`Q`,
     p\ :sub:`Q` = e\ :sub:`Q` x\ :sub:`I` - e\ :sub:`I` x\ :sub:`Q`,
