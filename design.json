@@ -77,7 +77,8 @@
       "+test=csr",
       "+test=reset_clk",
       "+test=reset_reg",
-      "+test=pause"
+      "+test=pause",
+      "+test=oddcut"
     ]
   },
   "spec": "doc/specification.rst",

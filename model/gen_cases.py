@@ -989,6 +989,23 @@ def run_pause(folder):
     return finish_run(sc, folder, solve_low=3000, solve_high=3000 + 4288)
 
 
+def run_oddcut(folder):
+    sc = Scenario('oddcut', 1010)
+    whole, cut = 20, 100
+    start(sc, [(whole, 0), (cut, 0)])
+    sc.op(OP_SYM_MODE, a=0)
+
+    # Every second burst is cut after an odd number of samples, well before its equalizer
+    # start, so that its last buffer word holds one sample. The stream has no idle cycle and
+    # never needs burst_ready low.
+    sc.burst(whole, 600, 0, expect_flag=False)
+    for send in (405, 333, 511, 405, 447, 289, 617):
+        result = sc.burst(cut, 640, 0, send=send)
+        assert result.outcome == 'truncated' and not result.started
+        sc.burst(whole, 600, 0, expect_flag=False)
+    return finish_run(sc, folder)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog=EPILOG)
     parser.add_argument('--out', default=os.path.join(ROOT, 'tests', 'cases'),
@@ -1011,6 +1028,7 @@ def main():
         'reset_clk': run_reset_clk,
         'reset_reg': run_reset_reg,
         'pause': run_pause,
+        'oddcut': run_oddcut,
     }
     for name, function in runs.items():
         if args.only and name not in args.only:
