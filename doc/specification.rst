@@ -1598,6 +1598,10 @@ the monitors over the register port. Its runs:
        cycle after it ends
    * - pause
      - pauses in the input stream during the preamble and the payload
+   * - oddcut
+     - back-to-back bursts at exactly one sample in four cycles, seven of them cut after an
+       odd number of samples before their equalizer start, with ``burst_ready`` held to
+       its four listed cases and every symbol checked
 
 .. list-table::
    :header-rows: 1
