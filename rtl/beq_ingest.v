@@ -76,6 +76,7 @@ module beq_ingest (
 
   reg         queued_valid_q;
   reg  [63:0] queued_q;
+  reg  [2:0]  slot_credit_q;
 
   reg  [10:0] write_pointer_q;
   reg  [10:0] words_q;
@@ -107,6 +108,7 @@ module beq_ingest (
   wire        need_pad;
   wire        pad;
   wire        queue_room;
+  wire        extra_slot;
   wire        write_load;
   wire        drained;
   wire        decide;
@@ -378,10 +380,23 @@ module beq_ingest (
   end
 
   // one word queued for the write slots
-  // Each frame has two write slots (phases 0 and 1) for an input rate of one word, so
-  // the slot that a zero-padded word takes at an odd cut is made up before the next cut.
+  // A word closed with a zero sample at an odd cut takes a whole slot for one sample, and
+  // the input fills the phase 0 slot of every frame. Each such word therefore earns one
+  // write in the phase 1 slot, taken once a word waits there, so that the backlog is
+  // worked off. A source above the input rate is still held to one word a frame.
   assign queue_room = ~queued_valid_q | write_load;
-  assign write_load = ((frame_phase == 3'd7) | (frame_phase == 3'd0)) & queued_valid_q;
+  assign extra_slot = (frame_phase == 3'd0) & (slot_credit_q != 3'd0);
+  assign write_load = ((frame_phase == 3'd7) | extra_slot) & queued_valid_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_credit_q <= 3'd0;
+    end else if (pad & ~(extra_slot & queued_valid_q) & (slot_credit_q != 3'd7)) begin
+      slot_credit_q <= slot_credit_q + 3'd1;
+    end else if (~pad & extra_slot & queued_valid_q) begin
+      slot_credit_q <= slot_credit_q - 3'd1;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
