@@ -776,12 +776,16 @@ Access frame
 ~~~~~~~~~~~~
 
 A free-running 3-bit counter, ``frame_phase``, divides time into frames of eight cycles.
-Phases 0 and 1 are the write slots of the ingest, phase 2 the read slot of the equalizer,
-and phases 4 and 6 the read slots of the solver. Each access has its own slot, so none
-waits and the read latency is constant. The input rate fills one write slot a frame. The
-second slot is needed when a burst is cut after an odd sample: its last word is closed
-with a zero sample and takes a whole slot for one sample, and without a second slot that
-backlog would never be worked off while samples keep arriving every four cycles.
+Phase 0 is the write slot of the ingest, phase 1 its extra write slot, phase 2 the read
+slot of the equalizer, and phases 4 and 6 the read slots of the solver. Each access has
+its own slot, so none waits and the read latency is constant.
+
+The input rate fills the phase 0 slot of every frame. A burst cut after an odd sample has
+its last word closed with a zero sample, and that word takes a whole slot for one sample.
+Each such word adds one to a credit (``slot_credit_q``, up to 7), and a word waiting at
+phase 0 with credit left is written in the phase 1 slot and takes one from it. The
+backlog of an odd cut is therefore worked off while samples keep arriving every four
+cycles, and a source faster than the input rate is still held to one word a frame.
 
 .. list-table::
    :header-rows: 1
