@@ -1717,6 +1717,10 @@ The bench output and the reference model are unchanged bit for bit. On the synth
 netlist of run r13 the comparison passes with all 7 items. The outline is fixed with the
 RTL (see Outline and core).
 
+Two more changes followed: the clock gates of release 1.2, for power, and the ingest's
+extra write slot, because the bench's oddcut run failed without it. Each was laid out in a
+new build rather than as an ECO.
+
 A later change to ``rtl/`` needs a reason from a report, a review or a failing test. A
 change to the routed design is made as an ECO, a script on the routed database, with any
 RTL or test change kept as a patch that the build applies to a copy, so that ``make``
