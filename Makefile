@@ -289,7 +289,8 @@ xprop-fails: finish
 # the whole sign-off from this checkout: layout to GDS, the project's own checks, then the command
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the record check
 SIGNOFF_FLAGS ?=
-signoff: finish views power-sources clock-report scan-shift scan-shift-fails xprop xprop-fails sum-constant sum-constant-fails dropin dropin-fails
+# The drop-in check against release 1.1 is a release target, run on its own (make dropin).
+signoff: finish views power-sources clock-report scan-shift scan-shift-fails xprop xprop-fails sum-constant sum-constant-fails
 	signoff run signoff/beq.toml $(SIGNOFF_FLAGS)
 
 # hand-off views for chip integration

@@ -121,5 +121,6 @@ Targets
    * - ``make signoff``
      - the whole build, the views, the feed points, the clock report, the netlist scan and four-state
        tests and the sum proof with their fault runs, then ``signoff run signoff/beq.toml``.
+       The drop-in check is not part of it and runs as ``make dropin``.
        ``SIGNOFF_FLAGS=--record`` writes the run's figures to ``runs/signoff.csv``, which the
        record check compares later runs with, and ``--release`` applies the release bars.
