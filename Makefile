@@ -417,15 +417,17 @@ dropin-fails: dropin
 dropin-views:
 	$(DROPIN) --views $(DROPIN_VIEWS) --views-only
 
-# the same on copies with one pin moved by a track, the slow clk load 0.01 pF higher and one
-# input budget changed, each of which must fail
+# the same on copies with one pin moved by a track, the slow clk load 0.01 pF above release
+# 1.1's and one input budget changed, each of which must fail
 dropin-views-fails: dropin-views
 	$(call DROPIN_COPY,dropin_views_pin)
 	$(call DROPIN_MOVE_PIN,dropin_views_pin)
 	$(call DROPIN_FAULT,dropin_views_pin,$(DROPIN_VIEWS)/beq.lef,$(BUILD)/faults/dropin_views_pin/beq.lef,\
 	  --views $(BUILD)/faults/dropin_views_pin --views-only,DROPIN FAIL: pin burst_i[0] moved)
 	$(call DROPIN_COPY,dropin_views_load)
-	awk '/pin\("clk"\)/ { clock = 1 } clock && $$1 == "capacitance" { $$3 = sprintf("%.4f;", $$3 + 0.01); clock = 0 } 1' \
+	reference=$$(awk '/pin\("clk"\)/ { clock = 1 } clock && $$1 == "capacitance" { sub(";", "", $$3); print $$3; exit }' \
+	  tests/fixtures/release_1_1/beq_slow.lib); \
+	awk -v reference=$$reference '/pin\("clk"\)/ { clock = 1 } clock && $$1 == "capacitance" { $$3 = sprintf("%.4f;", reference + 0.01); clock = 0 } 1' \
 	  $(DROPIN_VIEWS)/beq_slow.lib > $(BUILD)/faults/dropin_views_load/beq_slow.lib
 	$(call DROPIN_FAULT,dropin_views_load,$(DROPIN_VIEWS)/beq_slow.lib,$(BUILD)/faults/dropin_views_load/beq_slow.lib,\
 	  --views $(BUILD)/faults/dropin_views_load --views-only,DROPIN FAIL: clk capacitance)

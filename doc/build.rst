@@ -105,7 +105,8 @@ Targets
        moved and with the typical mean 0.11 ns late, each of which must fail
    * - ``make dropin-views``, ``make dropin-views-fails``
      - the same without the clock report, on the committed views, with copies that move a
-       pin, raise the ``clk`` load and change an input budget, each of which must fail
+       pin, raise the ``clk`` load 0.01 pF above release 1.1's and change an input budget, each of
+       which must fail
    * - ``make power-table``
      - after ``make signoff``, power by group, unit, clock root and tree level and every
        register bank's clock and flop power with its share of workload cycles that load a
