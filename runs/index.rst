@@ -235,7 +235,7 @@ it uses ideal clocks and wire estimates from placement.
      - 
    * - r25
      - 47e532c (stage inputs), the project's own checkout
-     - release 1.2: ingest credit slot, grid without Metal4, whole flow and views, four closing passes; ``make signoff --record`` SIGNOFF PASS (30 checks), 92.123 mW, drop 0.12% (``VDD``); drop-in against 1.1 passes (``clk`` mean 3.482, 2.230 and 1.540 ns) (r25_release_1_2.rst)
+     - release 1.2: ingest credit slot, grid without Metal4, whole flow and views, four closing passes; ``--record`` and ``--release`` runs SIGNOFF PASS (30 and 31 checks, record equal), 92.123 mW, drop 0.12% (``VDD``); drop-in against 1.1 passes (``clk`` mean 3.482, 2.230 and 1.540 ns) (r25_release_1_2.rst)
      - +0.083
      - 0.00
      - +0.001

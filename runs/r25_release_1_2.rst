@@ -6,7 +6,9 @@ grid on the Metal1 rails, Metal5 and TopMetal1 without Metal4 straps, the clock 
 beside each clock pin and the 3.74 ns tree aim, and closing passes that hold register
 clock pins to 0.18 ns of slew. ``make signoff SIGNOFF_FLAGS=--record`` on it gave SIGNOFF
 PASS (30 checks), at 92.123 mW on the sustained workload (release 1.1: 130.1 mW), and the
-drop-in check against release 1.1 passes.
+drop-in check against release 1.1 passes. The ``--release`` run on the same build at
+88b9c7d gave SIGNOFF PASS with the release bars (31 checks, the record equal), so commit
+88b9c7d is release 1.2.
 
 Build
 -----
@@ -83,6 +85,13 @@ Sign-off
    power_mw=92.123 period_ns=7.35 setup_slack_ns=0.083421 hold_slack_ns=0.000865 ...
    SIGNOFF PASS beq: 30 passed; not applicable: frozen, levels, faults, record
 
+``make signoff SIGNOFF_FLAGS=--release`` on the same build at 88b9c7d (about 34 min):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS beq: 31 passed; not applicable: frozen, levels, faults
+
 The project's own tests in the same make run passed: 13,816 scan flops shifted through 8
 chains, no unknown control output in 631 samples of the four-state run, and the sum-bit
 proof, each with its fault run failing as it must. The static drop is 0.12% on ``VDD``
@@ -140,6 +149,6 @@ Not met or not run
 
 - Register-port outputs (``csr_rdata``, up to 205.8 fF) and ``rst_n`` (148.7 fF) still
   load the models above the 50 fF set for release 1.2. No flow step holds them.
-- The power table by group, unit and register bank (``make power-table``), the
-  throughbus and ``scan_en`` reports and the chip-level trial on the 1.2 views were not
-  run on r25.
+- The power table by group, unit and register bank (``make power-table``) and the
+  throughbus and ``scan_en`` reports were not run on r25. The chip-level trial runs on the
+  committed 1.2 views in CI and reached 447 of 447 pins with no violation.

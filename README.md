@@ -17,11 +17,12 @@ low on the west and east edges with each register stage beside them.
 
 ## Status
 
-Release 1.2 is the current release: commit 88b9c7d, on run r25's clean build
-(runs/r25_release_1_2.rst), whose `make signoff SIGNOFF_FLAGS=--record` run gave SIGNOFF
-PASS at the level `beq` (30 checks passed, the lock compared) and wrote the record. The
-`--release` run on the same build is given in the record. Release 1.1 (commit 0321880,
-run r18) is the previous release and still builds from its commit.
+Release 1.2 is the current release: commit 88b9c7d, signed off by run r25 with `make
+signoff SIGNOFF_FLAGS="--release"` (SIGNOFF PASS at the level `beq` with the release bars
+and the lock compared, 31 checks passed, every figure equal to the record), on the clean
+build of the same run, whose `--record` run wrote the record. runs/r25_release_1_2.rst is
+its record. Release 1.1 (commit 0321880, run r18) is the previous release and still
+builds from its commit.
 
 Release 1.2 is a drop-in for 1.1: the same outline and pins, the mean `clk` arrival
 within 0.024 ns of 1.1's at each corner (3.482, 2.230 and 1.540 ns), and clock pin loads
@@ -80,7 +81,7 @@ arrival, pin loads, power and drop of release 1.2 are those given here.
 | power, static IR drop | at most 100 mW (release 1.2), 3% per rail | 92.123 mW (typical, sustained workload); 0.12% (`VDD`), 0.10% (`VSS`) | r25, 88b9c7d |
 | DRC, LVS | clean, no waiver | main deck (3 of 3) and LVS (10 of 10) pass; the kit's extra rules are left out, as at a release of over 10,000 cells | r25, 88b9c7d |
 | size | limit 192,000 cells | size check passes (2 of 2 items); 114,558 cells synthesized, 2.043 mm2 of cells | r25, 88b9c7d |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, lock compared, record written | r25, 88b9c7d (`--record`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, lock compared, record equal | r25, 88b9c7d |
 
 runs/index.rst lists every run, and each run record gives its figures, stage times and
 what was not run.
